@@ -193,7 +193,8 @@ Address    Register             Bits    Reset  Content
 0x13       frame lines          13      0      N [12:0]; 0 means an open-ended frame
 =========  ===================  ======  =====  ==========================================
 
-Unused bits are ignored. Writes to any other address in 0x00-0xFF are ignored.
+Unused bits are ignored. Writes to any address that this section and the
+next do not list are ignored.
 
 An open-ended frame (N = 0) has no line limit. It ends only at the next start
 of frame, which is then not an error.
@@ -246,7 +247,9 @@ beat that has TLAST = 1. Each beat is one register write::
 TUSER[0] is ignored on configuration beats, and a configuration beat never
 ends a line. A packet whose first beat arrives while no line is open (see
 Lines) is applied beat by beat to the shadow registers. A packet whose first
-beat arrives inside a line is dropped whole and sets ``config_in_line``.
+beat arrives inside a line is dropped whole and sets ``config_in_line``
+only, whatever its beats hold. A video beat between the beats of a packet is
+taken as video and leaves the packet open.
 
 Status packet
 ~~~~~~~~~~~~~
@@ -271,8 +274,9 @@ Other bits are 0. The frame count wraps, and the segment counts stop at
 2^20 - 1. A segment is counted when its last beat (beat 2g+1 of its line) is
 accepted in the frame, so a line cut short counts only its whole segments. The flags in beat 0 are the
 ones raised up to and including cycle E. If another frame ends before the
-three beats have left, that frame sends no packet, its flags are kept for the
-next packet, and the frame count still counts it.
+three beats have left (in cycle E+L+3 or earlier), that frame sends no
+packet, its flags are kept for the next packet, and the frame count still
+counts it.
 
 Lines and frames
 ----------------
@@ -293,8 +297,7 @@ n    Flag               Case                                             Outcome
 ===  =================  ===============================================  =========================================================
 0    ``short_line``     TLAST before beat 191                            the line closes; output beats of the missing input
                                                                          beats are not sent, so the output line has no TLAST;
-                                                                         output taken from the missing columns in later
-                                                                         lines is undefined
+                                                                         see below for later lines
 1    ``long_line``      a 193rd beat before TLAST                        the line closed after beat 191; later video beats up
                                                                          to and including the next TLAST are dropped, unless
                                                                          one is a start of frame, which is taken as such
@@ -307,6 +310,20 @@ n    Flag               Case                                             Outcome
 5    ``dither_dropped`` pattern beat outside vertical blanking           the beat is dropped
 6    ``config_in_line`` packet starting inside an open line              the packet is dropped
 ===  =================  ===============================================  =========================================================
+
+A line cut short stores only its whole memory words: luma columns 0 to
+24*floor(b/6)-1 and, of its chroma parity, pairs 0 to 12*floor(b/12)-1, where b
+is the number of beats received. Later output whose taps, centre class or
+classifier line above use a column that was not stored is undefined, and so
+are the class counts of a frame whose classifier used such a line above. The
+output of the short line itself, as the newest tap row, is defined. A
+``frame_in_line`` cut leaves nothing undefined, because the frame ends there.
+The output beats of the cut line's received beats are still sent, without
+TLAST, and the cut raises ``frame_in_line`` only.
+
+A beat after the 192nd beat of line N-1 that has no TLAST before it is taken
+as part of that long line (``long_line``), not as an extra line. TLAST on an
+output beat depends only on its position (k = 183).
 
 Shared resources
 ----------------
@@ -346,7 +363,8 @@ high.
   cycles F to F+2 still leave, and ``m_axis_tvalid`` is 0 from cycle F+3 until
   the first output beat after reset. A beat on the pins in cycle F or later has
   no effect until the reset ends as above, and every effect of earlier beats on
-  registers is cleared.
+  registers is cleared. A pattern write whose high half was on the pins before
+  cycle F still reaches the pattern memory.
 
 After reset, with no configuration, every table entry is 0, so W = 0 and every
 output sample equals its centre sample, and the dither term is 0. The first

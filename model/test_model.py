@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# Reference model self-check
+
+import sys
+
+import numpy as np
+
+import dbf_model as dbf
+
+
+def check_reciprocal():
+    assert dbf.RECIPROCAL[1] == 2**20
+    assert dbf.RECIPROCAL[2] == 524288
+    assert dbf.RECIPROCAL[3] == 349525
+    assert dbf.RECIPROCAL[44] == 23831
+    assert dbf.RECIPROCAL[495] == 2118
+    assert int(dbf.RECIPROCAL.max()) < 2**21
+
+    # Check the largest result over every weight sum
+    weight_sum = np.arange(1, 496)
+    largest = (1023 * weight_sum * dbf.RECIPROCAL[weight_sum] + 2**17) >> 18
+    assert largest.max() == 4093
+
+
+def check_dither():
+    assert dbf.dither_term(0, 15) == -29
+    assert dbf.dither_term(15, 15) == 28
+    assert dbf.dither_term(7, 1) == -1
+    assert dbf.dither_term(8, 1) == 0
+    assert dbf.dither_term(0, 1) == -2
+    assert dbf.dither_term(3, 5) == -6
+    assert dbf.dither_term(11, 0) == 0
+    assert int(dbf.clip(np.array(-1))) == 0
+    assert int(dbf.clip(np.array(4093 + 28))) == 1023
+    assert int(dbf.clip(np.array(4095))) == 1023
+    assert int(dbf.clip(np.array(2051))) == 512
+
+
+def check_filter():
+    # Centre 500, eight taps at 504 (index 1), 24 taps at 600 (index 15)
+    taps = np.array([500] + [504] * 8 + [600] * 24, np.int64)[:, np.newaxis]
+    tables = np.zeros((4, 16), np.int64)
+    tables[2] = [4, 2] + [0] * 13 + [1]
+    centre = np.array([500])
+    classes = np.array([2])
+
+    # W = 4 + 16 + 24 = 44 and S = 2000 + 8064 + 14400 = 24464, so r = 2224
+    for entry, strength, expected in ((0, 0, 556), (0, 15, 548), (15, 15, 563)):
+        result = dbf.filter_samples(taps, centre, classes, tables, np.array([entry]), strength)
+        assert int(result[0]) == expected, (entry, strength, result)
+
+    # Flat window with every weight 15 gives W = 495 and passes the value through
+    flat = np.full((33, 1), 512, np.int64)
+    tables[0] = 15
+    result = dbf.filter_samples(flat, np.array([512]), np.array([0]), tables, np.array([0]), 0)
+    assert int(result[0]) == 512
+
+    # W = 0 returns the centre, W = 1 rounds half down to the centre
+    tables[1] = [0] * 16
+    result = dbf.filter_samples(taps, centre, np.array([1]), tables, np.array([0]), 0)
+    assert int(result[0]) == 500
+    tables[1] = [1] + [0] * 15
+    taps = np.array([100] + [200] * 32, np.int64)[:, np.newaxis]
+    result = dbf.filter_samples(taps, np.array([100]), np.array([1]), tables, np.array([0]), 0)
+    assert int(result[0]) == 100
+
+
+def check_classes():
+    # Segment 0 of line 0: vertical steps 0, horizontal steps 0 2 8 32 31 7 1 40
+    line = np.zeros(dbf.COLUMNS, np.int64)
+    line[:8] = np.cumsum([100, 2, 8, 32, -31, 7, -1, 40])
+    thresholds = (2, 8, 32)
+    expected = {0: 3, 2: 3, 3: 2, 4: 2, 5: 1, 6: 1, 7: 0, 16: 0, 17: 0, 31: 0}
+    for count, segment_class in expected.items():
+        classes = dbf.segment_classes(line, line, thresholds, count)
+        assert classes[0] == segment_class, (count, classes[0])
+
+    # Every step in bin 3 meets K = 16
+    assert dbf.segment_classes(line, line, (0, 0, 0), 16)[0] == 3
+
+
+def scalar_sample(rows, y, x, centre_class, tables, entry, strength, step=1):
+    """One output sample straight from the formulas, rows indexed [line][column]."""
+    centre = rows[y][x]
+    weighted_sum = weight_sum = 0
+    offsets = [(0, dx) for dx in range(-32, 33, 8)]
+    offsets += [(dy, dx) for dy in range(-32, 33, 8) if dy for dx in (-abs(dy), 0, abs(dy))]
+    for dy, dx in offsets:
+        sample = rows[y + dy // step][x + dx // step]
+        weight = tables[centre_class][min(abs(sample - centre) >> 2, 15)]
+        weighted_sum += weight * sample
+        weight_sum += weight
+    if weight_sum:
+        result = (weighted_sum * ((2**20 + weight_sum // 2) // weight_sum) + 2**17) >> 18
+    else:
+        result = centre << 2
+    value = result + ((2 * entry - 15) * strength) // 8
+    return 0 if value < 0 else min(value >> 2, 1023)
+
+
+def check_window():
+    rng = np.random.RandomState(1)
+    luma = rng.randint(0, 1024, (65, dbf.COLUMNS))
+    chroma = rng.randint(0, 1024, (2, 33, dbf.COLUMNS // 2))
+    pattern = rng.randint(0, 16, (64, 64))
+    settings = dbf.Settings(rng.randint(0, 16, (4, 16)), rng.randint(0, 16, (4, 16)),
+                            (40, 120, 300), 6, 11, 65)
+    frame = dbf.Frame(settings)
+    for y in range(65):
+        beats = []
+        for b in range(dbf.LINE_BEATS):
+            column = 2 * b + y % 2
+            data = dbf.pack_video(luma[y, 4 * b:4 * b + 4], chroma[0, y // 2, column],
+                                  chroma[1, y // 2, column])
+            beats.append((1000 + 192 * y + b, data))
+        frame.add_line(beats)
+    output = frame.output_line(32, pattern)
+    assert len(output) == 176 and output[0].user == dbf.USER_START and output[-1].last == 1
+    assert [beat.source for beat in output[:2]] == [1000 + 192 * 64 + 16, 1000 + 192 * 64 + 17]
+
+    # Compare beats against the formulas, chroma on chroma lines and columns
+    for k in (8, 9, 50, 131, 183):
+        beat = output[k - 8]
+        classes = [frame.classes[32][4 * k // 8]] * 4
+        samples = [scalar_sample(luma, 32, 4 * k + j, classes[j], settings.luma_tables,
+                                 pattern[32][(4 * k + j) % 64], 11) for j in range(4)]
+        column = 2 * k
+        for component, offset in ((0, 0), (1, 2)):
+            samples.append(scalar_sample(chroma[component], 16, column, frame.classes[32][k // 2],
+                                         settings.chroma_tables, pattern[0][(4 * k + offset) % 64],
+                                         11, step=2))
+        luma_samples, cb, cr = dbf.unpack_video(beat.data)
+        assert luma_samples + [cb, cr] == samples, (k, samples)
+
+
+class Stimulus:
+    def __init__(self):
+        self.words = []
+
+    def reset(self, length):
+        self.words += [(0, 1, 1, 1, 0x5A5A)] * length
+
+    def idle(self, count):
+        self.words += [(1, 0, 0, 0, 0)] * count
+
+    def write(self, address, data):
+        self.words.append((1, 1, dbf.USER_PACKET, 1, address << 48 | data))
+
+    def line(self, value, start=True, beats=192):
+        data = dbf.pack_video([value] * 4, value, value)
+        for b in range(beats):
+            self.words.append((1, 1, int(start and b == 0), int(b == beats - 1), data))
+        return len(self.words) - 1
+
+
+def check_status():
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(2)
+
+    # Extra line before the first start of frame
+    stimulus.words.append((1, 1, 0, 1, 0))
+    stimulus.write(0x13, 1)
+    first_end = stimulus.line(300)
+    stimulus.write(0x11, 17)
+    stimulus.idle(30)
+    second_end = stimulus.line(300)
+
+    # Two one-beat frames while the second packet is pending
+    stimulus.line(300, beats=1)
+    stimulus.line(300, beats=1)
+    stimulus.idle(30)
+    fourth_end = stimulus.line(300)
+    outputs, model = dbf.simulate(stimulus.words)
+
+    expected = [
+        (first_end + 1, 1 | 1 << (16 + dbf.FLAG_EXTRA_LINE), 0),
+        (first_end + 2, 0, 0),
+        (first_end + 3, 96, 1),
+        (second_end + 1, 2, 0),
+        (second_end + 2, 96, 0),
+        (second_end + 3, 0, 1),
+        (fourth_end + 1, 5 | 1 << (16 + dbf.FLAG_SHORT_LINE), 0),
+        (fourth_end + 2, 96, 0),
+        (fourth_end + 3, 0, 1),
+    ]
+    assert len(outputs) == len(expected), outputs
+    for beat, (source, data, last) in zip(outputs, expected):
+        assert beat == dbf.OutputBeat(source, data, dbf.USER_PACKET, last, False), beat
+    assert [status.sent for status in model.statuses] == [True, True, False, False, True]
+
+
+def check_reset_path():
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.write(0x13, 1)
+
+    # Two-cycle reset, a one-beat frame in R+1 and a start of frame in R+2
+    stimulus.reset(2)
+    stimulus.idle(1)
+    stimulus.line(100, beats=1)
+    stimulus.line(200)
+    end = stimulus.line(200)
+    outputs, model = dbf.simulate(stimulus.words)
+    assert [(status.end, status.count, status.flags) for status in model.statuses] == [(end - 191, 1, 0)]
+    assert model.statuses[0].histogram == (0, 0, 0, 96)
+    assert [beat.source for beat in outputs] == [end - 190, end - 189, end - 188]
+
+
+CHECKS = [check_reciprocal, check_dither, check_filter, check_classes, check_window,
+          check_status, check_reset_path]
+
+
+def main():
+    for check in CHECKS:
+        check()
+        print(f"{check.__name__}: ok")
+    print(f"{len(CHECKS)} checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
