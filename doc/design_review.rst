@@ -1,0 +1,156 @@
+Lammergeier-DBF design review
+=============================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it step by
+step. The plan was then fixed for each finding, and the specification
+describes the result. Findings R1 to R11 come from the review of the plan, and
+S1 from the second review.
+
+Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
+tests/cases/ written by model/gen_cases.py) or runs of the flow. Their results
+are recorded in runs/. A status of "not yet run" means that the covering run
+has not been made on this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The plan made the bottom edge by replicating lines, with 32 flush lines
+       in vertical blanking. A configuration packet 100 cycles after the last
+       line was dropped because the flush was still reading the dither macro.
+       A start of frame 16 lines into the flush lost lines N-16 to N-1. A gap
+       inside the last line let a flush beat and a real beat meet in one
+       cycle, and no crossbar output fed the +32 row during the flush.
+     - serious
+     - Every stripe carries 32 apron lines above and below its output, as it
+       carries apron columns. No edge is replicated and there is no flush.
+       The last output line ends L cycles after the last input beat, and every
+       output pixel has a real input pixel at (x+32, y+32).
+     - testbench runs ``frames`` (packet in the first cycles of blanking,
+       minimum blanking) and ``workload`` (latency on every beat, first and
+       last lines included)
+     - not yet run
+   * - R2
+     - Clock gates closed in blanking hid the synchronous reset. After a reset
+       in blanking the configuration registers kept the old tables and
+       strength, and after a random start state they kept random values.
+     - serious
+     - The internal reset opens every clock gate, and the minimum reset length
+       covers the reset pipeline and the gate latch.
+     - testbench run ``reset`` (reset in blanking and mid-frame at the minimum
+       length, then a frame checked with reset defaults), and gate-level
+       simulation from random start states in sign-off
+     - not yet run
+   * - R3
+     - Reset tables with only entry 0 set were no pass-through. A centre of
+       512 with one tap at 515 gave 513.
+     - moderate
+     - Every table entry resets to 0, so W = 0 and the centre passes through
+       unchanged.
+     - testbench run ``noconfig`` (a frame after reset with no configuration
+       equals the input's output columns)
+     - not yet run
+   * - R4
+     - The stage budget assumed 70 ps for a flop. An LVT scan flop at SS takes
+       100 to 120 ps for clock to output and setup, so lane stages filled to
+       570 ps missed the period by 35 to 50 ps.
+     - serious
+     - About 520 ps of logic and wire per stage. The lane takes eight stages
+       in this design.
+     - first placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty (runs/)
+     - not yet run
+   * - R5
+     - Stage balance was measured over the lane only. The fixed-latency path
+       also held unpacking, window and port stages of 120 to 245 ps against
+       lane stages of 520 to 640 ps.
+     - moderate
+     - Balance is measured over every register stage from the input to the
+       output registers. No register only carries a net, and the port stages
+       carry work.
+     - stage-balance report at SS on the routed layout
+     - not yet run (needs the routed layout)
+   * - R6
+     - One read register per macro could not serve two streams. Chroma lines
+       34 and 38, both tap rows of one output line, sit in macro 0, and the
+       luma row y-32 shares its macro with the classifier's stream on seven
+       lines in eight.
+     - serious
+     - The macro read data is registered at the macro and then loaded into a
+       word register for each stream (17 streams, about 4,200 bits), counted
+       in the cell budget.
+     - testbench runs ``workload`` and ``frames`` at full rate over more than
+       64 lines, so every macro-to-row rotation and chroma pairing occurs, with
+       the RTL assertions on macro accesses
+     - not yet run
+   * - R7
+     - Macro clock pins 30 to 70 ps early broke the 60 ps skew target. At
+       30 ps early (about 17 ps at FF) hold into the macros missed by about
+       4 ps.
+     - serious
+     - The 60 ps skew counts every sink, macro clock pins included. The rest
+       of the 50 ps SRAM input hold is met with delay cells, counted in the
+       cell budget.
+     - clock report over every sink at every corner (``make signoff``, after
+       the clock tree is built), and hold at FF in sign-off
+     - not yet run (needs the clock tree)
+   * - R8
+     - One feed point per 50 um bump gave about 2.7% drop at the block's
+       average 1.7 W/mm2 and about 4.8% over the lanes at 2.9 W/mm2, against
+       the 3% limit.
+     - serious
+     - Each rail is fed at points on its M9 strap under each 16 um bump, and
+       the grid is sized for the density of the lanes.
+     - sign-off ``ir`` with the stated sources
+     - not yet run (needs the routed layout)
+   * - R9
+     - The lane-count rule could choose 6 lanes, where two luma lanes and one
+       chroma lane never get a sample. It could also choose 2 without a rule
+       for the source rate, where a 192-beat line takes 384 cycles.
+     - moderate
+     - ``LUMA_LANES`` takes 2 or 4 only, and at 2 the source sends at most one
+       beat in any two cycles.
+     - first synthesis cell count and the lane choice (runs/)
+     - not yet run
+   * - R10
+     - The cell estimate of 86,000 counted synthesized cells. With the clock
+       tree, repair, scan-shift hold and SRAM input hold cells, the placed
+       count came to 99,000 to 112,000.
+     - moderate
+     - Budgets are placed counts, about 9,000 cells for each lane and about
+       85,000 in all at 4 lanes.
+     - first synthesis cell count by unit, and the placed count in the first
+       placed timing (runs/)
+     - not yet run
+   * - R11
+     - The classifier read the line above line 0 from words that had not been
+       written, giving X classes after reset and stale classes later.
+     - moderate
+     - Line 0 uses itself as the line above, with vertical steps of 0 and no
+       read.
+     - testbench run ``classes`` (first frame after reset against the model),
+       and gate-level simulation from random start states in sign-off
+     - not yet run
+   * - S1
+     - New settings reach the last output pixels of the previous frame. With
+       L = 14, a frame's last beat is on the pins in cycle 0, a one-beat
+       packet that changes the dither strength in cycle 1 and the next start
+       of frame in cycle 2. With a single copy loaded at start of frame, the
+       frame's last beats would be filtered and dithered with the new
+       settings.
+     - serious
+     - The shadow copy loads the frame set at start of frame. The lane tables
+       switch when the start-of-frame beat reaches the lanes, and the dither
+       strength when it reaches the output stage. The classifier settings and
+       ``frame_lines`` take effect from line 0 of the new frame.
+     - testbench run ``frames``, which contains exactly this case and a
+       back-to-back frame with a packet between lines of the earlier frame
+     - not yet run
