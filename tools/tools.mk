@@ -1,0 +1,17 @@
+# Tool commands
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+
+# Place and route
+PNR = laypnr
+PNR_RUN = THREADS=$(THREADS) $(PNR) -exit
+
+# Simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV = eqcheck
+EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck.sh
