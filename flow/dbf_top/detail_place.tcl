@@ -1,0 +1,40 @@
+# Detailed placement
+
+source flow/dbf_top/setup.tcl
+open_stage 7_repair
+
+# Legalize and tidy
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner ss > $reports/placed_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner ff > $reports/placed_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/placed_failing.tsv
+report_design_area
+
+# Count logic cells by threshold voltage, without taps
+set counts {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+        dict incr counts $vt
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+dict for {vt count} $counts {
+    puts [format "cells %-2s %6d  %4.1f %%" $vt $count [expr {100.0 * $count / $total}]]
+}
+
+write_db $build/8_detail_place.odb
+write_def $build/8_detail_place.def
+write_verilog $build/8_detail_place.v

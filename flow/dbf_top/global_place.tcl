@@ -1,0 +1,12 @@
+# Global placement
+
+source flow/dbf_top/setup.tcl
+open_stage 4_scan_swap
+
+# Spread the cells with timing at the slow corner
+global_placement -timing_driven -virtual_cts -routability_driven -density 0.62 -random_seed 1
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $build/5_global_place.odb

@@ -1,0 +1,123 @@
+# Scan chain stitching
+
+source flow/dbf_top/setup.tcl
+open_stage 5_global_place
+
+set block [ord::get_db_block]
+set chain_count 16
+
+# Collect the scan flops with their placed centres
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set total [llength $flops]
+puts "stitching $total scan flops into $chain_count chains"
+
+# Cut the die into one horizontal stripe a chain, with equal counts
+# Chains differ by one flop at most. Inside a stripe the chain runs west to east through columns of
+# five microns, up one column and down the next, to keep the links short.
+set column [expr {5 * [$block getDbUnitsPerMicron]}]
+set flops [lsort -integer -index 2 $flops]
+set start 0
+set stripes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    set keyed {}
+    foreach flop [lrange $flops $start [expr {$start + $size - 1}]] {
+        lassign $flop inst x y
+        set bin [expr {$x / $column}]
+        lappend keyed [list $bin [expr {$bin % 2 ? -$y : $y}] $x $inst]
+    }
+    lappend stripes [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
+    set start [expr {$start + $size}]
+}
+
+# Give the stripes to the chains in the order of their scan_in pins from south to north
+set inputs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+    lappend inputs [list $chain [[$pin getBBox] yMin]]
+}
+set order [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
+
+# Return the net of a port, making one if it has none
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# Link each chain from its scan_in port through its flops to its scan_out port
+# The RTL ties each scan_out low through a buffer. The buffer stays as the port's driver and takes the
+# last flop's output in place of the tie.
+set lengths {}
+set wire 0
+foreach chain $order stripe $stripes {
+    set previous [port_net "scan_in\[$chain\]"]
+    set last ""
+    foreach inst $stripe {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$last ne ""} {
+            lassign [$last getLocation] x0 y0
+            lassign [$inst getLocation] x1 y1
+            set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        set last $inst
+    }
+    set output [port_net "scan_out\[$chain\]"]
+    set driver ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $previous
+    } else {
+        foreach iterm [$output getITerms] {
+            $iterm disconnect
+        }
+        [$block findBTerm "scan_out\[$chain\]"] disconnect
+        [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    }
+    lappend lengths [llength $stripe]
+}
+puts "chain lengths: $lengths"
+puts [format "links between flops: %.0f um" [expr {double($wire) / [$block getDbUnitsPerMicron]}]]
+
+# Remove tie cells left without loads
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+        }
+        if {$loads == 0} {
+            puts "removing unloaded [$inst getName]"
+            set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+    }
+}
+
+write_db $build/6_scan_stitch.odb
