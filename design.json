@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=frames", "+test=errors", "+test=reset", "+test=gaps", "+test=noconfig", "+test=classes"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",

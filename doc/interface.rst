@@ -58,8 +58,13 @@ odd columns on luma line 2c+1.
 TUSER[0] is 1 on beat 0 of line 0 and 0 on every other video beat. TUSER[1] is
 0 on video beats. TLAST is 1 on beat 191 of every line.
 
-The source may send a beat in every cycle, with lines back to back, and may
-leave any number of idle cycles between beats and between lines.
+The block is built with two luma lanes (``LUMA_LANES`` = 2), so the source
+may send a video beat at most every other cycle, with lines back to back at
+that rate (384 cycles a line), and may leave any number of further idle cycles
+between beats and between lines. Configuration beats may arrive in any cycle.
+A video beat in the cycle after a video beat that was taken into a line is
+dropped and sets ``beat_too_soon``. With four luma lanes the source may send a
+video beat in every cycle and that rule does not apply.
 
 Output stream
 -------------
@@ -79,7 +84,8 @@ the same gaps as the input. Input lines 0 to 63 produce no output.
 =========================  ======  =====================================
 Figure                     Value   Note
 =========================  ======  =====================================
-latency L                  14      cycles, for luma and chroma alike
+latency L                  15      cycles, for luma and chroma alike (14 with
+                                   four luma lanes)
 input lines per output     1       output line y during input line y+32
 reset-to-accept delay      2       cycles, see Reset
 minimum reset length       2       cycles
@@ -101,7 +107,7 @@ The window of the output sample at column x of line y has 33 taps on nine
 rows, at line offsets dy = -32, -24, ..., +24, +32:
 
 * the centre row dy = 0 has nine taps, at columns x-32, x-24, ..., x+32;
-* every other row has three taps, at columns x-|dy|, x and x+|dy|.
+* every other row has three taps, at columns ``x-|dy|``, ``x`` and ``x+|dy|``.
 
 For chroma, the output pair at column u of chroma line c has its taps on the
 chroma lines c+dy/2 and at the chroma columns u + dx/2, with the same dy and
@@ -263,7 +269,7 @@ output beat. They have TUSER[1] = 1, TUSER[0] = 0, and TLAST on the third beat:
 Beat  TDATA bits   Content
 ====  ===========  ===========================================================
 0     [15:0]       frame count: frames ended since reset, this one included
-0     [22:16]      error flags raised since the previous status packet
+0     [23:16]      error flags raised since the previous status packet
 1     [19:0]       segments of class 0 in the frame
 1     [39:20]      segments of class 1
 1     [59:40]      segments of class 2
@@ -292,24 +298,26 @@ Error cases
 Each case has one outcome and one flag. Flags are bits of beat 0 of the status
 packet, TDATA[16 + n].
 
-===  =================  ===============================================  =========================================================
-n    Flag               Case                                             Outcome
-===  =================  ===============================================  =========================================================
-0    ``short_line``     TLAST before beat 191                            the line closes; output beats of the missing input
-                                                                         beats are not sent, so the output line has no TLAST;
-                                                                         see below for later lines
-1    ``long_line``      a 193rd beat before TLAST                        the line closed after beat 191; later video beats up
-                                                                         to and including the next TLAST are dropped, unless
-                                                                         one is a start of frame, which is taken as such
-2    ``early_frame``    start of frame at a line start before line N-1   the open frame ends there, and the new frame begins
-                        has closed (N > 0)
-3    ``frame_in_line``  start of frame inside an open line               the line and the frame end there, and the new frame
-                                                                         begins with this beat
-4    ``extra_line``     a video beat with no open frame                  the beat is dropped (all lines after line N-1, and
-                        and no start of frame                            every line before the first start of frame)
-5    ``dither_dropped`` pattern beat outside vertical blanking           the beat is dropped
-6    ``config_in_line`` packet starting inside an open line              the packet is dropped
-===  =================  ===============================================  =========================================================
+===  ===================  ===============================================  =========================================================
+n    Flag                 Case                                             Outcome
+===  ===================  ===============================================  =========================================================
+0    ``short_line``       TLAST before beat 191                            the line closes; output beats of the missing input
+                                                                           beats are not sent, so the output line has no TLAST;
+                                                                           see below for later lines
+1    ``long_line``        a 193rd beat before TLAST                        the line closed after beat 191; later video beats up
+                                                                           to and including the next TLAST are dropped, unless
+                                                                           one is a start of frame, which is taken as such
+2    ``early_frame``      start of frame at a line start before line N-1   the open frame ends there, and the new frame begins
+                          has closed (N > 0)
+3    ``frame_in_line``    start of frame inside an open line               the line and the frame end there, and the new frame
+                                                                           begins with this beat
+4    ``extra_line``       a video beat with no open frame                  the beat is dropped (all lines after line N-1, and
+                          and no start of frame                            every line before the first start of frame)
+5    ``dither_dropped``   pattern beat outside vertical blanking           the beat is dropped
+6    ``config_in_line``   packet starting inside an open line              the packet is dropped
+7    ``beat_too_soon``    video beat in the cycle after a video beat       the beat is dropped
+                          taken into a line (two luma lanes only)
+===  ===================  ===============================================  =========================================================
 
 A line cut short stores only its whole memory words: luma columns 0 to
 24*floor(b/6)-1 and, of its chroma parity, pairs 0 to 12*floor(b/12)-1, where b

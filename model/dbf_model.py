@@ -5,7 +5,8 @@ from typing import NamedTuple
 
 import numpy as np
 
-LATENCY = 14
+LATENCY = 15
+BEAT_SPACING = 2
 LINE_BEATS = 192
 COLUMNS = 768
 SEGMENTS = 96
@@ -23,9 +24,10 @@ FLAG_FRAME_IN_LINE = 3
 FLAG_EXTRA_LINE = 4
 FLAG_DITHER_DROPPED = 5
 FLAG_CONFIG_IN_LINE = 6
+FLAG_BEAT_TOO_SOON = 7
 
 FLAG_NAMES = ("short_line", "long_line", "early_frame", "frame_in_line",
-              "extra_line", "dither_dropped", "config_in_line")
+              "extra_line", "dither_dropped", "config_in_line", "beat_too_soon")
 
 PATTERN_BASE = 0x1000
 PATTERN_END = 0x1200
@@ -263,6 +265,7 @@ class Model:
         self.statuses = []
         self.reset_start = None
         self.accept_from = 0
+        self.too_soon = []
         self.clear()
 
     def clear(self):
@@ -276,6 +279,7 @@ class Model:
         self.packet_open = False
         self.packet_dropped = False
         self.status_busy_until = -1
+        self.last_taken = None
 
     def step(self, reset_n, valid, user, last, data):
         cycle = self.cycle
@@ -350,6 +354,12 @@ class Model:
 
     # Lines and frames
     def video_beat(self, cycle, start, last, data):
+        # Drop a beat that follows a beat taken into a line, before any other rule
+        if self.last_taken is not None and cycle < self.last_taken + BEAT_SPACING:
+            self.raise_flag(FLAG_BEAT_TOO_SOON)
+            self.too_soon.append(cycle)
+            return
+
         if start:
             if self.line is not None:
                 self.raise_flag(FLAG_FRAME_IN_LINE)
@@ -374,6 +384,7 @@ class Model:
             self.line = []
 
         self.line.append((cycle, data))
+        self.last_taken = cycle
         received = len(self.line)
         if last or received == LINE_BEATS:
             if received < LINE_BEATS:

@@ -35,6 +35,9 @@ class Stimulus:
         self.rng = np.random.RandomState(seed)
         self.junk = junk
         self.words = []
+        self.accept_from = 0
+        self.last_taken = None
+        self.too_soon_cycles = []
 
     @property
     def cycle(self):
@@ -51,6 +54,10 @@ class Stimulus:
             else:
                 self.words.append((0, 0, 0, 0, 0))
 
+        # Beats before R+2 are ignored, so the next video beat may follow at once
+        self.accept_from = self.cycle + 2
+        self.last_taken = None
+
     def idle(self, count):
         for _ in range(count):
             if self.junk:
@@ -60,8 +67,23 @@ class Stimulus:
                 self.words.append((1, 0, 0, 0, 0))
 
     def beat(self, data, user=0, last=0):
+        if not user & dbf.USER_PACKET:
+            self.pace()
+            if self.cycle >= self.accept_from:
+                self.last_taken = self.cycle
         self.words.append((1, 1, user, last, data))
         return self.cycle - 1
+
+    def pace(self):
+        """Wait until the source may send the next video beat."""
+        if self.last_taken is not None:
+            self.idle(max(0, self.last_taken + dbf.BEAT_SPACING - self.cycle))
+
+    def too_soon(self, data):
+        """Send a video beat in the cycle after the last one, to be dropped."""
+        assert self.last_taken == self.cycle - 1, (self.last_taken, self.cycle)
+        self.too_soon_cycles.append(self.cycle)
+        self.words.append((1, 1, 0, 0, data))
 
     def packet(self, writes, gaps=None, close=True):
         """Send register writes as one packet, with junk in the ignored fields."""
@@ -77,15 +99,21 @@ class Stimulus:
                       int(close and i == len(writes) - 1))
         return self.cycle - 1
 
-    def line(self, picture, y, start=None, beats=192, last=True, gaps=None, first=0):
-        """Send beats first..beats-1 of picture line y and return the cycle of the last one."""
+    def line(self, picture, y, start=None, beats=192, last=True, gaps=None, first=0, too_soon=()):
+        """Send beats first..beats-1 of picture line y and return the cycle of the last one.
+
+        A junk beat follows at once each beat whose index is in too_soon.
+        """
         if start is None:
             start = y == 0
         for b in range(first, beats):
             if gaps:
+                self.pace()
                 self.idle(gaps())
-            self.beat(picture.beat(y, b), int(start and b == 0), int(last and b == beats - 1))
-        return self.cycle - 1
+            end = self.beat(picture.beat(y, b), int(start and b == 0), int(last and b == beats - 1))
+            if b in too_soon:
+                self.too_soon(self.random_data() & (2**60 - 1))
+        return end
 
     def frame(self, picture, lines, gaps=None, line_gaps=None):
         for y in range(lines):
@@ -340,8 +368,10 @@ def frames():
                                      thresholds=(9, 20, 50), count=2, lines=2))
 
     # Minimum blanking: one-beat packet in t+1, start of frame in t+2
-    stimulus.packet(settings(rng, strength=11))
+    end = stimulus.cycle - 1
+    assert stimulus.packet(settings(rng, strength=11)) == end + 1
     stimulus.frame(small, 2)
+    assert stimulus.words[end + 2][2] & dbf.USER_START
     stimulus.idle(25)
     return stimulus
 
@@ -393,6 +423,15 @@ def errors():
     stimulus.frame(small, 2)
     stimulus.idle(30)
 
+    # Too-soon beats right after a start of frame, inside a line and at a line start, each
+    # followed by a normal frame
+    for index in (0, 120, 191):
+        stimulus.line(small, 0, too_soon=[index])
+        stimulus.line(small, 1)
+        stimulus.idle(30)
+        stimulus.frame(small, 2)
+        stimulus.idle(30)
+
     # Frames that end while a status packet is pending
     stimulus.packet(settings(rng, lines=1))
     stimulus.idle(5)
@@ -407,7 +446,9 @@ def errors():
     stimulus.packet(settings(rng, thresholds=(2, 8, 25), count=5, lines=0))
     stimulus.idle(4)
     for y in range(64):
-        stimulus.line(picture, y)
+        # Put too-soon beats in tap rows of the output lines that are checked in full
+        too_soon = {0: [0], 16: [77], 40: [191]}.get(y, [])
+        stimulus.line(picture, y, too_soon=too_soon)
     stimulus.line(picture, 64, beats=51, last=False)
     stimulus.packet(settings(rng, luma=random_tables(rng), thresholds=(1, 1, 1), count=0,
                              strength=15))
@@ -440,8 +481,8 @@ def reset():
     stimulus.idle(3)
     end = stimulus.frame(small, 2)
 
-    # Minimum reset in blanking, after status beat 0 of the frame has left
-    stimulus.idle(end + 13 - stimulus.cycle)
+    # Minimum reset in blanking, with status beat 0 of the frame due in F+2
+    stimulus.idle(end + dbf.LATENCY - 1 - stimulus.cycle)
     stimulus.reset(2)
     stimulus.idle(1)
     stimulus.line(small, 3, start=True, beats=1)
@@ -609,16 +650,23 @@ def class_histogram(picture, lines, thresholds, count):
 
 def check_run(name, stimulus, outputs, model):
     sent = [status for status in model.statuses if status.sent]
+    assert model.too_soon == stimulus.too_soon_cycles, (model.too_soon, stimulus.too_soon_cycles)
     if name == "workload":
         histogram = sent[0].histogram
         assert min(histogram) > 0.1 * sum(histogram), histogram
+
+        # Lines are back to back at one video beat every other cycle
+        video = [cycle for cycle, word in enumerate(stimulus.words)
+                 if word[1] and not word[2] & dbf.USER_PACKET]
+        assert np.all(np.diff(video) == dbf.BEAT_SPACING), "workload beats not evenly spaced"
     if name in ("noconfig", "reset"):
         # Default tables and strength pass every centre sample through
         video = [beat for beat in outputs if not beat.user & dbf.USER_PACKET]
         assert video and (name != "noconfig" or len(video) == 6 * 176), len(video)
+        offset = dbf.BEAT_SPACING * (dbf.APRON * dbf.LINE_BEATS + 8)
         for beat in video:
             # Lines are back to back, so the centre beat is 32 lines and 8 beats earlier
-            centre = stimulus.words[beat.source - 32 * dbf.LINE_BEATS - 8][4]
+            centre = stimulus.words[beat.source - offset][4]
             assert beat.data == centre & (2**60 - 1)
     if name == "classes":
         # A comparison off by one at a threshold or at K changes the histogram

@@ -136,21 +136,51 @@ def check_window():
 class Stimulus:
     def __init__(self):
         self.words = []
+        self.accept_from = 0
+        self.last_taken = None
+
+    @property
+    def cycle(self):
+        return len(self.words)
 
     def reset(self, length):
         self.words += [(0, 1, 1, 1, 0x5A5A)] * length
+        self.accept_from = self.cycle + 2
+        self.last_taken = None
 
     def idle(self, count):
         self.words += [(1, 0, 0, 0, 0)] * count
 
+    def idle_to(self, cycle):
+        assert cycle >= self.cycle, (cycle, self.cycle)
+        self.idle(cycle - self.cycle)
+
     def write(self, address, data):
         self.words.append((1, 1, dbf.USER_PACKET, 1, address << 48 | data))
+        return self.cycle - 1
 
-    def line(self, value, start=True, beats=192):
+    def video(self, data, start=0, last=0):
+        """Send a video beat no sooner than every other cycle."""
+        if self.last_taken is not None:
+            self.idle_to(max(self.cycle, self.last_taken + dbf.BEAT_SPACING))
+        if self.cycle >= self.accept_from:
+            self.last_taken = self.cycle
+        self.words.append((1, 1, start, last, data))
+        return self.cycle - 1
+
+    def raw(self, data, start=0, last=0):
+        """Send a video beat in this cycle, whatever the rate."""
+        self.words.append((1, 1, start, last, data))
+        return self.cycle - 1
+
+    def line(self, value, start=True, beats=192, too_soon=()):
+        """Send a line of one value, with a junk beat in the cycle after each beat in too_soon."""
         data = dbf.pack_video([value] * 4, value, value)
         for b in range(beats):
-            self.words.append((1, 1, int(start and b == 0), int(b == beats - 1), data))
-        return len(self.words) - 1
+            end = self.video(data, int(start and b == 0), int(b == beats - 1))
+            if b in too_soon:
+                self.raw(dbf.pack_video([1023 - value] * 4, 0, 0), last=1)
+        return end
 
 
 def check_status():
@@ -159,7 +189,7 @@ def check_status():
     stimulus.idle(2)
 
     # Extra line before the first start of frame
-    stimulus.words.append((1, 1, 0, 1, 0))
+    stimulus.raw(0, last=1)
     stimulus.write(0x13, 1)
     first_end = stimulus.line(300)
     stimulus.write(0x11, 17)
@@ -199,17 +229,93 @@ def check_reset_path():
     # Two-cycle reset, a one-beat frame in R+1 and a start of frame in R+2
     stimulus.reset(2)
     stimulus.idle(1)
-    stimulus.line(100, beats=1)
+    ignored = stimulus.line(100, beats=1)
+    first = stimulus.line(200) - dbf.BEAT_SPACING * (dbf.LINE_BEATS - 1)
+    assert first == ignored + 1
+    start = stimulus.cycle + dbf.BEAT_SPACING - 1
     stimulus.line(200)
-    end = stimulus.line(200)
     outputs, model = dbf.simulate(stimulus.words)
-    assert [(status.end, status.count, status.flags) for status in model.statuses] == [(end - 191, 1, 0)]
+    assert [(status.end, status.count, status.flags) for status in model.statuses] == [(start, 1, 0)]
     assert model.statuses[0].histogram == (0, 0, 0, 96)
-    assert [beat.source for beat in outputs] == [end - 190, end - 189, end - 188]
+    assert [beat.source for beat in outputs] == [start + 1, start + 2, start + 3]
+
+
+def check_latency():
+    assert dbf.LATENCY == 15
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.write(0x13, 1)
+
+    # Status packet in E+L+1 to E+L+3, and a frame that ends in E+L+4 still sends one
+    first_end = stimulus.line(300)
+    stimulus.idle_to(first_end + dbf.LATENCY + 4)
+    second_end = stimulus.line(300, beats=1)
+
+    # A frame that ends in E+L+3 sends none
+    stimulus.idle_to(second_end + dbf.LATENCY + 3)
+    stimulus.line(300, beats=1)
+
+    # Reset in F with status beat 0 due in F+2
+    stimulus.idle(40)
+    fourth_end = stimulus.line(300)
+    stimulus.idle_to(fourth_end + dbf.LATENCY - 1)
+    stimulus.reset(2)
+    stimulus.idle(4)
+    outputs, model = dbf.simulate(stimulus.words)
+
+    assert [status.sent for status in model.statuses] == [True, True, False, True]
+    dues = [due for due, _ in model.outputs]
+    expected = [first_end + dbf.LATENCY + i for i in (1, 2, 3)]
+    expected += [second_end + dbf.LATENCY + i for i in (1, 2, 3)]
+    expected += [fourth_end + dbf.LATENCY + 1]
+    assert dues == expected, (dues, expected)
+    assert all(due == beat.source + dbf.LATENCY for due, beat in model.outputs)
+
+
+def check_too_soon():
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.write(0x13, 2)
+
+    # Junk beats after the start of frame, inside line 0 and before line 1
+    stimulus.line(400, too_soon=(0, 90, 191))
+    first_end = stimulus.line(410, start=False)
+
+    # Packet in E+1 is applied and the start of frame in E+2 is taken
+    assert stimulus.write(0x12, 5) == first_end + 1
+    assert stimulus.line(420) == first_end + 2 + dbf.BEAT_SPACING * (dbf.LINE_BEATS - 1)
+    second_end = stimulus.line(430, start=False)
+
+    # A dropped beat does not start the rule, so both extra beats count as extra lines
+    stimulus.idle(1)
+    stimulus.raw(0)
+    stimulus.raw(0, last=1)
+    stimulus.idle(30)
+
+    # A beat right after the end of a frame is too soon rather than an extra line
+    stimulus.line(440)
+    third_end = stimulus.line(450, start=False)
+    stimulus.raw(0, last=1)
+    stimulus.idle(30)
+    stimulus.line(460)
+    stimulus.line(470, start=False)
+    outputs, model = dbf.simulate(stimulus.words)
+
+    too_soon = 1 << dbf.FLAG_BEAT_TOO_SOON
+    statuses = [(status.count, status.flags, status.histogram) for status in model.statuses]
+    assert statuses == [(1, too_soon, (0, 0, 0, 192)),
+                        (2, 0, (0, 0, 0, 192)),
+                        (3, 1 << dbf.FLAG_EXTRA_LINE, (0, 0, 0, 192)),
+                        (4, too_soon, (0, 0, 0, 192))], statuses
+    assert len(model.too_soon) == 4 and model.too_soon[-1] == third_end + 1
+    assert model.shadow.strength == 5
+    assert len(outputs) == 12
 
 
 CHECKS = [check_reciprocal, check_dither, check_filter, check_classes, check_window,
-          check_status, check_reset_path]
+          check_status, check_reset_path, check_latency, check_too_soon]
 
 
 def main():

@@ -1,0 +1,83 @@
+// Tap window
+module dbf_window
+  import dbf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              advance,
+  input  logic [8:0][3:0][9:0]              luma_lead,
+  input  logic [1:0]                        luma_lead_class,
+  input  logic [8:0][1:0][9:0]              chroma_lead,
+  input  logic [1:0]                        chroma_lead_class,
+  output logic [BEAT_PIXELS-1:0][32:0][9:0] luma_taps,
+  output logic [BEAT_PIXELS-1:0][1:0]       luma_class,
+  output logic [32:0][9:0]                  cb_taps,
+  output logic [32:0][9:0]                  cr_taps,
+  output logic [1:0]                        chroma_class
+);
+
+  localparam int CENTRE_ROW = 4;
+  localparam int CENTRE_STAGES = 17;
+  localparam int CLASS_STAGES = 9;
+
+  // Check the beat width
+  if (BEAT_PIXELS != 4) begin : g_beat_check
+    $error("dbf_window takes four luma samples a beat");
+  end
+
+  // Delay lines and taps of each row
+  for (genvar row = 0; row < 9; row++) begin : g_row
+    localparam int REACH = (row < CENTRE_ROW) ? CENTRE_ROW - row : row - CENTRE_ROW;
+    localparam int STAGES = (row == CENTRE_ROW) ? CENTRE_STAGES : 4 * REACH + 1;
+
+    logic [STAGES-1:0][3:0][9:0] luma_line;
+    logic [STAGES-1:0][1:0][9:0] chroma_line;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        luma_line <= {luma_line[STAGES-2:0], luma_lead[row]};
+        chroma_line <= {chroma_line[STAGES-2:0], chroma_lead[row]};
+      end
+    end
+
+    if (row == CENTRE_ROW) begin : g_centre
+      for (genvar tap = 0; tap < 9; tap++) begin : g_tap
+        for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_lane
+          assign luma_taps[lane][tap] = luma_line[16 - 2 * tap][lane];
+        end
+        assign cb_taps[tap] = chroma_line[16 - 2 * tap][0];
+        assign cr_taps[tap] = chroma_line[16 - 2 * tap][1];
+      end
+    end else begin : g_side
+      localparam int BASE = (row < CENTRE_ROW) ? 9 + 3 * row : 6 + 3 * row;
+
+      for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_lane
+        assign luma_taps[lane][BASE] = luma_line[4 * REACH][lane];
+        assign luma_taps[lane][BASE + 1] = luma_line[2 * REACH][lane];
+        assign luma_taps[lane][BASE + 2] = luma_line[0][lane];
+      end
+      assign cb_taps[BASE] = chroma_line[4 * REACH][0];
+      assign cb_taps[BASE + 1] = chroma_line[2 * REACH][0];
+      assign cb_taps[BASE + 2] = chroma_line[0][0];
+      assign cr_taps[BASE] = chroma_line[4 * REACH][1];
+      assign cr_taps[BASE + 1] = chroma_line[2 * REACH][1];
+      assign cr_taps[BASE + 2] = chroma_line[0][1];
+    end
+  end
+
+  // Centre classes
+  logic [CLASS_STAGES-1:0][1:0] luma_class_line;
+  logic [CLASS_STAGES-1:0][1:0] chroma_class_line;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      luma_class_line <= {luma_class_line[CLASS_STAGES-2:0], luma_lead_class};
+      chroma_class_line <= {chroma_class_line[CLASS_STAGES-2:0], chroma_lead_class};
+    end
+  end
+
+  for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_class
+    assign luma_class[lane] = luma_class_line[CLASS_STAGES-1];
+  end
+  assign chroma_class = chroma_class_line[CLASS_STAGES-1];
+
+endmodule
