@@ -8,7 +8,11 @@ describes the result. Findings R1 to R11 come from the review of the plan, and
 S1 from the second review.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
-tests/cases/ written by model/gen_cases.py) or runs of the flow. Their results
+tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
+testbench runs (``workload``, ``frames``, ``errors``, ``reset``, ``gaps``,
+``noconfig`` and ``classes``) all pass on the RTL at commit 8dc325b, in the
+sign-off command's design and bench checks: 10 of 10 bench items, a latency
+of 15 cycles, 384 line cycles and 2 luma lanes. The results of the flow runs
 are recorded in runs/. A status of "not yet run" means that the covering run
 has not been made on this design.
 
@@ -37,7 +41,7 @@ has not been made on this design.
      - testbench runs ``frames`` (packet in the first cycles of blanking,
        minimum blanking) and ``workload`` (latency on every beat, first and
        last lines included)
-     - not yet run
+     - passed on the RTL
    * - R2
      - Clock gates closed in blanking hid the synchronous reset. After a reset
        in blanking the configuration registers kept the old tables and
@@ -48,7 +52,7 @@ has not been made on this design.
      - testbench run ``reset`` (reset in blanking and mid-frame at the minimum
        length, then a frame checked with reset defaults), and gate-level
        simulation from random start states in sign-off
-     - not yet run
+     - testbench passed on the RTL, gate-level simulation not yet run
    * - R3
      - Reset tables with only entry 0 set were no pass-through. A centre of
        512 with one tap at 515 gave 513.
@@ -57,7 +61,7 @@ has not been made on this design.
        unchanged.
      - testbench run ``noconfig`` (a frame after reset with no configuration
        equals the input's output columns)
-     - not yet run
+     - passed on the RTL
    * - R4
      - The stage budget assumed 70 ps for a flop. An LVT scan flop at SS takes
        100 to 120 ps for clock to output and setup, so lane stages filled to
@@ -67,7 +71,8 @@ has not been made on this design.
        in this design.
      - first placed timing at SS with scan flops, clock gates, OCV and
        uncertainty (runs/)
-     - not yet run
+     - met after placement on ideal clocks, WNS +7.5 ps and TNS 0 at SS
+       (runs/first_placement.rst), not yet run with the clock tree
    * - R5
      - Stage balance was measured over the lane only. The fixed-latency path
        also held unpacking, window and port stages of 120 to 245 ps against
@@ -85,12 +90,12 @@ has not been made on this design.
        lines in eight.
      - serious
      - The macro read data is registered at the macro and then loaded into a
-       word register for each stream (17 streams, about 4,200 bits), counted
+       word register for each stream (17 streams, about 3,600 bits), counted
        in the cell budget.
      - testbench runs ``workload`` and ``frames`` at full rate over more than
        64 lines, so every macro-to-row rotation and chroma pairing occurs, with
        the RTL assertions on macro accesses
-     - not yet run
+     - passed on the RTL
    * - R7
      - Macro clock pins 30 to 70 ps early broke the 60 ps skew target. At
        30 ps early (about 17 ps at FF) hold into the macros missed by about
@@ -101,7 +106,8 @@ has not been made on this design.
        cell budget.
      - clock report over every sink at every corner (``make signoff``, after
        the clock tree is built), and hold at FF in sign-off
-     - not yet run (needs the clock tree)
+     - not yet run (needs the clock tree), hold at FF before the tree was
+       -6.4 ps (runs/first_placement.rst)
    * - R8
      - One feed point per 50 um bump gave about 2.7% drop at the block's
        average 1.7 W/mm2 and about 4.8% over the lanes at 2.9 W/mm2, against
@@ -117,19 +123,21 @@ has not been made on this design.
        for the source rate, where a 192-beat line takes 384 cycles.
      - moderate
      - ``LUMA_LANES`` takes 2 or 4 only, and at 2 the source sends at most one
-       beat in any two cycles.
+       beat in any two cycles. A video beat in the cycle after a taken one is
+       dropped and flagged. By the rule the first synthesis chose 2 lanes,
+       which are built.
      - first synthesis cell count and the lane choice (runs/)
-     - not yet run
+     - done, two lanes, with the count recorded in runs/first_placement.rst
    * - R10
      - The cell estimate of 86,000 counted synthesized cells. With the clock
        tree, repair, scan-shift hold and SRAM input hold cells, the placed
        count came to 99,000 to 112,000.
      - moderate
-     - Budgets are placed counts, about 9,000 cells for each lane and about
-       85,000 in all at 4 lanes.
+     - Budgets are placed counts. The specification gives the synthesized
+       count of each unit at 2 lanes and the placed estimate of about 103,500.
      - first synthesis cell count by unit, and the placed count in the first
        placed timing (runs/)
-     - not yet run
+     - recorded in runs/first_placement.rst
    * - R11
      - The classifier read the line above line 0 from words that had not been
        written, giving X classes after reset and stale classes later.
@@ -138,19 +146,22 @@ has not been made on this design.
        read.
      - testbench run ``classes`` (first frame after reset against the model),
        and gate-level simulation from random start states in sign-off
-     - not yet run
+     - testbench passed on the RTL, gate-level simulation not yet run
    * - S1
      - New settings reach the last output pixels of the previous frame. With
-       L = 14, a frame's last beat is on the pins in cycle 0, a one-beat
+       L = 15, a frame's last beat is on the pins in cycle 0, a one-beat
        packet that changes the dither strength in cycle 1 and the next start
-       of frame in cycle 2. With a single copy loaded at start of frame, the
-       frame's last beats would be filtered and dithered with the new
-       settings.
+       of frame in cycle 2. A single copy loaded at start of frame, in cycle
+       4, would filter the frame's last beat with the new tables in cycles 5
+       and 6 and dither the beats still in the pipeline with the new
+       strength.
      - serious
      - The shadow copy loads the frame set at start of frame. The lane tables
-       switch when the start-of-frame beat reaches the lanes, and the dither
-       strength when it reaches the output stage. The classifier settings and
-       ``frame_lines`` take effect from line 0 of the new frame.
+       switch when the start-of-frame beat reaches the window in cycle 7,
+       after both lane passes of the last beat, and the dither strength when
+       it reaches stage 13 in cycle 15, after the last output beat was formed
+       in cycles 13 and 14. The classifier settings and ``frame_lines`` take
+       effect from line 0 of the new frame.
      - testbench run ``frames``, which contains exactly this case and a
        back-to-back frame with a packet between lines of the earlier frame
-     - not yet run
+     - passed on the RTL
