@@ -373,6 +373,17 @@ def frames():
     stimulus.frame(small, 2)
     assert stimulus.words[end + 2][2] & dbf.USER_START
     stimulus.idle(25)
+
+    # Packet open across a start of frame
+    # Its beats inside line 0 still reach the shadow copy and take effect at the next frame.
+    stimulus.packet(settings(rng, thresholds=(2, 7, 30), count=3, lines=2), close=False)
+    stimulus.line(small, 0, beats=50, last=False)
+    stimulus.packet(settings(rng, thresholds=(6, 14, 45), count=2, lines=1))
+    stimulus.line(small, 0, first=50)
+    stimulus.line(small, 1)
+    stimulus.idle(25)
+    stimulus.frame(small, 1)
+    stimulus.idle(25)
     return stimulus
 
 
@@ -463,6 +474,39 @@ def errors():
     stimulus.line(picture, 67, beats=120, last=False)
 
     # Frame Y starts inside line 67
+    stimulus.frame(small, 2)
+    stimulus.idle(25)
+
+    # End frames in the last cycle of the status hold and in the first cycle after it
+    stimulus.packet(settings(rng, lines=1))
+    stimulus.idle(5)
+    for distance in (dbf.LATENCY + 3, dbf.LATENCY + 4):
+        end = stimulus.line(small, 0, beats=1)
+        stimulus.idle(end + distance - stimulus.cycle)
+        assert stimulus.line(small, 0, beats=1) == end + distance
+        stimulus.idle(30)
+
+    # Short line pairs after pauses of 2 to 12 cycles
+    # Line 1 classifies against word 0 of line 0, which may still wait for its full write.
+    # The flat level alternates from frame to frame, so a stale word changes the counts.
+    stimulus.packet(settings(rng, thresholds=(4, 16, 40), count=4, lines=2))
+    stimulus.idle(5)
+    for pause in range(2, 13):
+        level = 900 if pause % 2 else 100
+        flat_lines = Picture(np.full((2, dbf.COLUMNS), level), np.full((1, dbf.COLUMNS // 2), 300),
+                             np.full((1, dbf.COLUMNS // 2), 700))
+        end = stimulus.line(flat_lines, 0, beats=6)
+        stimulus.idle(end + pause - stimulus.cycle)
+        stimulus.line(flat_lines, 1, beats=6)
+        stimulus.idle(30)
+
+    # Packet that starts inside a line stays dropped after the line closes
+    stimulus.line(small, 0)
+    stimulus.line(small, 1, beats=60, last=False)
+    stimulus.packet(settings(rng, count=9), close=False)
+    stimulus.line(small, 1, first=60)
+    stimulus.packet(settings(rng, thresholds=(1, 3, 7), count=1, lines=1))
+    stimulus.idle(10)
     stimulus.frame(small, 2)
     stimulus.idle(25)
     return stimulus

@@ -39,6 +39,20 @@ total                          138,033   53,613
 The RTL then moved to two luma lanes. The last run below is of that netlist:
 89,857 cells, 21,709 of them registers, 10.2% SLVT.
 
+Lane count
+----------
+
+The sizing rule keeps four luma lanes unless the placed count at two lanes
+lies nearer 80,000. The four-lane build placed at about 139,000 cells, taps
+included, before the clock tree and hold repair. The two-lane estimate from
+the four-lane synthesis of 120,753 cells, less two luma lanes and one chroma
+lane of about 10,000 cells each, was about 91,000 synthesized and 103,000
+placed.
+Two lanes lie nearer 80,000, so ``LUMA_LANES`` was set to 2 and the two-lane
+build was placed to confirm it (99,403 placed cells, about 103,500 with tree
+and hold cells). The four-lane count is also above the size at which the
+sign-off command fits this machine (about 110,000 synthesized cells).
+
 Outline
 -------
 

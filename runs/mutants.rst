@@ -1,0 +1,48 @@
+Mutation runs
+=============
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 more in control logic, and runs the seven testbench runs on each. Both
+runs below drew the same mutants.
+
+=====================  ==========  ==========  ==========  =====================================
+Run                    All (30)    Control     Survivors   Cases
+=====================  ==========  ==========  ==========  =====================================
+cases of 8dc325b       26 caught   16 caught   4           238,661 stimulus cycles
+sharpened cases        29 caught   19 caught   2           242,189 stimulus cycles
+=====================  ==========  ==========  ==========  =====================================
+
+The bars are 26 of 30 and 14 of 20 (``mutants_percent`` and
+``control_mutants_percent``), so both runs pass. Each survivor of the first
+run got a better test, and two of them could then be caught:
+
+* ``dbf_config.sv:94``, ``packet_active`` stuck at 0. The run ``frames`` now
+  leaves a packet open across the start of a line, so that its later beats
+  must still be applied, and the run ``errors`` ends a packet that began
+  inside a line after that line has closed, so that its last beat must stay
+  dropped.
+* ``dbf_linebuf.sv:260``, ``luma_write_busy`` stuck at 1 in the early-write
+  grant. The run ``errors`` now has eleven frames of two 6-beat lines, with 2
+  to 12 idle cycles between the lines and flat levels that alternate between
+  frames, so that a stale word of the line above changes the class counts.
+
+Two survivors change no output under any input:
+
+* ``dbf_frame_ctrl.sv:278``, bit 4 of ``packet_hold - 1`` inverted. The
+  counter is only ever loaded with 18, and only its zero state is used. The
+  mutated counter steps 18, 1, 16, 31, 14, ..., 2, 17, 0, so it also reaches
+  zero after exactly 18 steps and is nonzero before. The run ``errors`` ends
+  frames exactly E+L+3 and E+L+4 cycles after a sent packet, which catches a
+  wrong load value but cannot catch this mutant.
+* ``dbf_dither.sv:92``, the read condition of ``loaded_group`` inverted. The
+  group is used only in the cycle after a read, when the mutated register
+  holds the group of the previous taken beat. A read needs beat j >= 14 with j
+  mod 4 = 2 or 3, and the previous taken beat of the line is then j-1, in the
+  same group of four. Idle cycles do not change the beat index, so gaps cannot
+  separate the two.
+
+Both were also compared cycle by cycle in a scratch copy of the testbench with
+the mutated value checked against the real one wherever it is used: 476
+cycles with a running hold counter and 8,062 group loads, with no difference.
+That comparison and the two small equivalence proofs behind the reasoning
+above were run outside the project and are not part of its checks.
