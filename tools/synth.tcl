@@ -32,9 +32,15 @@ read_lef $platform/lef/fakeram_256x64.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # Keep registers as written so the netlist pairs with the RTL register by register
-set_register_policy keep
+# -unreset lets registers without a reset be copied too; their copies may power up unlike their source.
+set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Copy registers with many readers
+# Stitching adds the scan link as one more reader of each register, so the copies aim at 31 to keep
+# every register at 32 sinks or fewer after placement.
+set_register_copies -max_fanout 31
 
 # Keep unit borders for per-unit counts, optimising across them
 set_keep_hierarchy -all -across
@@ -54,6 +60,22 @@ report_results > $output_dir/results.rpt
 report_cell_usage -flat > $output_dir/cells.rpt
 report_checks -path_count 20 > $output_dir/paths.rpt
 write_netlist -flat -paths $output_dir/$top.v
+write_hints $output_dir/hints
+
+# List each register copy with its source
+set file [open $output_dir/clones.csv w]
+puts $file "copy,source"
+set copies 0
+# Names are written as the flat netlist spells its instances.
+set names [lmap cell [get_cells -hierarchical *_copy*] {string map {/ .} [get_full_name $cell]}]
+foreach cell [lsort -dictionary $names] {
+    if {[regexp {^(.*)_copy[0-9]+(\$_\w+)?$} $cell -> source]} {
+        puts $file "$cell,$source"
+        incr copies
+    }
+}
+close $file
+puts "listed $copies register copies"
 
 # Count cells by unit
 # A unit is the instance path down to its second module instance (u_linebuf/u_window), or to its first

@@ -15,3 +15,7 @@ SIM_RUN = $(SIM) sim
 # Equivalence
 EQUIV = eqcheck
 EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck.sh
+
+# Four-state reset and scan shift simulations
+FOURSTATE_RUN = tools/fourstate.sh
+SCAN_RUN = tools/scan_shift.sh
