@@ -12,13 +12,19 @@ FLOW = flow/$(TOP)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC = constraints/$(TOP)_func.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
-PLACED = $(BUILD)/8_detail_place
+PLACED = $(BUILD)/9_detail_place
+ROUTED = $(BUILD)/13_route_eco
+FINAL_LAYOUT = $(BUILD)/final/$(TOP)
+VIEWS = $(BUILD)/views
+SIGNOFF_OUT = build/signoff/full
+PYTHON_EXE ?= python3
 EARLY = build/signoff/$(TOP).early
 
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: all synth floorplan place picture early check-floorplan equivalence ci clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route final views signoff picture early check-floorplan \
+    equivalence check-route function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,18 +65,97 @@ $(eval $(call stage,2_pins,pins,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_pdn,pdn,$(BUILD)/2_pins.odb))
 $(eval $(call stage,4_scan_swap,scan_swap,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,5_global_place,global_place,$(BUILD)/4_scan_swap.odb))
-$(eval $(call stage,6_scan_stitch,scan_stitch,$(BUILD)/5_global_place.odb))
-$(eval $(call stage,7_repair,repair,$(BUILD)/6_scan_stitch.odb))
-$(eval $(call stage,8_detail_place,detail_place,$(BUILD)/7_repair.odb))
+$(eval $(call stage,6_register_copies,register_copies,$(BUILD)/5_global_place.odb))
+$(eval $(call stage,7_scan_stitch,scan_stitch,$(BUILD)/6_register_copies.odb))
+$(eval $(call stage,8_repair,repair,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,9_detail_place,detail_place,$(BUILD)/8_repair.odb))
+$(eval $(call stage,10_clock_tree,clock_tree,$(BUILD)/9_detail_place.odb))
+$(eval $(call stage,11_global_route,global_route,$(BUILD)/10_clock_tree.odb))
+$(eval $(call stage,12_detail_route,detail_route,$(BUILD)/11_global_route.odb))
+$(eval $(call stage,13_route_eco,route_eco,$(BUILD)/12_detail_route.odb))
 
 $(PLACED).def $(PLACED).v: $(PLACED).odb
+
+$(ROUTED).def $(ROUTED).v: $(ROUTED).odb
+
+# Final layout with fill, its netlist and GDS
+final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
+
+$(STAMPS)/final.sum: $(FLOW)/setup.tcl $(FLOW)/final.tcl $(ROUTED).odb FORCE
+	$(record_inputs)
+
+$(FINAL_LAYOUT).odb: $(STAMPS)/final.sum
+	@mkdir -p $(@D) $(LOGS)
+	@echo "layout: final"
+	@$(PNR_RUN) $(FLOW)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+
+$(FINAL_LAYOUT).def $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).odb
+
+$(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def $(FLOW)/stream_gds.py
+	@echo "stream: $@"
+	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $< $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+	@grep "vias in the GDS" $(LOGS)/stream.log
+
+# Hand-off views, one session a corner
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_tt.spef
+
+$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(FINAL_LAYOUT).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).sdc: $(SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The timing models are written without the port drivers, which would add the driving cell's
+# delay to every arc of the model.
+$(VIEWS)/model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(TOP)_ss.spef: $(FINAL_LAYOUT).odb $(VIEWS)/model.sdc $(FLOW)/views.tcl
+	@echo "views: ss (abstract, model, parasitics)"
+	@CORNERS=ss $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_ss.log 2>&1 || (tail -20 $(LOGS)/views_ss.log; exit 1)
+
+$(VIEWS)/$(TOP)_ff.spef: $(VIEWS)/$(TOP)_ss.spef
+	@echo "views: ff (model, parasitics)"
+	@CORNERS=ff $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_ff.log 2>&1 || (tail -20 $(LOGS)/views_ff.log; exit 1)
+
+$(VIEWS)/$(TOP)_tt.spef: $(VIEWS)/$(TOP)_ff.spef
+	@echo "views: tt (parasitics)"
+	@CORNERS=tt $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_tt.log 2>&1 || (tail -20 $(LOGS)/views_tt.log; exit 1)
+
+# Clean rebuild to GDS, the whole sign-off and the project's own reports
+# The reports run even when the sign-off fails, and the target fails if either does.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) reports || status=1; \
+	exit $$status
 
 floorplan: $(BUILD)/4_scan_swap.odb
 
 place: $(PLACED).odb
 
-# Picture of the placed layout
-picture: doc/layout_placed.png
+clock-tree: $(BUILD)/10_clock_tree.odb
+
+global-route: $(BUILD)/11_global_route.odb
+
+route: $(ROUTED).odb
+
+# Pictures of the placed and the routed layout
+picture: doc/layout_placed.png doc/layout.png
+
+doc/layout.png: $(FINAL_LAYOUT).def $(FLOW)/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_LAYOUT).def IMAGE=$(BUILD)/layout_full.png openroad -exit $(FLOW)/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+	@convert $(BUILD)/layout_full.png -resize 840x -colors 64 $@
 
 doc/layout_placed.png: $(PLACED).def $(FLOW)/picture.tcl
 	@echo "picture: $@"
@@ -91,12 +176,142 @@ check-floorplan: $(PLACED).def
 	    grep FAIL $(LOGS)/check_broken.log | head -3; echo "check-floorplan: the broken layout failed as it must"; \
 	fi
 
-# Equivalence of the placed netlist with the RTL
-equivalence: $(PLACED).v $(NETLIST)
-	@$(EQUIV_RUN) $(BUILD)/equivalence $(PLACED).v $(SYNTH_DIR)/stages $(RTL)
+# Equivalence of the routed netlist with the RTL
+equivalence: $(ROUTED).v $(NETLIST)
+	@$(EQUIV_RUN) $(BUILD)/equivalence $(ROUTED).v $(SYNTH_DIR) $(RTL)
 
-# What CI runs after the testbench
-ci: synth floorplan place early check-floorplan equivalence
+# Slack, router violations and overflow of the routed layout, against the open items
+check-route: $(ROUTED).odb
+	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/route_summary.txt
+
+# Project, design, testbench and mutation checks of the sign-off command
+FUNCTION = build/signoff/$(TOP).function
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(FUNCTION)
+
+# What CI runs
+ci: function synth floorplan place early check-floorplan route check-route equivalence
 
 clean:
 	rm -rf $(BUILD)
+
+# Project reports
+# These cover the targets that the sign-off command does not measure, on the final layout and the
+# parasitics of the sign-off run. LAYOUT=placed runs them on the placed database, on placement estimates.
+LAYOUT = final
+PARASITICS = $(SIGNOFF_OUT)/parasitics
+REPORTS = $(BUILD)/reports
+BAD = $(BUILD)/bad
+REPORT_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(FINAL_LAYOUT))
+BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
+FOURSTATE_DESIGN = $(REPORT_BASE).v
+REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift check-final
+REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
+
+.PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
+
+# Run every report, then list the results
+reports:
+	@mkdir -p $(LOGS); : > $(LOGS)/reports.txt
+	@for target in $(REPORT_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result  $$target" >> $(LOGS)/reports.txt; \
+	done
+	@echo "reports on the $(LAYOUT) layout:"; cat $(LOGS)/reports.txt
+	@! grep -q FAIL $(LOGS)/reports.txt
+
+report-tests: $(REPORT_TESTS)
+
+# Run a check on a bad input, which must fail with the given text
+# expect_failure NAME, COMMAND, TEXT
+define expect_failure
+	@mkdir -p $(LOGS)
+	@echo "$(1): a bad input must fail"
+	@if $(2) > $(LOGS)/$(1).log 2>&1; then echo "$(1): the bad input passed"; exit 1; fi
+	@grep -q "$(3)" $(LOGS)/$(1).log || (tail -5 $(LOGS)/$(1).log; echo "$(1): failed, but not with '$(3)'"; exit 1)
+	@grep -m 3 "$(3)" $(LOGS)/$(1).log; echo "$(1): the bad input failed as it must"
+endef
+
+# Clock insertion and skew, one session a corner
+clock-report:
+	@status=0; for corner in SS TT FF; do \
+	    DEF=$(REPORT_BASE).def CORNER=$$corner SPEF=$(PARASITICS)/$$corner.spef $(PNR_RUN) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# The placed layout has no tree
+test-clock-report:
+	$(call expect_failure,$@,DEF=$(PLACED).def CORNER=SS SPEF=$(PARASITICS)/SS.spef $(PNR_RUN) scripts/clock_report.tcl,no clock tree)
+
+# Stage balance at SS
+stage-balance:
+	@DEF=$(REPORT_BASE).def SPEF=$(BALANCE_SPEF) REPORT=$(REPORTS)/stage_balance.rpt $(PNR_RUN) scripts/stage_balance.tcl
+
+# A register renamed out of the stage map
+test-stage-balance:
+	@mkdir -p $(BAD)
+	@sed 's/u_input\.beat_valid/u_spare.beat_valid/g' $(REPORT_BASE).def > $(BAD)/renamed.def
+	$(call expect_failure,$@,DEF=$(BAD)/renamed.def SPEF=placement $(PNR_RUN) scripts/stage_balance.tcl,unmapped register u_spare)
+
+# Register fanout and the clone list
+fanout-report:
+	@DEF=$(REPORT_BASE).def CLONES=$(REPORTS)/clones.txt REPORT=$(REPORTS)/fanout.rpt $(PNR_RUN) scripts/fanout_report.tcl
+
+# A thousand more loads on the output valid register, more than any register drives
+test-fanout-report:
+	@mkdir -p $(BAD)
+	@awk -v pin='( u_output.m_axis_tvalid$$_DFF_P_ QN )' ' \
+	    /^COMPONENTS [0-9]+ ;/ { \
+	        print "COMPONENTS " $$2 + 1000 " ;"; \
+	        for (i = 1; i <= 1000; i++) print "    - extra_load_" i " NAND2x1_ASAP7_75t_R + PLACED ( 0 0 ) N ;"; \
+	        next \
+	    } \
+	    (at = index($$0, pin)) { \
+	        loads = ""; \
+	        for (i = 1; i <= 1000; i++) loads = loads " ( extra_load_" i " A )"; \
+	        $$0 = substr($$0, 1, at + length(pin) - 1) loads substr($$0, at + length(pin)) \
+	    } \
+	    { print }' $(REPORT_BASE).def > $(BAD)/loaded.def
+	$(call expect_failure,$@,DEF=$(BAD)/loaded.def CLONES=$(BAD)/clones.txt $(PNR_RUN) scripts/fanout_report.tcl,m_axis_tvalid.*drives)
+
+# SLVT share of the netlist
+slvt-share:
+	@tclsh scripts/slvt_share.tcl $(REPORT_BASE).v
+
+# Every cell turned to SLVT
+test-slvt-share:
+	@mkdir -p $(BAD)
+	@sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(R|L) /\1SL /' $(REPORT_BASE).v > $(BAD)/slvt.v
+	$(call expect_failure,$@,tclsh scripts/slvt_share.tcl $(BAD)/slvt.v,FAIL  SLVT)
+
+# Control outputs after reset, four-state, from an unknown start
+fourstate:
+	@$(FOURSTATE_RUN) $(FOURSTATE_DESIGN) $(BUILD)/fourstate
+
+# A netlist whose reset pin reaches nothing
+test-fourstate:
+	@mkdir -p $(BAD)
+	@sed 's/(core_rst_n)/(core_rst_n_open)/g' $(REPORT_BASE).v > $(BAD)/reset_open.v
+	$(call expect_failure,$@,$(FOURSTATE_RUN) $(BAD)/reset_open.v $(BAD)/fourstate,unknown control output)
+
+# Shift through every scan chain
+scan-shift:
+	@$(SCAN_RUN) $(REPORT_BASE).v $(BUILD)/scan_shift
+
+# A netlist with one scan enable tied low
+test-scan-shift:
+	@mkdir -p $(BAD)
+	@awk '!done && /^ *SDFH/ {found = 1} found && !done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' \
+	    $(REPORT_BASE).v > $(BAD)/scan_enable.v
+	$(call expect_failure,$@,$(SCAN_RUN) $(BAD)/scan_enable.v $(BAD)/scan_shift,wrong  FAIL)
+
+# Floorplan, layers and chains on the final layout, with its routing required
+check-final:
+	@DEF=$(REPORT_BASE).def ROUTED=$(if $(filter placed,$(LAYOUT)),0,1) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# A signal wire on M8
+test-check-final:
+	@mkdir -p $(BAD)
+	@awk '/^NETS [0-9]+ ;/ {print "NETS " $$2 + 1 " ;"; print "    - high_wire + ROUTED M8 ( 20000 20000 ) ( 60000 * ) + USE SIGNAL ;"; next} {print}' \
+	    $(REPORT_BASE).def > $(BAD)/high_wire.def
+	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)

@@ -229,13 +229,35 @@ result [expr {[llength $misplaced] == 0}] [format "pins: streams and scan in the
     $band_bottom $band_top [join [lrange $misplaced 0 4] ", "]]
 
 # Check signal wires and the flow's routing layers
+# A via counts on its upper layer. A net of two or more pins without a wire is unrouted.
 set high_wires 0
+set routed 0
+set unrouted {}
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[regexp {^M(\d)} [[$shape getTechLayer] getName] -> level] && $level > $top_signal_layer} {
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+        continue
+    }
+    incr routed
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in $segments} {
+            set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            continue
+        }
+        if {[regexp {^M(\d+)$} [$layer getName] -> level] && $level > $top_signal_layer} {
             incr high_wires
         }
     }
@@ -245,6 +267,14 @@ set layers_ok [expr {[regexp {set signal_layers M\d-M(\d)} $setup_text -> signal
     && [regexp {set clock_layers M\d-M(\d)} $setup_text -> clock_top]
     && $signal_top <= $top_signal_layer && $clock_top <= $top_signal_layer}]
 result [expr {$layers_ok && $high_wires == 0}] "signal routing on M7 and below (flow settings, $high_wires wires above)"
+
+# Require the routing on a routed layout, so that the layer check above has wires to judge
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    result [expr {$routed > 0 && [llength $unrouted] == 0}] \
+        "every signal net routed ($routed routed, [llength $unrouted] unrouted [lrange $unrouted 0 4])"
+} else {
+    puts "note: $routed signal nets carry wires on this layout"
+}
 
 # Return the scan inputs and scan outputs that a net reaches, through buffers and inverters
 proc scan_loads {net} {

@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/dbf_top/setup.tcl
-open_stage 7_repair
+open_stage 8_repair
 
 # Legalize and tidy
 detailed_placement
@@ -35,6 +35,6 @@ dict for {vt count} $counts {
     puts [format "cells %-2s %6d  %4.1f %%" $vt $count [expr {100.0 * $count / $total}]]
 }
 
-write_db $build/8_detail_place.odb
-write_def $build/8_detail_place.def
-write_verilog $build/8_detail_place.v
+write_db $build/9_detail_place.odb
+write_def $build/9_detail_place.def
+write_verilog $build/9_detail_place.v

@@ -111,6 +111,12 @@ foreach inst [concat $luma $chroma [list $dither]] {
     $inst setPlacementStatus FIRM
 }
 
+# Limit the cell density in the band between the luma memory rows
+# Every horizontal route across the luma field runs in this band or on M6 over the memories, and a
+# full band left a few tracks of overflow at global routing.
+set luma_east [expr {2 * $pair_width}]
+create_blockage -region [list 0 $macro_height $luma_east [expr {$die_height - $macro_height}]] -max_density 50
+
 # Cut rows around the memories and place taps
 # A halo of one micron keeps cells clear of the memory pins on M4.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

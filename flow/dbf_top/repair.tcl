@@ -1,7 +1,7 @@
 # Repair after placement
 
 source flow/dbf_top/setup.tcl
-open_stage 6_scan_stitch
+open_stage 7_scan_stitch
 estimate_parasitics -placement
 
 # Buffer long and heavy nets
@@ -9,8 +9,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 
 # Repair setup at the slow corner on ideal clocks
-repair_timing -setup -skip_pin_swap -max_passes 10 -setup_margin 0
+# Copies of gates would add readers to the registers that drive them, which are held to 32 sinks.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_margin 0
 
 report_worst_slack -max
 report_tns
-write_db $build/7_repair.odb
+write_db $build/8_repair.odb

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source flow/dbf_top/setup.tcl
-open_stage 5_global_place
+open_stage 6_register_copies
 
 set block [ord::get_db_block]
 set chain_count 16
@@ -120,4 +120,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-write_db $build/6_scan_stitch.odb
+write_db $build/7_scan_stitch.odb

@@ -8,8 +8,11 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Read timing views at the slow, fast and typical corners
 # The SRAM views exist at the typical corner only, so every corner takes them, with the wider derate of the SDC.
-define_corners ss ff tt
-foreach {corner tag} {ss SS ff FF tt TT} {
+# A session that writes the timing views of one corner names it in CORNERS.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss ff tt}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF SIMPLE AO OA} {
             read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
@@ -34,4 +37,44 @@ proc open_stage {name} {
     read_sdc $sdc
     source $platform/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Report the clock arrival at every register and memory clock pin, at each corner
+# The arrival of a pin is taken midway between its early and late latency, as the port budgets take it.
+proc report_clock_arrival {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    set head "(core_clk ^) r "
+    foreach corner $::corners {
+        set low 1e9
+        set high -1e9
+        set late -1e9
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early latest] != 2} {
+                puts "no clock arrival at [get_full_name $pin]"
+                continue
+            }
+            set arrival [expr {($early + $latest) / 2}]
+            if {$arrival < $low} {
+                set low $arrival
+                set first [get_full_name $pin]
+            }
+            if {$arrival > $high} {
+                set high $arrival
+                set last [get_full_name $pin]
+            }
+            set late [expr {max($late, $latest)}]
+        }
+        puts [format "clock %s: insertion %.1f to %.1f ps (%.1f late), skew %.1f ps, from %s to %s" \
+            $corner $low $high $late [expr {$high - $low}] $first $last]
+    }
 }

@@ -1,0 +1,22 @@
+# Final layout
+
+set ::clock_tree_built 1
+source flow/dbf_top/setup.tcl
+open_stage 13_route_eco
+set_propagated_clock [all_clocks]
+
+# Fill every row gap, with fillers of each threshold to match the implant of the neighbours
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Write the database, the DEF and the netlist without fill
+set final $build/final
+file mkdir $final
+write_db $final/$top.odb
+write_def $final/$top.def
+write_verilog -remove_cells $fillers $final/$top.v
