@@ -14,34 +14,17 @@ link_design $top
 read_sdc $sdc
 source $platform/setRC.tcl
 
-# Size the die for 63% utilization after placement, 2:1 and on the row grid
-# Scan flops, taps and repair buffers add about 16% to the cell area of the netlist. The core fills the
-# die so that the memories sit flush with its edges.
+# Fix the outline at 63% utilization, 2:1 on the row grid
+# The first routed layout held 52,594 um2 of cells, taps and memories on a die of 404.46 x 202.23 um
+# (64.3%). At 63% that needs 83,483 um2, so 757 rows of 0.27 um. The outline is fixed from here on, and
+# the core fills the die so that the memories sit flush with its edges.
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
-set cell_area 0.0
-set memory_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
-    if {[$master isBlock]} {
-        set memory_area [expr {$memory_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set utilization 0.63
-set placed_growth 1.16
 set row_height 0.27
-set core_area [expr {($cell_area * $placed_growth + $memory_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 2) / $row_height))}]
-
-# Keep at least a 28 um band between the two memory rows
-set macro_height 84.0
-set rows [expr {max($rows, int(ceil((2 * $macro_height + 28.0) / $row_height)))}]
+set rows 757
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {2 * $die_height}]
-puts [format "die %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of memories" $die_width $die_height $cell_area $memory_area]
+puts [format "die %.2f x %.2f um" $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -77,6 +60,7 @@ proc by_name {insts} {
 # Place a column of two memories, pins facing east (MY) or west (R0)
 # Each column has one memory flush with the south edge and one with the north edge.
 set macro_width 33.25
+set macro_height 84.0
 set channel 14.0
 proc place_column {south north x orient} {
     global macro_height die_height
