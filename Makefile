@@ -184,11 +184,11 @@ equivalence: $(ROUTED).v $(NETLIST)
 check-route: $(ROUTED).odb
 	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/route_summary.txt
 
-# Project, design, testbench and mutation checks of the sign-off command
+# Project, design, testbench, coverage and mutation checks of the sign-off command
 FUNCTION = build/signoff/$(TOP).function
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(FUNCTION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION)
 
 # What CI runs
 ci: function synth floorplan place early check-floorplan route check-route equivalence

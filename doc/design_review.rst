@@ -13,7 +13,8 @@ testbench runs (``workload``, ``frames``, ``errors``, ``reset``, ``gaps``,
 ``noconfig`` and ``classes``) all pass on the RTL at commit 8dc325b, in the
 sign-off command's design and bench checks: 10 of 10 bench items, a latency
 of 15 cycles, 384 line cycles and 2 luma lanes. The results of the flow runs
-are recorded in runs/. A status of "not yet run" means that the covering run
+are recorded in runs/, the first routed layout in runs/first_route.rst. A
+status of "not yet run" means that the covering run
 has not been made on this design.
 
 .. list-table::
@@ -52,7 +53,8 @@ has not been made on this design.
      - testbench run ``reset`` (reset in blanking and mid-frame at the minimum
        length, then a frame checked with reset defaults), and gate-level
        simulation from random start states in sign-off
-     - testbench passed on the RTL, gate-level simulation not yet run
+     - testbench passed on the RTL; gate-level simulation passed in sign-off
+       on the synthesized and the first routed netlist (14 of 14 runs)
    * - R3
      - Reset tables with only entry 0 set were no pass-through. A centre of
        512 with one tap at 515 gave 513.
@@ -72,7 +74,8 @@ has not been made on this design.
      - first placed timing at SS with scan flops, clock gates, OCV and
        uncertainty (runs/)
      - met after placement on ideal clocks, WNS +7.5 ps and TNS 0 at SS
-       (runs/first_placement.rst), not yet run with the clock tree
+       (runs/first_placement.rst), and in sign-off on the first routed
+       layout, setup +12.1 ps at SS (runs/first_route.rst)
    * - R5
      - Stage balance was measured over the lane only. The fixed-latency path
        also held unpacking, window and port stages of 120 to 245 ps against
@@ -82,7 +85,7 @@ has not been made on this design.
        output registers. No register only carries a net, and the port stages
        carry work.
      - stage-balance report at SS on the routed layout
-     - not yet run (needs the routed layout)
+     - passed on the first routed layout, spread 81.7 ps against 106.3 ps
    * - R6
      - One read register per macro could not serve two streams. Chroma lines
        34 and 38, both tap rows of one output line, sit in macro 0, and the
@@ -106,8 +109,10 @@ has not been made on this design.
        cell budget.
      - clock report over every sink at every corner (``make signoff``, after
        the clock tree is built), and hold at FF in sign-off
-     - not yet run (needs the clock tree), hold at FF before the tree was
-       -6.4 ps (runs/first_placement.rst)
+     - skew 34.9, 30.9 and 33.0 ps at SS, TT and FF over every sink, memory
+       clock pins included, and sign-off hold +8.9 ps at FF on the first
+       routed layout (runs/first_route.rst); insertion at SS is 397.0 ps
+       against 380 ps and is listed in signoff/pending
    * - R8
      - One feed point per 50 um bump gave about 2.7% drop at the block's
        average 1.7 W/mm2 and about 4.8% over the lanes at 2.9 W/mm2, against
@@ -116,7 +121,7 @@ has not been made on this design.
      - Each rail is fed at points on its M9 strap under each 16 um bump, and
        the grid is sized for the density of the lanes.
      - sign-off ``ir`` with the stated sources
-     - not yet run (needs the routed layout)
+     - passed on the first routed layout, VDD 1.38% and VSS 2.42%
    * - R9
      - The lane-count rule could choose 6 lanes, where two luma lanes and one
        chroma lane never get a sample. It could also choose 2 without a rule
@@ -146,7 +151,8 @@ has not been made on this design.
        read.
      - testbench run ``classes`` (first frame after reset against the model),
        and gate-level simulation from random start states in sign-off
-     - testbench passed on the RTL, gate-level simulation not yet run
+     - testbench passed on the RTL; gate-level simulation passed in sign-off
+       on the synthesized and the first routed netlist (14 of 14 runs)
    * - S1
      - New settings reach the last output pixels of the previous frame. With
        L = 15, a frame's last beat is on the pins in cycle 0, a one-beat

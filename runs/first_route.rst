@@ -54,13 +54,13 @@ with the registers. Taking the memory pins off and hanging them on the nearest
 register leaf afterwards, as first tried, put the northern memories up to
 125 ps late.
 
-====================================  =============  ======  ======
-Routed, extracted                     SS             TT      FF
-====================================  =============  ======  ======
-insertion, earliest to latest (ps)    350.0-382.8    265.3-293.9  216.3-244.7
-skew (ps)                             32.8           28.6    28.4
-latest sink with late derate (ps)     410.3          313.9   261.3
-====================================  =============  ======  ======
+====================================  =============  ============  ============
+Routed, extracted                     SS             TT            FF
+====================================  =============  ============  ============
+insertion, earliest to latest (ps)    350.0-382.8    265.3-293.9   216.3-244.7
+skew (ps)                             32.8           28.6          28.4
+latest sink with late derate (ps)     410.3          313.9         261.3
+====================================  =============  ============  ============
 
 Insertion is read midway between the early and late arrival and includes the
 25 to 29 ps of the ``BUFx2`` that the constraints put in front of the clock
@@ -109,7 +109,7 @@ global route, detailed route and ECO       2 min 20 s
 fill, final DEF and GDS                    1 min 30 s
 views and picture                          1 min 20 s
 equivalence, netlist without copies        1 min
-equivalence, layout netlist                13 min (no answer)
+equivalence, layout netlist                under 1 min
 early sign-off                             about 8 min
 =========================================  ==========
 
@@ -117,14 +117,12 @@ Equivalence
 -----------
 
 The netlist without copies was proved equal to the RTL in about a minute. The
-second job, the routed netlist against that netlist, ended without an answer
-after 13 minutes, also with the reset named, because eqcheck drops every hint
-if one register of the golden side is in none of them, and the copies made in
-the layout were in none. The job now writes its hints from the layout netlist.
-On the second build it ended the same way after 8 minutes: eqcheck again used
-no hint, naming a few range-index source registers (``g_tap[10].index_6``
-among them) of the golden side as in no hint, although they keep their names.
-That job is open, so ``make equivalence`` and with it ``make ci`` fail.
+second job, the routed netlist against that netlist, first ended without an
+answer after 13 minutes, because its hints named the copies but not the
+registers they were copied from, and eqcheck then used none of them. With
+each copied register also mapped to itself, and the run started from a reset,
+both jobs proved the routed netlist of the first build, and of the second
+build with the fixed copy step, equal to the RTL in under two minutes each.
 
 Sign-off
 --------
