@@ -358,6 +358,10 @@ sources.VSS = [
     ["M9", 353.000, 23.000],
     ["M9", 353.000, 27.000],
     ["M9", 353.000, 31.000],
+    ["M9", 403.000, 19.000],
+    ["M9", 403.000, 23.000],
+    ["M9", 403.000, 27.000],
+    ["M9", 403.000, 31.000],
     ["M9", 53.000, 69.000],
     ["M9", 53.000, 73.000],
     ["M9", 53.000, 77.000],
@@ -386,6 +390,10 @@ sources.VSS = [
     ["M9", 353.000, 73.000],
     ["M9", 353.000, 77.000],
     ["M9", 353.000, 81.000],
+    ["M9", 403.000, 69.000],
+    ["M9", 403.000, 73.000],
+    ["M9", 403.000, 77.000],
+    ["M9", 403.000, 81.000],
     ["M9", 53.000, 119.000],
     ["M9", 53.000, 123.000],
     ["M9", 53.000, 127.000],
@@ -414,6 +422,10 @@ sources.VSS = [
     ["M9", 353.000, 123.000],
     ["M9", 353.000, 127.000],
     ["M9", 353.000, 131.000],
+    ["M9", 403.000, 119.000],
+    ["M9", 403.000, 123.000],
+    ["M9", 403.000, 127.000],
+    ["M9", 403.000, 131.000],
     ["M9", 53.000, 169.000],
     ["M9", 53.000, 173.000],
     ["M9", 53.000, 177.000],
@@ -442,4 +454,8 @@ sources.VSS = [
     ["M9", 353.000, 173.000],
     ["M9", 353.000, 177.000],
     ["M9", 353.000, 181.000],
+    ["M9", 403.000, 169.000],
+    ["M9", 403.000, 173.000],
+    ["M9", 403.000, 177.000],
+    ["M9", 403.000, 181.000],
 ]
