@@ -61,8 +61,7 @@ Two targets are missed and stand in signoff/pending:
 Sign-off
 --------
 
-The whole run took both modes at SS, TT and FF. These lines of its report
-were in when this record was written::
+The whole run took both modes at SS, TT and FF in 80 minutes. Its report::
 
     PASS  lock         2 of 2 items passed
     PASS  size         2 of 2 items passed
@@ -90,6 +89,13 @@ were in when this record was written::
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
     PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL dbf_top (not signed off): 26 passed; failed: equiv, electrical
 
 The equivalence with the synthesized netlist now holds: its only failed item
 was the open-item row written for the first route, which has been taken off
@@ -97,13 +103,15 @@ signoff/pending. Setup is +10.8 ps at SS and hold +9.2 ps at FF in ``func``;
 ``shift`` has +6.63 ns of setup at SS. The static drop is 1.21% on VDD and
 1.76% on VSS, fed at the 256 and 128 points under the bumps of this die.
 The drc deck ran on 173 of the die's 861 windows, and both drc and lvs took
-the memories as black boxes, as the sign-off command does for this kit.
+the memories as black boxes, as the sign-off command does for this kit. The
+goals hold: 15 cycles of latency with no spread, and 768 lane cycles a line.
+Power on the workload is 163.9 mW at TT, above the plan's estimate of about
+131 mW; the memories' share is only what their views and the configuration
+state. The run wrote its main figures to runs/signoff.csv with ``--record``.
 
 The one new miss is the slew on the scan enable net: 28 pins at SS reach
 384.5 ps against Liberty's 320 ps, on the same net in both modes, because the
 die grew and the scan enable buffer tree was not rebuilt for it. It is listed
-in signoff/pending and needs a repair of that net in the routed ECO.
-
-Not in this record: the ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``routing``, ``goals``, ``faults`` and ``record`` checks were
-still running when it was written.
+in signoff/pending and needs a repair of that net in the routed ECO. The
+pending list now holds the electrical rows and no equivalence row, so the next
+run on this layout should end ``SIGNOFF OPEN``; that run has not been made.
