@@ -71,3 +71,9 @@ max = 0
 figure = "stripe_line_lane_cycles"
 value = "bench_line_cycles * bench_luma_lanes"
 max = 768
+
+# Outline fixed at RTL freeze, 408.78 x 204.39 um at 63% utilization and 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 83550
+max = 83551
