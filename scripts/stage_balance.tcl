@@ -22,6 +22,7 @@ if {$parasitics eq "placement"} {
 }
 set period [get_property [get_clocks core_clk] period]
 set limit [expr {0.15 * $period}]
+set period_s [expr {1e-12 * $period}]
 
 # Sort the register inputs by stage
 puts "sorting registers into stages 1 to $output_stage"
@@ -52,9 +53,10 @@ foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
 }
 puts "stage 3 includes $memory_pins memory input pins"
 
-# Find the worst arrival into each stage
-# The arrival counts from the clock edge at the capturing register, which takes in the skew that the
-# register sees. The input delay of a port path counts in the first stage. Path ends give seconds.
+# Find the least period that each stage needs
+# This is the period less the worst setup slack into the stage: launch clock latency, clock to output,
+# the data path and the setup time, less the capture clock latency with its reconvergence credit, plus
+# the setup uncertainty. The input delay of a port path counts in the first stage. Path ends give seconds.
 set report {}
 set worst_stage ""
 set best_stage ""
@@ -71,7 +73,7 @@ for {set stage 1} {$stage <= $output_stage} {incr stage} {
     set worst ""
     set worst_pin ""
     foreach end $ends {
-        set arrival [expr {1e12 * ([$end data_arrival_time] - [$end target_clk_arrival] + [$end target_clk_time])}]
+        set arrival [expr {1e12 * ($period_s - [$end slack])}]
         if {$worst eq "" || $arrival > $worst} {
             set worst $arrival
             set worst_pin [get_full_name [$end pin]]
@@ -93,8 +95,8 @@ for {set stage 1} {$stage <= $output_stage} {incr stage} {
 
 # Write the table
 set lines {}
-lappend lines "Stage balance at SS in ps, $basis"
-lappend lines [format "%-6s %8s %8s %10s  %s" stage inputs timed "arrival" "worst input"]
+lappend lines "Stage balance at SS in ps, least period a stage needs (period less worst setup slack), $basis"
+lappend lines [format "%-6s %8s %8s %10s  %s" stage inputs timed "period" "worst input"]
 foreach row $report {
     lassign $row stage inputs timed worst pin
     lappend lines [format "%-6s %8d %8d %10.1f  %s" $stage $inputs $timed $worst $pin]
