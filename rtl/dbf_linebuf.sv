@@ -236,7 +236,6 @@ module dbf_linebuf
   logic [LUMA_MACROS-1:0]        luma_read;
   logic [LUMA_MACROS-1:0][7:0]   luma_address;
   logic [LUMA_MACROS-1:0][255:0] luma_rdata;
-  logic [LUMA_MACROS-1:0]        luma_read_done;
   logic                          luma_write_busy;
 
   // Drive the write bus from one register: it holds the full word while one is
@@ -301,26 +300,6 @@ module dbf_linebuf
       .wdata   ({10'd0, luma_write_data}),
       .rdata   (luma_rdata[m])
     );
-  end
-
-  // Luma read registers
-  logic [LUMA_MACROS-1:0][LUMA_BITS-1:0] luma_read_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      luma_read_done <= '0;
-    end else begin
-      luma_read_done <= luma_read;
-    end
-  end
-
-  // Load only after a read, because the macro output is undefined after an idle cycle
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < LUMA_MACROS; m++) begin
-      if (luma_read_done[m]) begin
-        luma_read_data[m] <= luma_rdata[m][LUMA_BITS-1:0];
-      end
-    end
   end
 
   // Chroma stream reads at stage 2
@@ -392,7 +371,6 @@ module dbf_linebuf
   logic [CHROMA_MACROS-1:0]        chroma_we;
   logic [CHROMA_MACROS-1:0][7:0]   chroma_address;
   logic [CHROMA_MACROS-1:0][255:0] chroma_rdata;
-  logic [CHROMA_MACROS-1:0]        chroma_read_done;
 
   always_comb begin
     for (int m = 0; m < CHROMA_MACROS; m++) begin
@@ -415,64 +393,77 @@ module dbf_linebuf
     );
   end
 
-  // Chroma read registers
-  logic [CHROMA_MACROS-1:0][CHROMA_BITS-1:0] chroma_read_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      chroma_read_done <= '0;
-    end else begin
-      chroma_read_done <= chroma_stream_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < CHROMA_MACROS; m++) begin
-      if (chroma_read_done[m]) begin
-        chroma_read_data[m] <= chroma_rdata[m][CHROMA_BITS-1:0];
-      end
-    end
-  end
-
   // Crossbar ports. Rows that load at different phases share a port: luma rows
   // -32, -24, -16 on port 0, rows -8, +16, +24 on port 1, the centre row on port 2,
   // row +8 and the classifier on port 3. Chroma rows -16 to -4 use port 0 and the
   // others port 1. The selects turn with every eighth line.
   localparam int LUMA_PORTS = 4;
   localparam int CHROMA_PORTS = 2;
+  localparam int LUMA_CHANNELS = 2;
+  localparam int CHANNEL_MACROS = LUMA_MACROS / LUMA_CHANNELS;
   localparam logic [ROWS-1:0][1:0] LUMA_PORT = {2'd1, 2'd1, 2'd3, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam logic [ROWS-1:0]      CHROMA_PORT = 8'b1111_0000;
 
-  logic [LUMA_PORTS-1:0][LUMA_MACROS-1:0]     luma_port_next;
+  // Select the macros that the beat at stage 3 has read. A select is high only for a
+  // macro read in the cycle before, because the macro drives X on its read port after
+  // an idle cycle and the crossbar takes the read port directly.
   logic [LUMA_PORTS-1:0][LUMA_MACROS-1:0]     luma_port_select;
-  logic [CHROMA_PORTS-1:0][CHROMA_MACROS-1:0] chroma_port_next;
   logic [CHROMA_PORTS-1:0][CHROMA_MACROS-1:0] chroma_port_select;
   logic [ROWS-1:0][4:0]                       chroma_slot_s3;
 
   always_comb begin
-    luma_port_next = '0;
-    chroma_port_next = '0;
+    luma_port_select = '0;
+    chroma_port_select = '0;
     for (int r = 0; r < ROWS; r++) begin
       chroma_slot_s3[r] = stage_line[3][5:1] + 5'(4 * r);
-      if (stage_phase[3] == LUMA_PHASE[r]) begin
-        luma_port_next[LUMA_PORT[r]] = LUMA_MACROS'(1) << (stage_line[3][5:3] + 3'(r));
+      if (stage_valid[3] && stage_phase[3] == LUMA_PHASE[r]) begin
+        luma_port_select[LUMA_PORT[r]] = LUMA_MACROS'(1) << (stage_line[3][5:3] + 3'(r));
       end
-      if ({stage_word[3][0], stage_phase[3]} == CHROMA_PHASE[r]) begin
-        chroma_port_next[CHROMA_PORT[r]] = CHROMA_MACROS'(1) << chroma_slot_s3[r][4:3];
+      if (stage_valid[3] && {stage_word[3][0], stage_phase[3]} == CHROMA_PHASE[r]) begin
+        chroma_port_select[CHROMA_PORT[r]] = CHROMA_MACROS'(1) << chroma_slot_s3[r][4:3];
       end
     end
     // Give port 3 to the classifier unless row +8 loads in the same cycle
     if (!(stage_valid[3] && stage_phase[3] == 3'd0)) begin
-      luma_port_next[3] = above_select_s4;
+      luma_port_select[3] = above_select_s4;
     end
   end
 
-  always_ff @(posedge clk_buffer) begin
-    luma_port_select <= luma_port_next;
-    chroma_port_select <= chroma_port_next;
+  // Crossbar, first level at stage 4
+  // A luma channel register holds one port's selection among the four macros around
+  // one channel, macros 0 to 3 at the west channel and 4 to 7 at the east one. The
+  // chroma macros share one channel, so their registers hold the whole selection.
+  logic [LUMA_CHANNELS-1:0][LUMA_PORTS-1:0][LUMA_BITS-1:0] luma_channel_next;
+  logic [LUMA_CHANNELS-1:0][LUMA_PORTS-1:0][LUMA_BITS-1:0] luma_channel_port;
+  logic [CHROMA_PORTS-1:0][CHROMA_BITS-1:0]                chroma_channel_next;
+  logic [CHROMA_PORTS-1:0][CHROMA_BITS-1:0]                chroma_channel_port;
+
+  always_comb begin
+    for (int c = 0; c < LUMA_CHANNELS; c++) begin
+      for (int p = 0; p < LUMA_PORTS; p++) begin
+        luma_channel_next[c][p] = '0;
+        for (int k = 0; k < CHANNEL_MACROS; k++) begin
+          luma_channel_next[c][p] = luma_channel_next[c][p]
+                                    | ({LUMA_BITS{luma_port_select[p][CHANNEL_MACROS * c + k]}}
+                                       & luma_rdata[CHANNEL_MACROS * c + k][LUMA_BITS-1:0]);
+        end
+      end
+    end
+    for (int p = 0; p < CHROMA_PORTS; p++) begin
+      chroma_channel_next[p] = '0;
+      for (int m = 0; m < CHROMA_MACROS; m++) begin
+        chroma_channel_next[p] = chroma_channel_next[p]
+                                 | ({CHROMA_BITS{chroma_port_select[p][m]}} & chroma_rdata[m][CHROMA_BITS-1:0]);
+      end
+    end
   end
 
-  // Crossbar at stage 4
+  always_ff @(posedge clk) begin
+    luma_channel_port <= luma_channel_next;
+    chroma_channel_port <= chroma_channel_next;
+  end
+
+  // Crossbar, second level at stage 5
   logic [LUMA_PORTS-1:0][LUMA_BITS-1:0]     luma_port;
   logic [CHROMA_PORTS-1:0][CHROMA_BITS-1:0] chroma_port;
   logic [ROWS-1:0][LUMA_BITS-1:0]           luma_fetch;
@@ -482,16 +473,11 @@ module dbf_linebuf
   always_comb begin
     for (int p = 0; p < LUMA_PORTS; p++) begin
       luma_port[p] = '0;
-      for (int m = 0; m < LUMA_MACROS; m++) begin
-        luma_port[p] = luma_port[p] | ({LUMA_BITS{luma_port_select[p][m]}} & luma_read_data[m]);
+      for (int c = 0; c < LUMA_CHANNELS; c++) begin
+        luma_port[p] = luma_port[p] | luma_channel_port[c][p];
       end
     end
-    for (int p = 0; p < CHROMA_PORTS; p++) begin
-      chroma_port[p] = '0;
-      for (int m = 0; m < CHROMA_MACROS; m++) begin
-        chroma_port[p] = chroma_port[p] | ({CHROMA_BITS{chroma_port_select[p][m]}} & chroma_read_data[m]);
-      end
-    end
+    chroma_port = chroma_channel_port;
     for (int r = 0; r < ROWS; r++) begin
       luma_fetch[r] = luma_port[LUMA_PORT[r]];
       chroma_fetch[r] = chroma_port[CHROMA_PORT[r]];
@@ -621,6 +607,20 @@ module dbf_linebuf
     end
   end
 
+  // Track the reads of the cycle before, which the crossbar selects must follow
+  logic [LUMA_MACROS-1:0]   luma_read_done;
+  logic [CHROMA_MACROS-1:0] chroma_read_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_read_done <= '0;
+      chroma_read_done <= '0;
+    end else begin
+      luma_read_done <= luma_read;
+      chroma_read_done <= chroma_stream_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && !reset_active) begin
       assert (!beat_valid || beat_index == 8'd6 * 8'(beat_word) + 8'(beat_phase));
@@ -632,6 +632,12 @@ module dbf_linebuf
         assert (!(row_start_live && early_grant[m] && row_start_macro == 3'(m)
                   && row_start_address[7:5] == early_address[7:5]
                   && row_start_address[4:0] < early_address[4:0]));
+      end
+      for (int p = 0; p < LUMA_PORTS; p++) begin
+        assert ((luma_port_select[p] & ~luma_read_done) == '0);
+      end
+      for (int p = 0; p < CHROMA_PORTS; p++) begin
+        assert ((chroma_port_select[p] & ~chroma_read_done) == '0);
       end
       for (int m = 0; m < CHROMA_MACROS; m++) begin
         assert ((chroma_hit[m] & (chroma_hit[m] - 8'd1)) == 8'd0);

@@ -48,12 +48,12 @@ map_registers {^u_linebuf\.stage_luma\[\d+\]$} {3 + $i / 40}
 map_registers {^u_linebuf\.stage_chroma\[\d+\]$} {3 + $i / 20}
 
 # Read cycle: stream positions, read flags, dither read and configuration writes
-map_registers {^u_linebuf\.(next_word|next_word_back|next_phase|luma_read_done|chroma_read_done)\[\d+\]$} 3
+map_registers {^u_linebuf\.(next_word|next_word_back|next_phase)\[\d+\]$} 3
 map_registers {^u_dither\.(luma_loaded|chroma_loaded|loaded_group)(\[\d+\])?$} 3
 map_registers {^u_config\.(\w+_shadow|\w+_frame|pattern_low|pattern_write|pattern_address|pattern_data)(\[\d+\])?$} 3
 
-# Read registers in the macro channels and the crossbar selects
-map_registers {^u_linebuf\.(luma_read_data|chroma_read_data|luma_port_select|chroma_port_select|early_collect)\[\d+\]$} 4
+# Crossbar registers in the macro channels
+map_registers {^u_linebuf\.(luma_channel_port|chroma_channel_port|early_collect)\[\d+\]$} 4
 map_registers {^u_dither\.(luma_entry|chroma_entry)\[\d+\]$} 4
 
 # Classifier read of the line above, stage in the name
