@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
 
+# Let the copies join the scan enable net
+unset_dont_touch [get_nets scan_en]
+
 # Leave one reader of each register for its scan link, which is stitched next
 set limit 31
 
@@ -163,4 +166,5 @@ foreach inst $flops {
 puts "shared the readers of $shared registers among their copies, $added copies added"
 
 global_connect
+set_dont_touch [get_nets scan_en]
 write_db $build/6_register_copies.odb

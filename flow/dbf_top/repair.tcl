@@ -4,9 +4,82 @@ source flow/dbf_top/setup.tcl
 open_stage 7_scan_stitch
 estimate_parasitics -placement
 
+# Build the scan enable tree
+# scan_en is a constant in both modes, so no repair sees its slew. Its 25,000 sinks are split by halves
+# along the longer side of their box, and each group gets a buffer at the sink nearest its centre: 32
+# sinks a leaf buffer, then 12 and 8 buffers a level, and one buffer beside the pin drives the top level.
+set block [ord::get_db_block]
+set db [ord::get_db]
+unset_dont_touch [get_nets scan_en]
+set enable_net [$block findNet scan_en]
+set enable_sinks {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend enable_sinks [list $iterm $x $y]
+    }
+}
+puts "scan_en: [llength $enable_sinks] sinks"
+
+proc split_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc drive_groups {groups master level} {
+    global block db
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        set count [llength $group]
+        set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / $count)}]
+        set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / $count)}]
+        set nearest [lindex [lsort -real -index 0 [lmap item $group {
+            list [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] [lindex $item 1] [lindex $item 2]
+        }]] 0]
+        set net [odb::dbNet_create $block scan_enable_${level}_$index]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_${level}_$index]
+        $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+        $buffer setPlacementStatus PLACED
+        foreach item $group {
+            set sink [lindex $item 0]
+            $sink disconnect
+            $sink connect $net
+        }
+        [$buffer findITerm Y] connect $net
+        lappend drivers [list [$buffer findITerm A] [lindex $nearest 1] [lindex $nearest 2]]
+        incr index
+    }
+    puts "scan_en: level $level, [llength $drivers] $master"
+    return $drivers
+}
+
+set leaves [drive_groups [split_groups $enable_sinks 32] BUFx4_ASAP7_75t_R leaf]
+set middle [drive_groups [split_groups $leaves 12] BUFx12f_ASAP7_75t_R middle]
+set upper [drive_groups [split_groups $middle 8] BUFx16f_ASAP7_75t_R upper]
+
+# Drive the top level from a buffer at the sink nearest the pin
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set nearest [lindex [lsort -real -index 0 [lmap item $enable_sinks {
+    list [expr {abs([lindex $item 1] - [$pin_box xMin]) + abs([lindex $item 2] - [$pin_box yMin])}] [lindex $item 1] [lindex $item 2]
+}]] 0]
+set root [drive_groups [list $upper] BUFx16f_ASAP7_75t_R root]
+[$block findInst scan_enable_root_0] setLocation [lindex $nearest 1] [lindex $nearest 2]
+[lindex $root 0 0] connect $enable_net
+global_connect
+set_dont_touch [get_nets scan_enable_*]
+
 # Buffer long and heavy nets
-# scan_en is under case analysis in this mode, so its net is buffered only when asked for.
-repair_design -case_ports
+repair_design
 
 # Repair setup at the slow corner on ideal clocks
 # Copies of gates would add readers to the registers that drive them, which are held to 32 sinks.
