@@ -30,9 +30,10 @@ export THREADS
 all: place
 
 # Record the hash of a target's inputs; the file is rewritten only when they change
+# Paths in the build folder are written relative to it, so that a copied build folder stays current.
 define record_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's| $(BUILD)/| BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
