@@ -159,6 +159,26 @@ if {$idle} {
     puts "note: $idle copies drive one sink or none, which may be only their scan link"
 }
 
+# Count the inverters right behind the registers
+# The scan flops have only an inverted output, so synthesis puts an inverter behind many of them. This
+# is a figure for area and power recovery, not a check.
+set inverters 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {![string match INV* [$master getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(SDFH|DFF)} [[[$driver getInst] getMaster] getName]]} {
+        incr inverters
+    }
+}
+puts [format "note: %d inverters right behind a register output, %.1f%% of %d cells" $inverters \
+    [expr {100.0 * $inverters / $cells}] $cells]
+
 if {$failures} {
     puts "fanout_report: FAIL"
     exit 1
