@@ -33,6 +33,19 @@ Port                  Dir    Bits  Function
 There is no TREADY in either direction. The block accepts every valid input
 beat, and the receiver must accept every output beat.
 
+Clock
+-----
+
+``core_clk`` has a period of 709 ps and enters at the south-west corner. The
+block's clock latency is the delay from the ``core_clk`` pin to the clock pin
+of every register and memory, with the transition that a
+``BUFx2_ASAP7_75t_R`` port driver gives the pin (about 52 ps at SS). The
+driver's own delay lies ahead of the pin and is not part of the latency. The
+latency must be at most 380 ps at SS, and the skew over all sinks at most
+60 ps at every corner. ``scripts/clock_report.tcl`` measures both on the final
+layout with the sign-off extraction, one corner a session and without the
+on-chip-variation derate.
+
 Video stream
 ------------
 

@@ -118,9 +118,24 @@ if {$latest eq ""} {
     puts "clock_report $corner: FAIL"
     exit 1
 }
-set insertion [lindex $latest 0]
-set skew [expr {$insertion - [lindex $earliest 0]}]
-puts "Clock tree at $corner, $basis, [llength $sinks] sinks, $buffers buffers, $gates gates"
+
+# Read the port driver's delay from the launch path of the latest sink
+# The insertion counts from the core_clk pin, with the transition that the port driver gives it. The
+# driver's own delay lies ahead of the pin and is shown apart.
+with_output_to_variable path_text {
+    report_checks -path_delay max -from [dict get $clock_pins [lindex $latest 1]] -format full_clock_expanded -digits 3
+}
+if {![regexp -line {([-\d.]+)\s+([-\d.]+)\s+\^\s+core_clk \(in\)} $path_text -> driver_delay pin_arrival]} {
+    puts "FAIL  cannot read the clock pin's arrival on the launch path of [lindex $latest 1]"
+    puts "clock_report $corner: FAIL"
+    exit 1
+}
+set pin_slew [get_property [get_ports core_clk] slew_max_rise]
+
+set insertion [expr {[lindex $latest 0] - $pin_arrival}]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts "Clock tree at $corner, $basis, [llength $sinks] sinks, $buffers buffers, $gates gates, insertion from the core_clk pin"
+puts [format "port driver %7.1f ps ahead of the pin, not counted, %.1f ps transition at the pin" $pin_arrival $pin_slew]
 puts [format "%-10s %8s %8s  %-5s %s" item ps limit result sink]
 foreach {item value limit sink} [list insertion $insertion $insertion_limit "latest [lindex $latest 1]" \
         skew $skew $skew_limit "earliest [lindex $earliest 1]"] {
@@ -131,8 +146,8 @@ foreach {item value limit sink} [list insertion $insertion $insertion_limit "lat
     puts [format "%-10s %8.1f %8.1f  %-5s %s" $item $value $limit $verdict $sink]
 }
 if {[llength $memory_range]} {
-    puts [format "memories   %8.1f to %.1f ps at %d clock pins" \
-        [tcl::mathfunc::min {*}$memory_range] [tcl::mathfunc::max {*}$memory_range] [llength $memory_range]]
+    puts [format "memories   %8.1f to %.1f ps at %d clock pins" [expr {[tcl::mathfunc::min {*}$memory_range] - $pin_arrival}] \
+        [expr {[tcl::mathfunc::max {*}$memory_range] - $pin_arrival}] [llength $memory_range]]
 }
 if {[llength $sinks] != $clocked} {
     puts "FAIL  core_clk reaches [llength $sinks] of $clocked registers and memories"
