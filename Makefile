@@ -316,3 +316,17 @@ test-check-final:
 	@awk '/^NETS [0-9]+ ;/ {print "NETS " $$2 + 1 " ;"; print "    - high_wire + ROUTED M8 ( 20000 20000 ) ( 60000 * ) + USE SIGNAL ;"; next} {print}' \
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
+
+# Proofs that two surviving mutants change no output, outside CI
+PROOFS = $(BUILD)/proofs
+
+.PHONY: mutant-proofs test-mutant-proofs
+
+mutant-proofs:
+	@proofs/prove_mutant.sh packet_hold rtl/dbf_frame_ctrl.sv proofs/packet_hold.sed $(PROOFS)
+	@proofs/prove_mutant.sh loaded_group rtl/dbf_dither.sv proofs/loaded_group.sed $(PROOFS)
+
+# Mutants of the same lines that do change the outputs
+test-mutant-proofs:
+	$(call expect_failure,$@-packet_hold,proofs/prove_mutant.sh packet_hold rtl/dbf_frame_ctrl.sv proofs/packet_hold_bad.sed $(BAD)/proofs,failed assertion)
+	$(call expect_failure,$@-loaded_group,proofs/prove_mutant.sh loaded_group rtl/dbf_dither.sv proofs/loaded_group_bad.sed $(BAD)/proofs,failed assertion)

@@ -41,8 +41,41 @@ Two survivors change no output under any input:
   same group of four. Idle cycles do not change the beat index, so gaps cannot
   separate the two.
 
-Both were also compared cycle by cycle in a scratch copy of the testbench with
-the mutated value checked against the real one wherever it is used: 476
-cycles with a running hold counter and 8,062 group loads, with no difference.
-That comparison and the two small equivalence proofs behind the reasoning
-above were run outside the project and are not part of its checks.
+You can rerun both claims with ``make mutant-proofs``, which is not part of
+CI and takes about 3 minutes. It applies each mutation with sed to a copy of
+the module in the build folder (the edits are in proofs/) and proves with the
+SBY flow and ABC's PDR engine that the copy and the design drive equal values
+on every output port in every cycle after the first, for any inputs. Both
+proofs are unbounded. The frame control is compared whole. The dither unit is
+compared with its beats taken from the real frame control, and with the
+pattern memory replaced by free read data that the two copies share. The same
+proof checks that both copies give the memory equal inputs in every cycle, so
+equal read data stands for equal contents. Reset is asserted in the first
+cycle and is free after it, and the dither proof has separate frame and
+dither resets.
+
+``make test-mutant-proofs`` runs the same harnesses on two mutants of the
+same lines that do change the outputs (bit 0 of the decrement inverted, and
+the group of the current beat loaded instead of the next one). Each must fail
+with a counterexample, and the target takes about 12 seconds.
+
+=====================================  =======================  ====================  ===========
+Mutant                                 Target                   Result                Time
+=====================================  =======================  ====================  ===========
+``dbf_frame_ctrl.sv:278``, bit 4       ``mutant-proofs``        proved                46 to 92 s
+``dbf_dither.sv:92``, read condition   ``mutant-proofs``        proved                125 to 163 s
+``dbf_frame_ctrl.sv:278``, bit 0       ``test-mutant-proofs``   fails in 12 to 20     6 s
+``dbf_dither.sv:92``, current group    ``test-mutant-proofs``   fails in 173 to 261   5 to 6 s
+=====================================  =======================  ====================  ===========
+
+The figures are from three or four runs on this machine. The failing cases
+give the length of the counterexample in cycles, which changes from run to run.
+
+Both copies start with every register at zero, except the mutated register,
+which starts at any value in each copy. Reset clears every control register
+in the first cycle, and the registers without reset hold only pixel and
+dither data, so any other common start state would change both copies alike.
+That step and the counter sequence and beat groups above, which explain why
+the proofs pass, are reasoning. The earlier comparison in a scratch copy of
+the testbench (476 cycles with a running hold counter and 8,062 group loads,
+with no difference) was not kept.
