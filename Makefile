@@ -97,47 +97,15 @@ $(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def $(FLOW)/stream_gds.py
 	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $< $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
 	@grep "vias in the GDS" $(LOGS)/stream.log
 
-# Hand-off views, one session a corner
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP)_tt.spef
-
-$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(TOP).v: $(FINAL_LAYOUT).v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(TOP).sdc: $(SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The timing models are written without the port drivers, which would add the driving cell's
-# delay to every arc of the model.
-$(VIEWS)/model.sdc: $(SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(VIEWS)/$(TOP)_ss.spef: $(FINAL_LAYOUT).odb $(VIEWS)/model.sdc $(FLOW)/views.tcl
-	@echo "views: ss (abstract, model, parasitics)"
-	@CORNERS=ss $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_ss.log 2>&1 || (tail -20 $(LOGS)/views_ss.log; exit 1)
-
-$(VIEWS)/$(TOP)_ff.spef: $(VIEWS)/$(TOP)_ss.spef
-	@echo "views: ff (model, parasitics)"
-	@CORNERS=ff $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_ff.log 2>&1 || (tail -20 $(LOGS)/views_ff.log; exit 1)
-
-$(VIEWS)/$(TOP)_tt.spef: $(VIEWS)/$(TOP)_ff.spef
-	@echo "views: tt (parasitics)"
-	@CORNERS=tt $(PNR_RUN) $(FLOW)/views.tcl > $(LOGS)/views_tt.log 2>&1 || (tail -20 $(LOGS)/views_tt.log; exit 1)
-
 # Clean rebuild to GDS, the whole sign-off and the project's own reports
-# The reports run even when the sign-off fails, and the target fails if either does.
+# The reports and the views run even when the sign-off fails, and the target fails if any of them does.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) views check-views || status=1; \
 	exit $$status
 
 floorplan: $(BUILD)/4_scan_swap.odb
@@ -316,6 +284,108 @@ test-check-final:
 	@awk '/^NETS [0-9]+ ;/ {print "NETS " $$2 + 1 " ;"; print "    - high_wire + ROUTED M8 ( 20000 20000 ) ( 60000 * ) + USE SIGNAL ;"; next} {print}' \
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
+
+# Hand-off views of the final layout, one timing session a corner
+# They take the parasitics and the GDS of the sign-off run, and the clone list and stage balance of the
+# project reports.
+VIEW_FILES = $(addprefix $(VIEWS)/$(TOP), .gds .v _memories.v .lef _ss.lib _ff.lib _ss.spef _tt.spef _ff.spef \
+    _func.sdc _shift.sdc) $(VIEWS)/clones.txt $(VIEWS)/stage_balance.rpt
+VIEW_SESSION = PARASITICS=$(PARASITICS) $(PNR_RUN)
+
+.PHONY: check-views test-check-views
+
+views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+
+$(VIEWS)/$(TOP).gds: $(FINAL_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(FINAL_LAYOUT).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/clones.txt: $(REPORTS)/clones.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Put the stage definitions of the specification ahead of the measured report
+$(VIEWS)/stage_balance.rpt: $(REPORTS)/stage_balance.rpt doc/specification.rst
+	@mkdir -p $(@D)
+	@awk '/^Pipeline$$/ {on = 1} /^The reciprocal table/ {on = 0} on' doc/specification.rst > $@.new
+	@grep -q "^Stage  Registers" $@.new || (echo "views: no stage table in doc/specification.rst"; exit 1)
+	@cat $< >> $@.new && mv $@.new $@
+	@echo "views: wrote $@"
+
+# spef_view CORNER, SIGN-OFF CORNER
+define spef_view
+$(VIEWS)/$(TOP)_$(1).spef: $(PARASITICS)/$(2).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call spef_view,ss,SS))
+$(eval $(call spef_view,tt,TT))
+$(eval $(call spef_view,ff,FF))
+
+# The timing models are written without the port drivers, which would add the driving cell's
+# delay to every arc of the model.
+$(VIEWS)/model.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_memories.v &: $(FINAL_LAYOUT).odb $(VIEWS)/model.sdc \
+        $(FLOW)/views.tcl $(PARASITICS)/SS.spef
+	@mkdir -p $(LOGS)
+	@echo "views: ss (model, abstract, memories)"
+	@CORNERS=ss $(VIEW_SESSION) $(FLOW)/views.tcl > $(LOGS)/views_ss.log 2>&1 || (tail -20 $(LOGS)/views_ss.log; exit 1)
+
+$(VIEWS)/$(TOP)_ff.lib: $(FINAL_LAYOUT).odb $(VIEWS)/model.sdc $(FLOW)/views.tcl $(PARASITICS)/FF.spef
+	@mkdir -p $(LOGS)
+	@echo "views: ff (model)"
+	@CORNERS=ff $(VIEW_SESSION) $(FLOW)/views.tcl > $(LOGS)/views_ff.log 2>&1 || (tail -20 $(LOGS)/views_ff.log; exit 1)
+
+# Port budgets as numbers, the -max ones from the slow corner and the -min ones from the fast corner
+$(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(FINAL_LAYOUT).odb $(FLOW)/views_sdc.tcl \
+        constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $(VIEWS)/clock_arrival_*.txt
+	@for corner in ss ff; do \
+	    echo "views: $$corner (port budgets)"; \
+	    CORNERS=$$corner $(VIEW_SESSION) $(FLOW)/views_sdc.tcl > $(LOGS)/views_sdc_$$corner.log 2>&1 || \
+	        (tail -20 $(LOGS)/views_sdc_$$corner.log; exit 1) || exit 1; \
+	done
+	@grep -h "^views:" $(LOGS)/views_sdc_ss.log $(LOGS)/views_sdc_ff.log
+
+# Views against the layout, the sign-off run and the flat timing at SS and FF
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --pnr "$(PNR_RUN)" --layout $(FINAL_LAYOUT) \
+    --signoff $(dir $(PARASITICS)) --reports $(REPORTS) --work $(BUILD)/views_check
+
+check-views: views
+	@$(CHECK_VIEWS) $(VIEWS)
+
+# A pin moved along its edge in the abstract, and a setup arc 30 ps shorter in the slow model
+test-check-views: views
+	@rm -rf $(BAD)/views_pin $(BAD)/views_arc
+	@mkdir -p $(BAD)
+	@cp -rs $(abspath $(VIEWS)) $(BAD)/views_pin
+	@rm $(BAD)/views_pin/$(TOP).lef
+	@awk '/^  PIN core_clk$$/ {pin = 1} pin && /^ *RECT / {$$2 += 1; $$4 += 1; $$0 = "        " $$0; pin = 0} {print}' \
+	    $(VIEWS)/$(TOP).lef > $(BAD)/views_pin/$(TOP).lef
+	$(call expect_failure,$@-pin,$(CHECK_VIEWS) $(BAD)/views_pin,FAIL  pin core_clk)
+	@cp -rs $(abspath $(VIEWS)) $(BAD)/views_arc
+	@rm $(BAD)/views_arc/$(TOP)_ss.lib
+	@awk '/^    pin\("core_rst_n"\)/ {pin = 1} /^    }/ {pin = 0} /timing\(\)/ {arc = 0} \
+	    pin && /timing_type : setup_rising/ {arc = 1} arc && /values\(/ {shift = 1} \
+	    shift { \
+	        line = ""; \
+	        while (match($$0, /-?[0-9]+(\.[0-9]+)?/)) { \
+	            line = line substr($$0, 1, RSTART - 1) sprintf("%.2f", substr($$0, RSTART, RLENGTH) - 30); \
+	            $$0 = substr($$0, RSTART + RLENGTH) \
+	        } \
+	        print line $$0; if (!/\\$$/) shift = 0; next \
+	    } \
+	    {print}' $(VIEWS)/$(TOP)_ss.lib > $(BAD)/views_arc/$(TOP)_ss.lib
+	$(call expect_failure,$@-arc,$(CHECK_VIEWS) $(BAD)/views_arc,FAIL  setup core_rst_n)
 
 # Proofs that two surviving mutants change no output, outside CI
 PROOFS = $(BUILD)/proofs

@@ -8,25 +8,129 @@ set corner [lindex $corners 0]
 set views $build/views
 file mkdir $views
 
-# Read the final layout with constraints that leave the port drivers out
-# The model would otherwise count the clock port's driving cell into every arc.
+# Read the final layout and the sign-off parasitics of this corner
 read_db $build/final/$top.odb
+read_spef $::env(PARASITICS)/[string toupper $corner].spef
+
+# Read constraints that leave the port drivers out
+# The model would otherwise count the clock port's driving cell into every arc.
 read_sdc $views/model.sdc
 set_propagated_clock [all_clocks]
-
-# Extract the routed layout and write its parasitics
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
-read_spef -corner $corner $views/${top}_$corner.spef
 report_clock_arrival
 
-# Write the timing model at the slow and fast corners
-if {$corner in {ss ff}} {
-    write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+# Write the timing model
+write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+puts "views: wrote $views/${top}_$corner.lib"
+if {$corner ne "ss"} {
+    exit 0
 }
 
-# Write the abstract once, with the slow corner
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+# Write the abstract with every layer in use blocked
+set raw_lef $views/$top.raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+
+# Collect the supply straps on M8 and M9, where the chip grid joins the block
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set straps [dict create]
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+            set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                format %.3f [expr {double($value) / $units}]
+            }]
+            dict lappend straps $name [list [[$box getTechLayer] getName] $rect]
+        }
+    }
 }
+
+# Rewrite the supply pins as those straps and keep the blockages on M1 to M7 only
+# The bloated abstract blocks M8 and M9 whole and the implant layers too, which would keep the
+# chip grid off the block.
+set die [$block getDieArea]
+set die_rect [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+set channel [open $raw_lef]
+set lines [split [read $channel] \n]
+close $channel
+set output {}
+set section ""
+foreach line $lines {
+    if {[regexp {^  PIN (VDD|VSS)$} $line -> net]} {
+        set section supply
+        lappend output $line "    DIRECTION INOUT ;" "    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;" "    PORT"
+        foreach layer {M8 M9} {
+            lappend output "      LAYER $layer ;"
+            foreach strap [dict get $straps $net] {
+                if {[lindex $strap 0] eq $layer} {
+                    lappend output "        RECT  [lindex $strap 1] ;"
+                }
+            }
+        }
+        lappend output "    END"
+        continue
+    }
+    if {$section eq "supply"} {
+        if {[regexp {^  END (VDD|VSS)$} $line]} {
+            lappend output $line
+            set section ""
+        }
+        continue
+    }
+    if {$line eq "  OBS"} {
+        set section obstruction
+        lappend output $line
+        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+            lappend output "    LAYER $layer ;" "     RECT  $die_rect ;"
+        }
+        continue
+    }
+    if {$section eq "obstruction"} {
+        if {$line eq "  END"} {
+            lappend output $line
+            set section ""
+        }
+        continue
+    }
+    lappend output $line
+}
+set channel [open $views/$top.lef w]
+puts -nonewline $channel [join $output \n]
+close $channel
+file delete $raw_lef
+puts "views: wrote $views/$top.lef"
+
+# Declare the memories as black boxes for the netlist
+set channel [open $views/${top}_memories.v w]
+puts $channel "// Memories of $top, as black boxes"
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories [[$inst getMaster] getName]
+    }
+}
+foreach master [lsort -unique $memories] {
+    set ports [dict create]
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set name [$mterm getName]
+        set bit -1
+        regexp {^(.*)\[(\d+)\]$} $name -> name bit
+        dict update ports $name port {
+            dict set port direction [string tolower [$mterm getIoType]]
+            dict lappend port bits $bit
+        }
+    }
+    puts $channel ""
+    puts $channel "(* blackbox *)"
+    puts $channel "module $master ([join [dict keys $ports] {, }]);"
+    dict for {name port} $ports {
+        set high [tcl::mathfunc::max {*}[dict get $port bits]]
+        set range [expr {$high >= 0 ? "\[$high:0\] " : ""}]
+        puts $channel "  [dict get $port direction] $range$name;"
+    }
+    puts $channel "endmodule"
+}
+close $channel
+puts "views: wrote $views/${top}_memories.v"

@@ -1,0 +1,304 @@
+Lammergeier-DBF integration notes
+=================================
+
+``dbf_top`` is the debanding filter of the main video plane, hardened on ASAP7
+as one flat block of 408.78 x 204.39 um with twelve 256x256 line-buffer
+memories and one 256x64 dither memory. It runs on a single clock,
+``core_clk``, at 709 ps, takes the stream from the scaler at its west
+edge and sends the filtered stream to the blender from its east edge. You place
+it as a hard macro and connect it with the views that ``make views`` writes.
+
+The block is not signed off. The figures below come from the sign-off run of
+the fixed outline (runs/fixed_outline.rst) unless a row names another run, and
+the open items at the end list what is still missed.
+
+Ports and budgets
+-----------------
+
+Every port is synchronous to the rising edge of ``core_clk``. The stream
+formats, the configuration packets and the status packet are given in
+doc/interface.rst. There is no TREADY in either direction: the block takes
+every valid input beat, and the blender must take every output beat.
+
+====================  =====  ====  ===========  ==========================================
+Port                  Dir    Bits  Pins         Function
+====================  =====  ====  ===========  ==========================================
+``core_clk``          in     1     south, M5    core clock, 709 ps
+``core_rst_n``        in     1     south, M5    synchronous reset, active low
+``scan_en``           in     1     south, M5    scan shift enable, 0 in functional mode
+``s_axis_tvalid``     in     1     west, M4     input beat valid
+``s_axis_tdata``      in     64    west, M4     input beat data
+``s_axis_tuser``      in     2     west, M4     start of frame, configuration packet
+``s_axis_tlast``      in     1     west, M4     end of line or packet
+``scan_in``           in     16    west, M4     scan chain inputs
+``m_axis_tvalid``     out    1     east, M4     output beat valid
+``m_axis_tdata``      out    64    east, M4     output beat data
+``m_axis_tuser``      out    2     east, M4     start of frame, status packet
+``m_axis_tlast``      out    1     east, M4     end of line or packet
+``scan_out``          out    16    east, M4     scan chain outputs
+====================  =====  ====  ===========  ==========================================
+
+The west pins lie between y = 86.16 and 118.25 um and the east pins between
+y = 98.26 and 118.25 um, in the band between the two macro rows. The three
+south pins sit at x = 4.0 (``core_clk``), 6.0 (``core_rst_n``) and 8.0 um
+(``scan_en``), at the south-west corner where the chip's clock spine
+arrives. The abstract LEF holds the exact shapes.
+
+Each budget is the time that the neighbour takes of the 709 ps period,
+counted from the mean clock arrival at the block's registers. An input must
+reach its pin by that arrival plus its ``max`` budget, and must not change
+before the arrival itself. An output reaches its pin by the next arrival less
+its ``max`` budget, and does not change before the arrival. The block was
+closed with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
+output, with 21 ps of setup and 8 ps of hold uncertainty and a 5% derate.
+
+====================================  ============  ============  ===========
+Ports                                 func, max     shift, max    min
+====================================  ============  ============  ===========
+``s_axis_*`` (from the scaler)        284 ps        284 ps        0 ps
+``core_rst_n``                        355 ps        355 ps        0 ps
+``m_axis_*`` (to the blender)         355 ps        355 ps        0 ps
+``scan_in``                           284 ps        3,000 ps      0 ps
+``scan_out``                          355 ps        3,000 ps      0 ps
+====================================  ============  ============  ===========
+
+The mean clock arrival at the registers, with the port driver on
+``core_clk``, was 394.7 ps at SS, 301.3 ps at TT and 248.9 ps at FF, and no
+port register lay more than 13.3 ps from it. Every port budget was met in
+both modes at SS and FF. The worst slack over the whole block was 10.8 ps for
+setup at SS and 9.2 ps for hold at FF.
+
+Clock
+-----
+
+The block's clock latency is the delay from the ``core_clk`` pin to the clock
+pin of every register and memory, with the transition that a
+``BUFx2_ASAP7_75t_R`` port driver gives the pin. The driver's own delay lies
+ahead of the pin and is not part of it. Skew is the spread of that latency
+over every sink, the 13 memory clock pins included.
+
+==========  =================  ===========  ========================================
+Corner      Latency, latest    Skew         Run
+==========  =================  ===========  ========================================
+SS          398.5 ps           31.6 ps      latency from runs/clock_tree.rst, skew
+                                            from runs/fixed_outline.rst
+TT          320.9 ps           26.6 ps      runs/fixed_outline.rst, driver included
+FF          267.5 ps           26.8 ps      runs/fixed_outline.rst, driver included
+==========  =================  ===========  ========================================
+
+The SS latency is counted from the pin. The TT and FF latencies were only
+recorded with the port driver's delay included (20.9 ps of the SS figure was
+the driver), so they overstate the latency from the pin by the driver's delay
+at that corner. The limits are 380 ps of latency at SS and 60 ps of skew at
+every corner, and the SS latency misses its limit on this layout (see Open
+items). Your tree must balance the scaler and the blender against the latency
+at each corner. The Liberty models carry it in their clock-tree arcs.
+
+Reset
+-----
+
+``core_rst_n`` is synchronous and active low, and it must be held low for at
+least 2 cycles of a running ``core_clk``. The block registers it at its pin
+and passes it through one more stage, so the logic is in reset from the second
+cycle after the pin is first seen low until the second cycle after it is
+first seen high. If ``core_rst_n`` is first low in cycle F and first high
+again in cycle R, the ports behave as follows.
+
+==========================================  =============================================================
+Ports                                       During and after reset
+==========================================  =============================================================
+``s_axis_*``                                beats from cycle F on have no effect; beats from cycle R+2 on
+                                            are accepted, beats up to R+1 are ignored
+``m_axis_tvalid``                           output and status beats due in cycles F to F+2 still leave; 0
+                                            from cycle F+3 until the first output beat after reset
+``m_axis_tdata``, ``_tuser``, ``_tlast``    0 whenever ``m_axis_tvalid`` is 0
+``scan_en``                                 not affected by reset; must be 0 in functional mode
+``scan_out``                                the last flop of each chain; it carries no functional value
+==========================================  =============================================================
+
+Reset clears the configuration, the frame count, the flags and the
+histogram, and discards every beat and packet in the pipeline. The dither
+pattern memory keeps its contents. doc/interface.rst gives the full cycle
+rules.
+
+Latency and throughput
+----------------------
+
+Output beat k of line y leaves exactly 15 cycles after input beat k+8 of
+line y+32 was on the pins. The latency is the same for every beat, luma and
+chroma alike, so the blender's bypass for the unfiltered stream is a fixed
+delay line of 15 cycles. The testbench measured 15 cycles on every beat of
+every run, with no spread.
+
+The block is built with two luma lanes, so the scaler may send a video beat
+at most every other cycle. A line of 192 beats then takes 384 cycles, which is
+enough for 8K60 and 4K120. A video beat in the cycle after a video beat of the
+same line is dropped and sets the ``beat_too_soon`` flag. Configuration beats
+may arrive in any cycle. The sign-off run's workload measured 384 cycles a
+line and 768 lane cycles, against a limit of 768.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains of 1,546 or 1,547 flops. Each
+chain runs from ``scan_in[i]`` to ``scan_out[i]``. While ``scan_en`` is 1 the
+chains shift, the clock gates are open and the memories' chip enables are held
+low. Shift runs at 100 MHz in the ``shift`` mode, with the budgets above. The
+scan flops (``SDFHx1``) have only an inverted output, so the data inverts
+along a chain. The project's scan shift test derives each chain's order and
+polarity from the final netlist, and it shifted every chain with no wrong
+bit.
+
+``scan_en`` reaches its flops through a buffer tree that misses the slew limit
+at SS (see Open items). The Liberty models are of the functional mode, where
+``scan_en`` is held at 0, so they have no arc on ``scan_en`` and do not model
+shift.
+
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. It carries its
+own grid: rails on M1 and M2, a mesh on M5 and M6 joined to the memories' M4
+pins, and straps on M7. Above them the block has straps of the chip's grid,
+which are its supply pins in the abstract:
+
+=====  ===========  ======  ========  ==========================================
+Layer  Direction    Width   Pitch     Centres
+=====  ===========  ======  ========  ==========================================
+M8     east-west    1.6 um  12.5 um   ``VDD`` at y = 6.2 + 12.5 n um, ``VSS`` at
+                                      y = 3.0 + 12.5 n um
+M9     north-south  1.6 um  12.5 um   ``VDD`` at x = 6.2 + 12.5 n um, ``VSS`` at
+                                      x = 3.0 + 12.5 n um
+=====  ===========  ======  ========  ==========================================
+
+Your M8 and M9 grid must land on these straps at the same pitch and offsets.
+The M9 straps run 9 nm past the north and south edges of the die.
+
+The static drop was analysed at TT with the workload's power, fed only at
+points on the M9 straps under the chip's 16 um bumps, at a 50 um pitch for
+each rail. ``VDD`` bumps start at (25, 25) um and ``VSS`` bumps at (50, 25) um,
+which gave 256 feed points for ``VDD`` and 128 for ``VSS``
+(signoff/dbf_top.toml). The supplies were ideal at those points.
+
+=======  ================  ======  ======================================
+Rail     Drop              Limit   Worst point
+=======  ================  ======  ======================================
+VDD      1.21% (8.5 mV)    3%      clock buffer at (363.2, 203.9) um
+VSS      1.76% (12.3 mV)   3%      clock buffer at (34.9, 204.1) um
+=======  ================  ======  ======================================
+
+The drop in your grid and bumps adds to these figures, so the 3% limit is
+shared between the chip and the block. If your bumps lie elsewhere, the drop
+inside the block changes and must be analysed again.
+
+Power
+-----
+
+Power was measured at TT on the testbench's ``workload`` run (37.45 us at the
+full rate of a beat every other cycle) in the functional mode at 709 ps, with
+the sign-off parasitics.
+
+===================  ==========
+Group                mW
+===================  ==========
+memories             82.7
+sequential cells     46.4
+clock tree           15.0
+combinational cells  19.8
+total                163.9
+leakage, included    1.8
+===================  ==========
+
+The memories' figure is only what their views state, so the total and the IR
+drop are estimates. The activity comes from a run without cell delays, so
+glitch power is left out. Power in the ``shift`` mode was not measured.
+
+Layers
+------
+
+Signals are routed on M2 to M7 (M1 is allowed and carries no signal wire),
+and the abstract blocks M1 to M7 over the whole die. M8 and M9 belong to the
+chip's grid. The block has no signal wire on them, only the supply straps
+above.
+
+Views
+-----
+
+``make views`` writes the views into ``build/dbf_top/views`` from the final
+database (``build/dbf_top/final``) and the outputs of the sign-off run
+(``build/signoff/full``). The timing views are written in sessions that load
+one corner each, because with several corners loaded the fast model takes
+the slow clock-to-output times.
+
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``dbf_top.gds``            the GDS as signed off, with the kit's cells merged
+``dbf_top.lef``            abstract: size, signal pins as placed, ``VDD`` and ``VSS`` as
+                           the M8 and M9 straps, blockages on M1 to M7
+``dbf_top.v``              final routed netlist with the scan chains
+``dbf_top_memories.v``     the two memories declared as black boxes
+``dbf_top_ss.lib``         timing model at SS, written in a session with SS alone
+``dbf_top_ff.lib``         timing model at FF, written in a session with FF alone
+``dbf_top_ss.spef``        parasitics of the sign-off extraction at SS
+``dbf_top_tt.spef``        the same at TT
+``dbf_top_ff.spef``        the same at FF
+``dbf_top_func.sdc``       constraints of the ``func`` mode, port budgets as numbers
+``dbf_top_shift.sdc``      constraints of the ``shift`` mode, port budgets as numbers
+``clones.txt``             every register copy with its source register, its stage and
+                           its sinks
+``stage_balance.rpt``      the stage definitions of the specification and the measured
+                           stage balance at SS
+=========================  ==========================================================
+
+The Liberty models are written from the functional constraints without the
+port drivers, so their arcs hold the block's own clock latency and port
+timing from the pins. Their delays carry no on-chip-variation derate: apply
+your own, as the block was closed with 5% on cells and nets. ASAP7 has one
+set of extraction rules, so the three SPEF files are the same.
+
+The kit ships no layout for its memories, so the GDS holds the 13 memory
+instances as references to empty cells named ``fakeram7_256x256`` and
+``fakeram_256x64``. You must merge the memories' layouts in their place. For
+the same reason the sign-off's DRC and LVS took the memories as black boxes
+with their LEF pins.
+
+The project SDC counts the budgets from a register near the mean clock
+arrival, through a helper of the sign-off tools. The SDC views write them as
+numbers instead, so they read in any session that has the block's netlist:
+each ``-max`` budget is the slow corner's figure and each ``-min`` budget the
+fast corner's, where setup and hold are signed off. Use them at those corners
+only. A number cannot carry the credit for the clock path that the
+reference register shares with the output registers, so at the outputs the
+views are 20.7 ps more pessimistic for setup at SS and 13.7 ps for hold at FF
+than the project SDC, on the final layout of the fixed outline with the
+sign-off parasitics. At the inputs they give the same slack.
+
+``make check-views`` holds the views to the layout. It checks that the GDS,
+netlist and parasitics are the ones that were signed off, that the abstract
+has the die's size, every pin as placed in the final DEF and the supply
+straps, and that the Liberty pins are the netlist's ports. It then times every
+port of the flat layout at SS and FF with the sign-off parasitics, and one
+instance of the model at the same corner, with the same port drivers, loads
+and derates. Setup, hold and clock to output must agree within 3 ps at every
+port. On the fixed outline the largest difference was 2.52 ps, a setup at
+``s_axis_tdata[40]`` at SS, where the model stands for the routed input net by
+its capacitance and so gives the pin a slightly faster transition.
+
+Open items
+----------
+
+These stand in signoff/pending, with the figures of the fixed outline.
+
+==========================  ==================================================================
+Item                        Figure
+==========================  ==================================================================
+clock latency at SS         398.5 ps from the pin against 380 ps (runs/clock_tree.rst), 419.4 ps
+                            with the port driver
+stage balance at SS         133.1 ps between stage 11 (709.0 ps) and stage 4 (575.8 ps)
+                            against 106.3 ps
+scan enable slew at SS      28 pins over the 320 ps limit, worst 384.5 ps, in both modes
+==========================  ==================================================================
+
+The SDC views are pessimistic at the outputs by the figures under Views, and
+shift-mode power has not been measured.
