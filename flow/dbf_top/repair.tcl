@@ -7,7 +7,7 @@ estimate_parasitics -placement
 # Build the scan enable tree
 # scan_en is a constant in both modes, so no repair sees its slew. Its 25,000 sinks are split by halves
 # along the longer side of their box, and each group gets a buffer at the sink nearest its centre: 32
-# sinks a leaf buffer, then 12 and 8 buffers a level, and one buffer beside the pin drives the top level.
+# sinks a leaf buffer, then 12, 8 and 4 buffers a level, and one buffer near the pin drives the top level.
 set block [ord::get_db_block]
 set db [ord::get_db]
 unset_dont_touch [get_nets scan_en]
@@ -66,17 +66,36 @@ proc drive_groups {groups master level} {
 set leaves [drive_groups [split_groups $enable_sinks 32] BUFx4_ASAP7_75t_R leaf]
 set middle [drive_groups [split_groups $leaves 12] BUFx12f_ASAP7_75t_R middle]
 set upper [drive_groups [split_groups $middle 8] BUFx16f_ASAP7_75t_R upper]
+set top [lsort -integer -index 1 [drive_groups [split_groups $upper 4] BUFx16f_ASAP7_75t_R top]]
 
 # Drive the top level from a buffer at the sink nearest the pin
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set nearest [lindex [lsort -real -index 0 [lmap item $enable_sinks {
     list [expr {abs([lindex $item 1] - [$pin_box xMin]) + abs([lindex $item 2] - [$pin_box yMin])}] [lindex $item 1] [lindex $item 2]
 }]] 0]
-set root [drive_groups [list $upper] BUFx16f_ASAP7_75t_R root]
+set root [drive_groups [list [lrange $top 0 0]] BUFx16f_ASAP7_75t_R root]
 [$block findInst scan_enable_root_0] setLocation [lindex $nearest 1] [lindex $nearest 2]
 [lindex $root 0 0] connect $enable_net
+
+# Chain the top level from west to east
+# A single net from the pin to every top buffer spans the die, and its far end read 500 ps of slew at SS
+# on M5 to M7. Each top buffer drives the next one as well as its own group, so no net spans more than
+# about 130 um between buffers.
+set previous ""
+foreach driver $top {
+    set input [lindex $driver 0]
+    if {$previous ne ""} {
+        $input disconnect
+        $input connect [[[$previous getInst] findITerm Y] getNet]
+    }
+    set previous $input
+}
 global_connect
 set_dont_touch [get_nets scan_enable_*]
+
+# Route the top of the tree on M5 to M7
+# On the lower layers a net from the pin to the far quadrants gave over 1 ns of slew.
+set_net_routing -layers M5-M7 [get_nets {scan_enable_root_0 scan_enable_top_*}]
 
 # Buffer long and heavy nets
 repair_design
