@@ -1,8 +1,43 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8dc325b, the last commit that changed rtl/. Later
+The RTL is frozen at commit c22d860, the last commit that changed rtl/. Later
 RTL changes need a reason from a report, a review finding or a failing test.
+It was first frozen at 8dc325b, and the one change since is the crossbar cut
+below.
+
+Crossbar cut at c22d860
+-----------------------
+
+The stage-balance report was the reason. On the routed layout of the fixed
+outline it read 133.1 ps, which counted the capture clock's derate without
+its reconvergence credit. Measured as the least period that each stage needs,
+the same layout read 103.3 ps and the placed layout 139.3 ps, both with stage
+4 as the fastest stage. Stage 4 held only the macro clock to output and the
+read registers, so the spread depended on placement.
+
+The crossbar selects and the first crossbar level moved into stage 4, ahead
+of a register per channel and port (doc/specification.rst, Crossbar). The
+latency stays 15 cycles.
+
+===========================  ===================  ===================
+Placed layout, SS            8dc325b              c22d860
+===========================  ===================  ===================
+stage 4                      562.9 ps             661.4 ps
+stage 5                      620.8 ps             662.4 ps
+slowest stage                702.2 ps (7)         704.9 ps (7)
+spread                       139.3 ps             58.9 ps
+synthesized cells            95,875               88,603
+setup after detail placement +6.9 ps              +4.2 ps
+===========================  ===================  ===================
+
+The seven testbench runs pass with a latency of 15 on every beat, coverage
+reads 98.7% of lines and 97.9% of branches, and the mutation check caught
+29 of 30 and 19 of 20, with the same two survivors as before
+(runs/mutants.rst). The four-lane build was linted but not run.
+
+The first freeze
+----------------
 
 The runs on the first routed layout called for no RTL change:
 
