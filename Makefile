@@ -98,12 +98,13 @@ $(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def $(FLOW)/stream_gds.py
 	@grep "vias in the GDS" $(LOGS)/stream.log
 
 # Clean rebuild to GDS, the whole sign-off and the project's own reports
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
