@@ -5,16 +5,19 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it step by
 step. The plan was then fixed for each finding, and the specification
 describes the result. Findings R1 to R11 come from the review of the plan, and
-S1 from the second review.
+S1 from the second review. Findings C1 to C10 come from the review of the
+crossbar cut at commit c22d860, which splits the crossbar into two levels
+around a register in each macro channel.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
 tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
 testbench runs (``workload``, ``frames``, ``errors``, ``reset``, ``gaps``,
-``noconfig`` and ``classes``) all pass on the RTL at commit 8dc325b, in the
-sign-off command's design and bench checks: 10 of 10 bench items, a latency
-of 15 cycles, 384 line cycles and 2 luma lanes. The results of the flow runs
-are recorded in runs/, the first routed layout in runs/first_route.rst. A
-status of "not yet run" means that the covering run
+``noconfig`` and ``classes``) all pass on the RTL at commit c22d860, where
+they were rerun in the sign-off command's design and bench checks with the RTL
+assertions on and with the coverage and mutation checks passing. They give a
+latency of 15 cycles on every beat, 384 line cycles and 2 luma lanes. The
+results of the flow runs are recorded in runs/, the first routed layout in
+runs/first_route.rst. A status of "not yet run" means that the covering run
 has not been made on this design.
 
 .. list-table::
@@ -171,3 +174,126 @@ has not been made on this design.
      - testbench run ``frames``, which contains exactly this case and a
        back-to-back frame with a packet between lines of the earlier frame
      - passed on the RTL
+   * - C1
+     - A classifier read of an early word that still waits takes the waiting
+       word, but the specification did not say where it enters. Fed into the
+       first crossbar level while the macro's select is also high, it would be
+       ORed with the macro's stale or unknown word.
+     - minor
+     - The macro is read and selected as for any classifier read, and the
+       waiting word replaces the output of port 3 after the second level, at
+       stage 5 (``above_forward_s5`` selects ``early_data``). The
+       specification now says so.
+     - testbench run ``errors``: in its short line pairs, the pair 2 cycles
+       apart has line 1's row -32 read hold off the early write of word 0 of
+       line 0, so line 1's classifier read takes the waiting word, and the
+       status histogram, which a stale word changes, is checked
+     - passed on the RTL at c22d860
+   * - C2
+     - The selects were said to turn every eighth line, luma and chroma alike.
+       A chroma macro holds 8 chroma lines, so the chroma selects turn every
+       16 luma lines, and a select check written from the text fails at
+       line 8.
+     - minor
+     - Reworded: luma selects turn every 8 lines, chroma selects every 16
+       luma lines.
+     - testbench run ``workload``: 136 back-to-back full lines, so every turn
+       of the luma and chroma selects occurs with the select assertion on
+     - passed on the RTL at c22d860
+   * - C3
+     - The stream selects were said to be qualified by the valid bit of the
+       beat at stage 3. Read as any valid beat, a configuration beat between
+       lines would raise a select for a macro that was not read, and its X
+       would reach a channel register.
+     - moderate
+     - The qualifier is ``stage_valid[3]``, which is ``beat_valid`` one cycle
+       later. It also enables the stage-2 reads and is set only for a video
+       beat taken into a line. The specification now says so.
+     - testbench runs ``frames`` (packets between two lines of an open frame
+       and inside line 0) and ``errors`` (too-soon beats dropped after a start
+       of frame, inside a line and at a line start), with the select assertion
+       on
+     - passed on the RTL at c22d860
+   * - C4
+     - The stage budget had no line for stage 4, which starts with the macro's
+       clock to output, about 240 ps with derate, instead of a flop's, and
+       which now also holds the selects and the first crossbar level.
+     - moderate
+     - The specification splits the 661.4 ps that stage 4 needs on the placed
+       layout at SS into about 240 ps of macro clock to output, 21 ps of
+       uncertainty and about 400 ps for the first level, channel wire, setup
+       and skew, with the selects decoded beside the clock to output.
+     - stage-balance report at SS (runs/rtl_freeze.rst)
+     - placed layout at c22d860: stage 4 at 661.4 ps, spread 58.9 ps against
+       106.3 ps; routed layout not yet run
+   * - C5
+     - Stage 3 was said to have no registers, while the selects were formed
+       from the beat at stage 3 and the classifier's read was issued from it.
+       ``scripts/pipeline_stages.tcl`` maps the line buffer's copy of the beat,
+       the classifier's read flag and address, the stream positions and the
+       configuration shadow and frame copies to stage 3.
+     - minor
+     - The pipeline text and table list the stage-3 registers.
+     - stage-balance report, which fails on a register that maps to no stage
+     - ran on the placed layout at c22d860 (runs/rtl_freeze.rst)
+   * - C6
+     - The floorplan named the read registers as critical nets. The cut
+       removed them, and the wide nets are now those of the second crossbar
+       level, from the channel registers to the word registers of every
+       stream.
+     - minor
+     - The floorplan text names the second-level nets.
+     - timing and congestion of the routed layout at c22d860
+     - placed layout at c22d860 with setup +4.2 ps at SS; routed layout not
+       yet run
+   * - C7
+     - The macro pins were said to be on a short edge. The LEF of
+       ``fakeram7_256x256`` puts every signal pin on the 84 um west edge, so a
+       pair laid out for short-edge pins would not face its pins into the
+       channel.
+     - minor
+     - The text now gives the long edge and the pin groups on it. The
+       floorplan script already places the line-buffer macros in R0 and MY
+       with that edge on the channel.
+     - floorplan check (line-buffer macros in R0 or MY, each MY facing an R0
+       across its channel)
+     - passed on the fixed-outline layout (runs/fixed_outline.rst)
+   * - C8
+     - The specification did not say which clock runs the select sources. A
+       select left high on a gated clock while the free-running channel
+       registers go on sampling would pass X in every cycle of blanking.
+     - minor
+     - The stage-3 copy of the beat, the classifier's read flag and its held
+       select run on the buffer clock, and the macros and channel registers
+       on the free-running clock. The buffer gate closes only after the last
+       beat has left the line buffer, with every select at 0. The
+       specification now says so.
+     - testbench runs ``frames`` and ``reset`` (blanking between frames,
+       where the buffer gate closes and opens again, and resets in blanking
+       and mid-frame), with the select assertion on
+     - passed on the RTL at c22d860
+   * - C9
+     - The classifier's word register was counted with the stage-5 word
+       registers. It takes port 3 one cycle after the stream words, so it is
+       a stage-6 register.
+     - minor
+     - The specification places ``above_s6`` and ``above_rest`` of
+       ``dbf_classify`` at stage 6. ``scripts/pipeline_stages.tcl`` already
+       maps them there, so it needs no change.
+     - stage-balance report, by the register names
+     - mapping checked against the RTL
+   * - C10
+     - Four lanes only. A line cut short after 6k+1 beats ends on a phase-0
+       beat. If the next line follows at once, the classifier's read for that
+       beat and the new line's row -32 read address one macro in one cycle
+       when the new line's index mod 8 is 2 or more (within a frame). The
+       stream's address
+       wins, and port 3 gives the classifier row +8's word.
+     - minor (risk)
+     - None in the RTL. The wrong word reaches only a beat whose segment is
+       never completed, so no class or count changes, and the line buffer's
+       read assertion leaves out beat 0 for this case. The specification
+       states that four lanes do not meet the schedule here.
+     - not covered: a test needs a four-lane build and a line of 6k+1 beats
+       followed in the next cycle by a line whose index mod 8 is 2 or more
+     - open, the four-lane build is not tested
