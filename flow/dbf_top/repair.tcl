@@ -47,7 +47,7 @@ proc drive_groups {groups master level} {
             list [expr {abs([lindex $item 1] - $centre_x) + abs([lindex $item 2] - $centre_y)}] [lindex $item 1] [lindex $item 2]
         }]] 0]
         set net [odb::dbNet_create $block scan_enable_${level}_$index]
-        set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_${level}_$index]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] scan_enable_buffer_${level}_$index]
         $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
         $buffer setPlacementStatus PLACED
         foreach item $group {
@@ -74,7 +74,7 @@ set nearest [lindex [lsort -real -index 0 [lmap item $enable_sinks {
     list [expr {abs([lindex $item 1] - [$pin_box xMin]) + abs([lindex $item 2] - [$pin_box yMin])}] [lindex $item 1] [lindex $item 2]
 }]] 0]
 set root [drive_groups [list [lrange $top 0 0]] BUFx16f_ASAP7_75t_R root]
-[$block findInst scan_enable_root_0] setLocation [lindex $nearest 1] [lindex $nearest 2]
+[$block findInst scan_enable_buffer_root_0] setLocation [lindex $nearest 1] [lindex $nearest 2]
 [lindex $root 0 0] connect $enable_net
 
 # Chain the top level from west to east
