@@ -12,6 +12,45 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 unset_dont_touch [get_nets scan_en]
 set enable_net [$block findNet scan_en]
+
+# Give every gate behind an inverter or buffer of scan_en a copy of that cell of its own
+# Synthesis shares one inverter of scan_en among memory wrappers across the die, and its output is a
+# constant that no repair sees. A copy beside each gate joins the tree like any other sink.
+set shared {}
+foreach iterm [$enable_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+        lappend shared $inst
+    }
+}
+set copies 0
+foreach inst $shared {
+    set output [[$inst findITerm Y] getNet]
+    set gates [dict create]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend gates [[$iterm getInst] getName] $iterm
+        }
+    }
+    dict for {name pins} $gates {
+        set location [[$block findInst $name] getLocation]
+        set copy [odb::dbInst_create $block [$inst getMaster] scan_enable_copy_$copies]
+        $copy setLocation {*}$location
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block scan_enable_gate_$copies]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        [$copy findITerm Y] connect $net
+        [$copy findITerm A] connect $enable_net
+        incr copies
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "scan_en: [llength $shared] shared inverters and buffers replaced by $copies copies"
+
 set enable_sinks {}
 foreach iterm [$enable_net getITerms] {
     if {[$iterm isInputSignal]} {
