@@ -7,7 +7,8 @@ step. The plan was then fixed for each finding, and the specification
 describes the result. Findings R1 to R11 come from the review of the plan, and
 S1 from the second review. Findings C1 to C10 come from the review of the
 crossbar cut at commit c22d860, which splits the crossbar into two levels
-around a register in each macro channel.
+around a register in each macro channel. Findings F1 to F3 come from reading
+the landed design after the sign-off run of the fixed outline.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
 tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
