@@ -129,7 +129,8 @@ doc/layout.png: $(FINAL_LAYOUT).def $(FLOW)/picture.tcl
 
 doc/layout_placed.png: $(PLACED).def $(FLOW)/picture.tcl
 	@echo "picture: $@"
-	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED).def IMAGE=$@ openroad -exit $(FLOW)/picture.tcl > $(LOGS)/picture.log 2>&1
+	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED).def IMAGE=$(BUILD)/layout_placed_full.png openroad -exit $(FLOW)/picture.tcl > $(LOGS)/picture.log 2>&1
+	@convert $(BUILD)/layout_placed_full.png -resize 840x -colors 64 $@
 
 # Early sign-off on the placed layout
 early: $(PLACED).def

@@ -226,7 +226,8 @@ has not been made on this design.
        and skew, with the selects decoded beside the clock to output.
      - stage-balance report at SS (runs/rtl_freeze.rst)
      - placed layout at c22d860: stage 4 at 661.4 ps, spread 58.9 ps against
-       106.3 ps; routed layout not yet run
+       106.3 ps; routed release candidate: stage 4 at 627.8 ps, spread
+       70.0 ps (runs/release.rst)
    * - C5
      - Stage 3 was said to have no registers, while the selects were formed
        from the beat at stage 3 and the classifier's read was issued from it.
@@ -298,3 +299,33 @@ has not been made on this design.
      - not covered: a test needs a four-lane build and a line of 6k+1 beats
        followed in the next cycle by a line whose index mod 8 is 2 or more
      - open, the four-lane build is not tested
+   * - F1
+     - runs/mutants.rst argued that two surviving mutants change no output,
+       but the proofs behind it were run outside the project and could not
+       be rerun from the checkout.
+     - minor
+     - ``make mutant-proofs`` applies each mutation to a copy of its module
+       and proves, unbounded, that every output stays equal.
+       ``make test-mutant-proofs`` shows that mutants of the same lines that
+       do change the outputs fail.
+     - ``make mutant-proofs`` and ``make test-mutant-proofs``
+     - both proved in about 3 minutes, both bad mutants failed
+   * - F2
+     - The sign-off power on the workload, 163.9 mW at TT against the plan's
+       131 mW, had no breakdown, which chip integration needs.
+     - minor
+     - The run record gives power by group from the sign-off. On the release
+       candidate: memories 83.6 mW (30.8 mW of it the specification's
+       estimates), registers 44.5 mW, logic 19.9 mW, clock network 14.3 mW,
+       162.4 mW in all.
+     - sign-off ``power`` (runs/release.rst), doc/integration.rst
+     - recorded
+   * - F3
+     - About 11,500 inverters sat right behind the scan flops, which have
+       only an inverted output, about 12% of the cells.
+     - minor
+     - The fanout report counts them. No stage needs the time, so they are
+       left for area and power recovery after the release.
+     - ``make fanout-report``: 9,609 inverters, 9.6% of the logic cells, on
+       the release candidate (runs/release.rst)
+     - recorded, not removed

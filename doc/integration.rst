@@ -8,9 +8,11 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-The block is not signed off. The figures below come from the sign-off run of
-the fixed outline (runs/fixed_outline.rst) unless a row names another run, and
-the open items at the end list what is still missed.
+The block is not yet signed off. The release run (runs/release.rst) rebuilt
+it from a clean checkout at commit 7d41607. Its sign-off ended with
+``SIGNOFF PASS`` and every project report passed on its final layout, but the
+check of the hand-off views failed on one item, so ``make signoff`` failed
+(see Open items). The figures below come from that run.
 
 Ports and budgets
 -----------------
@@ -38,11 +40,11 @@ Port                  Dir    Bits  Pins         Function
 ``scan_out``          out    16    east, M4     scan chain outputs
 ====================  =====  ====  ===========  ==========================================
 
-The west pins lie between y = 86.16 and 118.25 um and the east pins between
-y = 98.26 and 118.25 um, in the band between the two macro rows. The three
-south pins sit at x = 4.0 (``core_clk``), 6.0 (``core_rst_n``) and 8.0 um
-(``scan_en``), at the south-west corner where the chip's clock spine
-arrives. The abstract LEF holds the exact shapes.
+In the release run the west pins lie between y = 86.16 and 118.25 um and the
+east pins between y = 99.22 and 118.25 um, in the band between the two macro
+rows. The three south pins sit at x = 4.0 (``core_clk``), 6.0
+(``core_rst_n``) and 8.0 um (``scan_en``), at the south-west corner where the
+chip's clock spine arrives. The abstract LEF holds the exact shapes.
 
 Each budget is the time that the neighbour takes of the 709 ps period,
 counted from the mean clock arrival at the block's registers. An input must
@@ -62,11 +64,11 @@ Ports                                 func, max     shift, max    min
 ``scan_out``                          355 ps        3,000 ps      0 ps
 ====================================  ============  ============  ===========
 
-The mean clock arrival at the registers, with the port driver on
-``core_clk``, was 394.7 ps at SS, 301.3 ps at TT and 248.9 ps at FF, and no
-port register lay more than 13.3 ps from it. Every port budget was met in
-both modes at SS and FF. The worst slack over the whole block was 10.8 ps for
-setup at SS and 9.2 ps for hold at FF.
+In the release run the mean clock arrival at the registers, with the port
+driver on ``core_clk``, was 317.7 ps at SS, 250.2 ps at TT and 214.7 ps at FF,
+and no port register lay more than 14.0 ps from it. Every port budget was met
+in both modes at SS and FF. The worst slack over the whole block was 21.5 ps
+for setup at SS and 9.7 ps for hold at FF.
 
 Clock
 -----
@@ -77,22 +79,22 @@ pin of every register and memory, with the transition that a
 ahead of the pin and is not part of it. Skew is the spread of that latency
 over every sink, the 13 memory clock pins included.
 
-==========  =================  ===========  ========================================
-Corner      Latency, latest    Skew         Run
-==========  =================  ===========  ========================================
-SS          398.5 ps           31.6 ps      latency from runs/clock_tree.rst, skew
-                                            from runs/fixed_outline.rst
-TT          320.9 ps           26.6 ps      runs/fixed_outline.rst, driver included
-FF          267.5 ps           26.8 ps      runs/fixed_outline.rst, driver included
-==========  =================  ===========  ========================================
+The clock report of the release run (runs/release.rst) counts the latency from
+the pin at every corner, with the sign-off parasitics. The port driver's delay
+is shown beside it and is not part of it.
 
-The SS latency is counted from the pin. The TT and FF latencies were only
-recorded with the port driver's delay included (20.9 ps of the SS figure was
-the driver), so they overstate the latency from the pin by the driver's delay
-at that corner. The limits are 380 ps of latency at SS and 60 ps of skew at
-every corner, and the SS latency misses its limit on this layout (see Open
-items). Your tree must balance the scaler and the blender against the latency
-at each corner. The Liberty models carry it in their clock-tree arcs.
+==========  =================  ===========  ===================
+Corner      Latency, latest    Skew         Port driver
+==========  =================  ===========  ===================
+SS          321.7 ps           35.4 ps      21.2 ps
+TT          255.9 ps           30.7 ps      13.3 ps
+FF          220.8 ps           29.7 ps      9.1 ps
+==========  =================  ===========  ===================
+
+The limits are 380 ps of latency at SS and 60 ps of skew at every corner, and
+the layout meets both. Your tree must balance the scaler and the blender
+against the latency at each corner. The Liberty models carry it in their
+clock-tree arcs.
 
 Reset
 -----
@@ -127,30 +129,33 @@ Latency and throughput
 Output beat k of line y leaves exactly 15 cycles after input beat k+8 of
 line y+32 was on the pins. The latency is the same for every beat, luma and
 chroma alike, so the blender's bypass for the unfiltered stream is a fixed
-delay line of 15 cycles. The testbench measured 15 cycles on every beat of
-every run, with no spread.
+delay line of 15 cycles. In the release run the testbench measured 15 cycles
+on every beat of every run, with no spread.
 
 The block is built with two luma lanes, so the scaler may send a video beat
 at most every other cycle. A line of 192 beats then takes 384 cycles, which is
 enough for 8K60 and 4K120. A video beat in the cycle after a video beat of the
 same line is dropped and sets the ``beat_too_soon`` flag. Configuration beats
-may arrive in any cycle. The sign-off run's workload measured 384 cycles a
+may arrive in any cycle. The release run's workload measured 384 cycles a
 line and 768 lane cycles, against a limit of 768.
 
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains of 1,546 or 1,547 flops. Each
-chain runs from ``scan_in[i]`` to ``scan_out[i]``. While ``scan_en`` is 1 the
-chains shift, the clock gates are open and the memories' chip enables are held
-low. Shift runs at 100 MHz in the ``shift`` mode, with the budgets above. The
-scan flops (``SDFHx1``) have only an inverted output, so the data inverts
-along a chain. The project's scan shift test derives each chain's order and
-polarity from the final netlist, and it shifted every chain with no wrong
-bit.
+Every flop is a scan flop on one of 16 chains of 1,451 or 1,452 flops, 23,230
+in all. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
+``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
+chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
+the budgets above. The scan flops (``SDFHx1``) have only an inverted output,
+so the data inverts along a chain. The project's scan shift test derives
+each chain's order and polarity from the final netlist, and in the release run
+it shifted every chain with no wrong bit.
 
-``scan_en`` reaches its flops through a buffer tree that misses the slew limit
-at SS (see Open items). The Liberty models are of the functional mode, where
+``scan_en`` reaches its flops through a buffer tree that is built after the
+chains are stitched, with its top buffers chained from the pin and routed on
+M5 to M7 (runs/scan_enable.rst). In the release run no pin of the block was
+over the 320 ps slew limit in either mode at any corner, and the worst slew
+at SS was 250.7 ps. The Liberty models are of the functional mode, where
 ``scan_en`` is held at 0, so they have no arc on ``scan_en`` and do not model
 shift.
 
@@ -174,17 +179,17 @@ M9     north-south  1.6 um  12.5 um   ``VDD`` at x = 6.2 + 12.5 n um, ``VSS`` at
 Your M8 and M9 grid must land on these straps at the same pitch and offsets.
 The M9 straps run 9 nm past the north and south edges of the die.
 
-The static drop was analysed at TT with the workload's power, fed only at
-points on the M9 straps under the chip's 16 um bumps, at a 50 um pitch for
-each rail. ``VDD`` bumps start at (25, 25) um and ``VSS`` bumps at (50, 25) um,
-which gave 256 feed points for ``VDD`` and 128 for ``VSS``
-(signoff/dbf_top.toml). The supplies were ideal at those points.
+In the release run the static drop was analysed at TT with the workload's
+power, fed only at points on the M9 straps under the chip's 16 um bumps, at a
+50 um pitch for each rail. ``VDD`` bumps start at (25, 25) um and ``VSS``
+bumps at (50, 25) um, which gave 256 feed points for ``VDD`` and 128 for
+``VSS`` (signoff/dbf_top.toml). The supplies were ideal at those points.
 
 =======  ================  ======  ======================================
 Rail     Drop              Limit   Worst point
 =======  ================  ======  ======================================
-VDD      1.21% (8.5 mV)    3%      clock buffer at (363.2, 203.9) um
-VSS      1.76% (12.3 mV)   3%      clock buffer at (34.9, 204.1) um
+VDD      1.44% (10.1 mV)   3%      clock buffer at (115.5, 80.2) um
+VSS      2.03% (14.2 mV)   3%      clock buffer at (363.3, 130.7) um
 =======  ================  ======  ======================================
 
 The drop in your grid and bumps adds to these figures, so the 3% limit is
@@ -194,19 +199,19 @@ inside the block changes and must be analysed again.
 Power
 -----
 
-Power was measured at TT on the testbench's ``workload`` run (37.45 us at the
-full rate of a beat every other cycle) in the functional mode at 709 ps, with
-the sign-off parasitics.
+Power was measured in the release run at TT on the testbench's ``workload``
+run (37.45 us at the full rate of a beat every other cycle) in the functional
+mode at 709 ps, with the sign-off parasitics.
 
 ===================  ==========
 Group                mW
 ===================  ==========
-memories             82.7
-sequential cells     46.4
-clock tree           15.0
-combinational cells  19.8
-total                163.9
-leakage, included    1.8
+memories             83.6
+sequential cells     44.5
+clock tree           14.3
+combinational cells  19.9
+total                162.4
+leakage, included    1.9
 ===================  ==========
 
 The memories' figure is only what their views state, so the total and the IR
@@ -270,9 +275,8 @@ each ``-max`` budget is the slow corner's figure and each ``-min`` budget the
 fast corner's, where setup and hold are signed off. Use them at those corners
 only. A number cannot carry the credit for the clock path that the
 reference register shares with the output registers, so at the outputs the
-views are 20.7 ps more pessimistic for setup at SS and 13.7 ps for hold at FF
-than the project SDC, on the final layout of the fixed outline with the
-sign-off parasitics. At the inputs they give the same slack.
+views are more pessimistic than the project SDC, for setup at SS and for hold
+at FF. At the inputs they give the same slack.
 
 ``make check-views`` holds the views to the layout. It checks that the GDS,
 netlist and parasitics are the ones that were signed off, that the abstract
@@ -281,24 +285,25 @@ straps, and that the Liberty pins are the netlist's ports. It then times every
 port of the flat layout at SS and FF with the sign-off parasitics, and one
 instance of the model at the same corner, with the same port drivers, loads
 and derates. Setup, hold and clock to output must agree within 3 ps at every
-port. On the fixed outline the largest difference was 2.52 ps, a setup at
-``s_axis_tdata[40]`` at SS, where the model stands for the routed input net by
-its capacitance and so gives the pin a slightly faster transition.
+port. In the release run one group missed this, the setup of the
+``s_axis_*`` inputs at SS. Its worst pin is ``s_axis_tdata[22]``, where the
+model gives -110.80 ps and the flat layout -107.25 ps, so the SS model asks up
+to 3.55 ps less setup at these pins than the layout needs. At FF the same pin
+differed by 2.95 ps, and every other group at either corner by at most
+1.59 ps.
 
 Open items
 ----------
 
-These stand in signoff/pending, with the figures of the fixed outline.
+The release run's sign-off ended with ``SIGNOFF PASS`` and every project
+report passed, but ``make check-views`` failed on one item.
 
-==========================  ==================================================================
-Item                        Figure
-==========================  ==================================================================
-clock latency at SS         398.5 ps from the pin against 380 ps (runs/clock_tree.rst), 419.4 ps
-                            with the port driver
-stage balance at SS         133.1 ps between stage 11 (709.0 ps) and stage 4 (575.8 ps)
-                            against 106.3 ps
-scan enable slew at SS      28 pins over the 320 ps limit, worst 384.5 ps, in both modes
-==========================  ==================================================================
+==============================  ================================================
+Item                            Figure
+==============================  ================================================
+setup of ``s_axis_*`` at SS,    3.55 ps at ``s_axis_tdata[22]`` (model
+SS model against the layout     -110.80 ps, layout -107.25 ps) against 3 ps
+==============================  ================================================
 
-The SDC views are pessimistic at the outputs by the figures under Views, and
-shift-mode power has not been measured.
+Note that the SDC views are pessimistic at the outputs, as described under
+Views, and that power in the ``shift`` mode has not been measured.
