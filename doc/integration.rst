@@ -8,11 +8,11 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-The block is not yet signed off. The release run (runs/release.rst) rebuilt
-it from a clean checkout at commit 7d41607. Its sign-off ended with
-``SIGNOFF PASS`` and every project report passed on its final layout, but the
-check of the hand-off views failed on one item, so ``make signoff`` failed
-(see Open items). The figures below come from that run.
+The release run (runs/release.rst) rebuilt the block from a clean checkout
+at commit 7d41607. The sign-off command gave ``SIGNOFF PASS`` and every
+project report passed on its final layout. The check of the hand-off views
+failed on one item (see Open items), so ``make signoff`` ended with an error
+and the block is not released as 1.0. The figures below come from that run.
 
 Ports and budgets
 -----------------
@@ -305,5 +305,7 @@ setup of ``s_axis_*`` at SS,    3.55 ps at ``s_axis_tdata[22]`` (model
 SS model against the layout     -110.80 ps, layout -107.25 ps) against 3 ps
 ==============================  ================================================
 
-Note that the SDC views are pessimistic at the outputs, as described under
-Views, and that power in the ``shift`` mode has not been measured.
+Until this is resolved, allow 4 ps more setup at the ``s_axis_*`` inputs when
+you time the block by its SS model. Note that the SDC views are pessimistic at
+the outputs, as described under Views, and that power in the ``shift`` mode
+has not been measured.
