@@ -101,8 +101,13 @@ The SS timing model of the hand-off views is 3.55 ps optimistic for the setup
 of ``s_axis_tdata[22]`` against the flat timing of the layout, where the check
 allows 3.0 ps. At FF the same pin differs by 2.95 ps, and every other port
 group at either corner by at most 1.59 ps. The model takes each port's net as
-a lumped capacitance, which was the cause that the first use of the check
-gave for differences of this size. That cause was not confirmed on this pin.
+a lumped capacitance, and this port's net is long: its first cell
+(``rebuffer4110``, a ``BUFx2`` that timing repair put there) lies 83 um from
+the pin, where the first cells of its neighbours ``s_axis_tdata[21]`` and
+``[40]`` lie about 41 um in. The fix is in the flow, not in the check: keep
+a buffer at each input pin, out of the reach of timing repair, so that no
+port net is long. It needs a new layout and a new sign-off run, which were
+not made.
 
 Earlier clean runs
 ------------------
