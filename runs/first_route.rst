@@ -119,7 +119,7 @@ Equivalence
 The netlist without copies was proved equal to the RTL in about a minute. The
 second job, the routed netlist against that netlist, first ended without an
 answer after 13 minutes, because its hints named the copies but not the
-registers they were copied from, and eqcheck then used none of them. With
+registers they were copied from, and the equivalence checker then used none of them. With
 each copied register also mapped to itself, and the run started from a reset,
 both jobs proved the routed netlist of the first build, and of the second
 build with the fixed copy step, equal to the RTL in under two minutes each.
