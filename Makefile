@@ -75,9 +75,11 @@ $(eval $(call stage,11_global_route,global_route,$(BUILD)/10_clock_tree.odb))
 $(eval $(call stage,12_detail_route,detail_route,$(BUILD)/11_global_route.odb))
 $(eval $(call stage,13_route_eco,route_eco,$(BUILD)/12_detail_route.odb))
 
-$(PLACED).def $(PLACED).v: $(PLACED).odb
+# The stage scripts write the DEF and netlist beside the database. The empty recipes make make read their
+# dates again after the stage runs; without one, a GDS stayed older than its new DEF and was not streamed.
+$(PLACED).def $(PLACED).v: $(PLACED).odb ;
 
-$(ROUTED).def $(ROUTED).v: $(ROUTED).odb
+$(ROUTED).def $(ROUTED).v: $(ROUTED).odb ;
 
 # Final layout with fill, its netlist and GDS
 final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
@@ -90,7 +92,7 @@ $(FINAL_LAYOUT).odb: $(STAMPS)/final.sum
 	@echo "layout: final"
 	@$(PNR_RUN) $(FLOW)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
-$(FINAL_LAYOUT).def $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).odb
+$(FINAL_LAYOUT).def $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).odb ;
 
 $(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def $(FLOW)/stream_gds.py
 	@echo "stream: $@"
