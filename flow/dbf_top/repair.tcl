@@ -136,6 +136,45 @@ set_dont_touch [get_nets scan_enable_*]
 # On the lower layers a net from the pin to the far quadrants gave over 1 ns of slew.
 set_net_routing -layers M5-M7 [get_nets {scan_enable_root_0 scan_enable_top_*}]
 
+# Hold a buffer at each input pin
+# The hand-off timing model stands for the net behind an input by its pin capacitance. Where the first
+# cell lay far in (83 um for one stream bit), the model's setup was 3.5 ps optimistic against flat timing.
+# A buffer at the pin keeps each port net short; it and its net are left out of repair, which rebuffers
+# only behind it. scan_en, held by case analysis in both modes, keeps its own tree, and core_clk its tree.
+set before [llength [get_cells *]]
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+# buffer_ports passes by a port whose only load is already a buffer, which repair may have put far in:
+# that buffer is made a BUFx4 and, if over 2 um away, moved to the pin like the new ones.
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+set moved {}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {core_clk scan_en}} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+    set buffer [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "input $name: expected one buffer at the pin, found [llength $loads] loads"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [$buffer getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 2000} {
+        $buffer setLocation [$box xMin] [$box yMin]
+        lappend moved $name
+    }
+    if {[[$buffer getMaster] getName] ne [$port_buffer getName]} {
+        $buffer swapMaster $port_buffer
+    }
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [$buffer getName]]
+    incr port_buffers
+}
+puts "input pins: $port_buffers buffers held at the pins, [expr {[llength [get_cells *]] - $before}] added, [llength $moved] moved ($moved)"
+
 # Buffer long and heavy nets
 repair_design
 
