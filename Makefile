@@ -179,7 +179,7 @@ BAD = $(BUILD)/bad
 REPORT_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(FINAL_LAYOUT))
 BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
-REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift check-final
+REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power check-final
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 
 .PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
@@ -267,9 +267,9 @@ test-fourstate:
 	@sed 's/(core_rst_n)/(core_rst_n_open)/g' $(REPORT_BASE).v > $(BAD)/reset_open.v
 	$(call expect_failure,$@,$(FOURSTATE_RUN) $(BAD)/reset_open.v $(BAD)/fourstate,unknown control output)
 
-# Shift through every scan chain
+# Shift through every scan chain, dumping the block's nets once the chains are full
 scan-shift:
-	@$(SCAN_RUN) $(REPORT_BASE).v $(BUILD)/scan_shift
+	@$(SCAN_RUN) $(REPORT_BASE).v $(BUILD)/scan_shift $(BUILD)/scan_shift/shift.vcd
 
 # A netlist with one scan enable tied low
 test-scan-shift:
@@ -288,6 +288,21 @@ test-check-final:
 	@awk '/^NETS [0-9]+ ;/ {print "NETS " $$2 + 1 " ;"; print "    - high_wire + ROUTED M8 ( 20000 20000 ) ( 60000 * ) + USE SIGNAL ;"; next} {print}' \
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
+
+# Power in the scan shift mode at TT, on the activity of the scan shift simulation
+SHIFT_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/TT.spef)
+SHIFT_POWER = DEF=$(REPORT_BASE).def SPEF=$(SHIFT_SPEF) $(PNR_RUN) scripts/shift_power.tcl
+
+.PHONY: shift-power test-shift-power
+
+shift-power: scan-shift
+	@VCD=$(BUILD)/scan_shift/shift.vcd REPORT=$(REPORTS)/shift_power.rpt $(SHIFT_POWER)
+
+# A dump whose net names match none of the layout's, as from another netlist
+test-shift-power: scan-shift
+	@mkdir -p $(BAD)
+	@sed -E 's/^(\$$var [a-z]+ [0-9]+ [^ ]+ )/\1other_/' $(BUILD)/scan_shift/shift.vcd > $(BAD)/shift_other.vcd
+	$(call expect_failure,$@,VCD=$(BAD)/shift_other.vcd REPORT=$(BAD)/shift_power.rpt $(SHIFT_POWER),scan register outputs have no activity)
 
 # Hand-off views of the final layout, one timing session a corner
 # They take the parasitics and the GDS of the sign-off run, and the clone list and stage balance of the

@@ -98,6 +98,7 @@ module dbf_scan_tb;
 
   initial begin
     int failures;
+    string vcd;
     read_chains();
     core_rst_n = 1'b1;
     s_axis_tvalid = 1'b0;
@@ -114,11 +115,21 @@ module dbf_scan_tb;
         @(negedge core_clk);
         check_outputs();
       end
+      // With +vcd=FILE, dump the nets of the block once every chain holds shifted bits, for shift power
+      if (cycle == longest && $value$plusargs("vcd=%s", vcd)) begin
+        $dumpfile(vcd);
+        $dumpvars(1, dut);
+        $display("dbf_scan_tb: dumping the block's nets for %0d cycles from cycle %0d into %s", CHECKED_BITS, cycle, vcd);
+      end
       shifted[cycle] = CHAINS'($urandom);
       scan_in = shifted[cycle];
       if (cycle % 500 == 0) begin
         $display("dbf_scan_tb: cycle %0d", cycle);
       end
+    end
+
+    if (vcd != "") begin
+      $dumpflush;
     end
 
     // Report each chain
