@@ -8,11 +8,11 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-The release run (runs/release.rst) rebuilt the block from a clean checkout
-at commit 7d41607. The sign-off command gave ``SIGNOFF PASS`` and every
-project report passed on its final layout. The check of the hand-off views
-failed on one item (see Open items), so ``make signoff`` ended with an error
-and the block is not released as 1.0. The figures below come from that run.
+This is release 1.0, commit e1cac46. The release run (runs/release_1_0.rst)
+rebuilt the block from a clean checkout of that commit and ran the sign-off
+command with its release bars, which gave ``SIGNOFF PASS``. Every project
+report and the check of the hand-off views passed on its final layout. The
+figures below come from that run.
 
 Ports and budgets
 -----------------
@@ -53,6 +53,9 @@ before the arrival itself. An output reaches its pin by the next arrival less
 its ``max`` budget, and does not change before the arrival. The block was
 closed with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
 output, with 21 ps of setup and 8 ps of hold uncertainty and a 5% derate.
+Every input but ``core_clk`` and ``scan_en`` enters through a ``BUFx4`` at its
+pin, so each of them loads your net with 0.53 fF at SS; ``core_clk`` loads it
+with 6.3 fF. The Liberty models give each pin's figure.
 
 ====================================  ============  ============  ===========
 Ports                                 func, max     shift, max    min
@@ -65,10 +68,10 @@ Ports                                 func, max     shift, max    min
 ====================================  ============  ============  ===========
 
 In the release run the mean clock arrival at the registers, with the port
-driver on ``core_clk``, was 317.7 ps at SS, 250.2 ps at TT and 214.7 ps at FF,
-and no port register lay more than 14.0 ps from it. Every port budget was met
-in both modes at SS and FF. The worst slack over the whole block was 21.5 ps
-for setup at SS and 9.7 ps for hold at FF.
+driver on ``core_clk``, was 328.2 ps at SS, 259.7 ps at TT and 223.3 ps at FF,
+and no port register lay more than 9.8 ps from it. Every port budget was met
+in both modes at SS and FF. The worst slack over the whole block was 16.4 ps
+for setup at SS and 5.3 ps for hold at FF.
 
 Clock
 -----
@@ -79,16 +82,16 @@ pin of every register and memory, with the transition that a
 ahead of the pin and is not part of it. Skew is the spread of that latency
 over every sink, the 13 memory clock pins included.
 
-The clock report of the release run (runs/release.rst) counts the latency from
+The clock report of the release run (runs/release_1_0.rst) counts the latency from
 the pin at every corner, with the sign-off parasitics. The port driver's delay
 is shown beside it and is not part of it.
 
 ==========  =================  ===========  ===================
 Corner      Latency, latest    Skew         Port driver
 ==========  =================  ===========  ===================
-SS          321.7 ps           35.4 ps      21.2 ps
-TT          255.9 ps           30.7 ps      13.3 ps
-FF          220.8 ps           29.7 ps      9.1 ps
+SS          330.0 ps           30.8 ps      21.2 ps
+TT          265.3 ps           25.4 ps      13.3 ps
+FF          232.1 ps           28.4 ps      9.1 ps
 ==========  =================  ===========  ===================
 
 The limits are 380 ps of latency at SS and 60 ps of skew at every corner, and
@@ -155,7 +158,7 @@ it shifted every chain with no wrong bit.
 chains are stitched, with its top buffers chained from the pin and routed on
 M5 to M7 (runs/scan_enable.rst). In the release run no pin of the block was
 over the 320 ps slew limit in either mode at any corner, and the worst slew
-at SS was 250.7 ps. The Liberty models are of the functional mode, where
+at SS was 246.5 ps. The Liberty models are of the functional mode, where
 ``scan_en`` is held at 0, so they have no arc on ``scan_en`` and do not model
 shift.
 
@@ -188,8 +191,8 @@ bumps at (50, 25) um, which gave 256 feed points for ``VDD`` and 128 for
 =======  ================  ======  ======================================
 Rail     Drop              Limit   Worst point
 =======  ================  ======  ======================================
-VDD      1.44% (10.1 mV)   3%      clock buffer at (115.5, 80.2) um
-VSS      2.03% (14.2 mV)   3%      clock buffer at (363.3, 130.7) um
+VDD      1.32% (9.2 mV)    3%      clock buffer at (116.2, 68.3) um
+VSS      1.83% (12.8 mV)   3%      clock buffer at (35.0, 204.1) um
 =======  ================  ======  ======================================
 
 The drop in your grid and bumps adds to these figures, so the 3% limit is
@@ -199,24 +202,31 @@ inside the block changes and must be analysed again.
 Power
 -----
 
-Power was measured in the release run at TT on the testbench's ``workload``
-run (37.45 us at the full rate of a beat every other cycle) in the functional
-mode at 709 ps, with the sign-off parasitics.
+Power was measured in the release run at TT with the sign-off parasitics,
+in each mode on its own activity. In ``func`` the sign-off took the
+testbench's ``workload`` run (37.45 us at the full rate of a beat every other
+cycle) at 709 ps. In ``shift`` the project's report (``make shift-power``)
+took the last 256 cycles of the scan shift simulation, which shifts random
+bits into every chain at 100 MHz with ``scan_en`` high, once every chain is
+full of them.
 
-===================  ==========
-Group                mW
-===================  ==========
-memories             83.6
-sequential cells     44.5
-clock tree           14.3
-combinational cells  19.9
-total                162.4
-leakage, included    1.9
-===================  ==========
+===================  ==========  ==========
+Group                func, mW    shift, mW
+===================  ==========  ==========
+memories             83.6        5.2
+sequential cells     44.9        5.4
+clock tree           14.6        1.2
+combinational cells  20.1        4.0
+total                163.1       15.8
+leakage, included    1.9         1.9
+===================  ==========  ==========
 
-The memories' figure is only what their views state, so the total and the IR
-drop are estimates. The activity comes from a run without cell delays, so
-glitch power is left out. Power in the ``shift`` mode was not measured.
+In ``func`` the memories' figure holds the specification's estimates of
+2.5 mW for each 256x256 memory and 0.8 mW for the 256x64 memory on top of
+what their views state; in ``shift`` the memories are disabled and only their
+views count. The totals and the IR drop are therefore estimates. Both
+activities come from runs without cell delays, so glitch power is left out.
+Random shift data toggles about half the flops every cycle.
 
 Layers
 ------
@@ -285,27 +295,25 @@ straps, and that the Liberty pins are the netlist's ports. It then times every
 port of the flat layout at SS and FF with the sign-off parasitics, and one
 instance of the model at the same corner, with the same port drivers, loads
 and derates. Setup, hold and clock to output must agree within 3 ps at every
-port. In the release run one group missed this, the setup of the
-``s_axis_*`` inputs at SS. Its worst pin is ``s_axis_tdata[22]``, where the
-model gives -110.80 ps and the flat layout -107.25 ps, so the SS model asks up
-to 3.55 ps less setup at these pins than the layout needs. At FF the same pin
-differed by 2.95 ps, and every other group at either corner by at most
-1.59 ps.
+port. In the release run every port agreed within 1.05 ps; the largest
+differences were +0.58 ps for setup at the inputs, -0.71 ps for hold at the
+inputs and +1.05 ps for the latest clock to output, so the models may be
+used without added margin beyond your own derate. The release candidate's
+models had been 3.55 ps optimistic for the setup of one stream input, whose
+first cell lay 83 um from the pin; the buffer at each input pin removed the
+cause (runs/release_1_0.rst).
 
-Open items
-----------
+Open items and limits
+---------------------
 
-The release run's sign-off ended with ``SIGNOFF PASS`` and every project
-report passed, but ``make check-views`` failed on one item.
+Nothing is open at release 1.0: no item is pending, and the sign-off passed
+with its release bars. Keep in mind:
 
-==============================  ================================================
-Item                            Figure
-==============================  ================================================
-setup of ``s_axis_*`` at SS,    3.55 ps at ``s_axis_tdata[22]`` (model
-SS model against the layout     -110.80 ps, layout -107.25 ps) against 3 ps
-==============================  ================================================
-
-Until this is resolved, allow 4 ps more setup at the ``s_axis_*`` inputs when
-you time the block by its SS model. Note that the SDC views are pessimistic at
-the outputs, as described under Views, and that power in the ``shift`` mode
-has not been measured.
+* The Liberty models are of the ``func`` mode and have no arc on
+  ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
+  SPEF.
+* The SDC views are pessimistic at the outputs, as described under Views.
+* The memories have typical views only, so paths through them at SS and FF,
+  their power and the IR drop are estimates.
+* Only the two-lane build is hardened and tested. The four-lane build of the
+  RTL elaborates but was neither built nor simulated.

@@ -128,3 +128,6 @@ Three clean runs before this one were stopped or failed:
   stopped after ``electrical`` passed.
 
 Not run: the four-lane build, the sign-off with ``--release``.
+
+The open item was closed in the release 1.0 run (runs/release_1_0.rst), with
+a buffer held at each input pin.
