@@ -313,6 +313,10 @@ with its release bars. Keep in mind:
   ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
   SPEF.
 * The SDC views are pessimistic at the outputs, as described under Views.
+* The block's own hold slack is 5.3 ps at FF, with the clock transition that
+  a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.8 ps at FF,
+  52.8 ps at SS). Drive the pin with no slower transition, or time the block
+  flat with its netlist and SPEF in your clock's conditions.
 * The memories have typical views only, so paths through them at SS and FF,
   their power and the IR drop are estimates.
 * Only the two-lane build is hardened and tested. The four-lane build of the
