@@ -87,7 +87,11 @@ clock to output, min               +0.33 ps    +0.46 ps    3.0 ps
 =================================  ==========  ==========  ===========
 
 A positive setup difference means the model asks for more setup than the
-layout needs, and a negative hold difference that it asks for less hold. The abstract, the netlist, the SPEF, the SDC, the clone list
+layout needs, and a negative hold difference that it asks for less hold.
+On the same build, ``make test-check-views`` fed the check an abstract with
+``core_clk`` moved by 1 um and an SS model with the setup of ``core_rst_n``
+30 ps shorter, and ``make test-shift-power`` fed the shift power report a
+dump whose net names match none of the layout's. Each failed as it must. The abstract, the netlist, the SPEF, the SDC, the clone list
 and the stage-balance report agreed with the layout and the sign-off run.
 
 Power
