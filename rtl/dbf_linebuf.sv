@@ -5,6 +5,7 @@ module dbf_linebuf
   input  logic                               clk,
   input  logic                               clk_buffer,
   input  logic                               clk_classify,
+  input  logic                               buffer_enable,
   input  logic                               rst,
   input  logic                               reset_active,
   input  logic                               scan_en,
@@ -101,6 +102,19 @@ module dbf_linebuf
     stage_luma <= {stage_luma[8:3], beat_luma};
     stage_chroma <= {stage_chroma[8:3], beat_cr, beat_cb};
   end
+
+  // Clock of the registers that load as a beat leaves stage 4: the stream words, the
+  // class words and the window. It runs only in the cycle after a beat enters stage 4,
+  // within the buffer clock's frame, so these registers hold their value without a
+  // multiplexer and take no clock between beats. Scan shift opens it.
+  logic clk_advance;
+
+  dbf_clock_gate u_gate_advance (
+    .clk       (clk),
+    .enable    (buffer_enable & stage_valid[4]),
+    .scan_en   (scan_en),
+    .gated_clk (clk_advance)
+  );
 
   // Luma stream reads at stage 2
   logic [LUMA_MACROS-1:0][2:0] luma_role;
@@ -393,6 +407,20 @@ module dbf_linebuf
     );
   end
 
+  // Reads of the cycle before, which the crossbar selects follow and which open the channel clock
+  logic [LUMA_MACROS-1:0]   luma_read_done;
+  logic [CHROMA_MACROS-1:0] chroma_read_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_read_done <= '0;
+      chroma_read_done <= '0;
+    end else begin
+      luma_read_done <= luma_read;
+      chroma_read_done <= chroma_stream_read;
+    end
+  end
+
   // Crossbar ports. Rows that load at different phases share a port: luma rows
   // -32, -24, -16 on port 0, rows -8, +16, +24 on port 1, the centre row on port 2,
   // row +8 and the classifier on port 3. Chroma rows -16 to -4 use port 0 and the
@@ -458,7 +486,20 @@ module dbf_linebuf
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The channel registers load only in a cycle after a macro read. A select is high
+  // only for a macro read in the cycle before, so in every cycle with a select the gate
+  // is open and the channel registers of unselected macros load zero; between reads
+  // they hold a value that no select passes on.
+  logic clk_channel;
+
+  dbf_clock_gate u_gate_channel (
+    .clk       (clk),
+    .enable    ((luma_read_done != '0) | (chroma_read_done != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_channel)
+  );
+
+  always_ff @(posedge clk_channel) begin
     luma_channel_port <= luma_channel_next;
     chroma_channel_port <= chroma_channel_next;
   end
@@ -485,7 +526,7 @@ module dbf_linebuf
     above_fetch = above_forward_s5 ? early_data : luma_port[3][239:0];
   end
 
-  // Stream word registers, stepped one group or pair a beat
+  // Stream word registers, stepped one group or pair a beat on the advance clock
   logic [ROWS-1:0]          luma_load;
   logic [ROWS-1:0]          chroma_load;
   logic [ROWS-1:0][199:0]   luma_word;
@@ -510,12 +551,10 @@ module dbf_linebuf
     chroma_lead_class = chroma_load[4] ? chroma_fetch[4][241:240] : chroma_class_word[1:0];
   end
 
-  always_ff @(posedge clk_buffer) begin
-    if (stage_valid[4]) begin
-      for (int r = 0; r < ROWS; r++) begin
-        luma_word[r] <= luma_load[r] ? luma_fetch[r][239:40] : luma_word[r] >> 40;
-        chroma_word[r] <= chroma_load[r] ? chroma_fetch[r][239:20] : chroma_word[r] >> 20;
-      end
+  always_ff @(posedge clk_advance) begin
+    for (int r = 0; r < ROWS; r++) begin
+      luma_word[r] <= luma_load[r] ? luma_fetch[r][239:40] : luma_word[r] >> 40;
+      chroma_word[r] <= chroma_load[r] ? chroma_fetch[r][239:20] : chroma_word[r] >> 20;
     end
   end
 
@@ -528,17 +567,14 @@ module dbf_linebuf
                                 {2{chroma_fetch[4][247:246]}}, {2{chroma_fetch[4][245:244]}},
                                 {2{chroma_fetch[4][243:242]}}, chroma_fetch[4][241:240]};
 
-  always_ff @(posedge clk_buffer) begin
-    if (stage_valid[4]) begin
-      luma_class_word <= luma_load[4] ? luma_class_spread : luma_class_word >> 2;
-      chroma_class_word <= chroma_load[4] ? chroma_class_spread : chroma_class_word >> 2;
-    end
+  always_ff @(posedge clk_advance) begin
+    luma_class_word <= luma_load[4] ? luma_class_spread : luma_class_word >> 2;
+    chroma_class_word <= chroma_load[4] ? chroma_class_spread : chroma_class_word >> 2;
   end
 
   // Window
   dbf_window u_window (
-    .clk               (clk_buffer),
-    .advance           (stage_valid[4]),
+    .clk               (clk_advance),
     .luma_lead         (luma_lead),
     .luma_lead_class   (luma_lead_class),
     .chroma_lead       (chroma_lead),
@@ -604,20 +640,6 @@ module dbf_linebuf
     if (chroma_row_read[0]) begin
       chroma_row_start_macro <= chroma_slot[0][4:3];
       chroma_row_start_address <= chroma_row_address[0];
-    end
-  end
-
-  // Track the reads of the cycle before, which the crossbar selects must follow
-  logic [LUMA_MACROS-1:0]   luma_read_done;
-  logic [CHROMA_MACROS-1:0] chroma_read_done;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      luma_read_done <= '0;
-      chroma_read_done <= '0;
-    end else begin
-      luma_read_done <= luma_read;
-      chroma_read_done <= chroma_stream_read;
     end
   end
 

@@ -230,6 +230,7 @@ module dbf_top
     .clk           (core_clk),
     .clk_buffer    (clk_buffer),
     .clk_classify  (clk_classify),
+    .buffer_enable (buffer_enable),
     .rst           (rst[RESET_BUFFER]),
     .reset_active  (reset_active),
     .scan_en       (scan_en),

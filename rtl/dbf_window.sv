@@ -1,9 +1,9 @@
 // Tap window
+// Its clock runs once a beat, so every register steps on each edge.
 module dbf_window
   import dbf_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              advance,
   input  logic [8:0][3:0][9:0]              luma_lead,
   input  logic [1:0]                        luma_lead_class,
   input  logic [8:0][1:0][9:0]              chroma_lead,
@@ -33,10 +33,8 @@ module dbf_window
     logic [STAGES-1:0][1:0][9:0] chroma_line;
 
     always_ff @(posedge clk) begin
-      if (advance) begin
-        luma_line <= {luma_line[STAGES-2:0], luma_lead[row]};
-        chroma_line <= {chroma_line[STAGES-2:0], chroma_lead[row]};
-      end
+      luma_line <= {luma_line[STAGES-2:0], luma_lead[row]};
+      chroma_line <= {chroma_line[STAGES-2:0], chroma_lead[row]};
     end
 
     if (row == CENTRE_ROW) begin : g_centre
@@ -69,10 +67,8 @@ module dbf_window
   logic [CLASS_STAGES-1:0][1:0] chroma_class_line;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      luma_class_line <= {luma_class_line[CLASS_STAGES-2:0], luma_lead_class};
-      chroma_class_line <= {chroma_class_line[CLASS_STAGES-2:0], chroma_lead_class};
-    end
+    luma_class_line <= {luma_class_line[CLASS_STAGES-2:0], luma_lead_class};
+    chroma_class_line <= {chroma_class_line[CLASS_STAGES-2:0], chroma_lead_class};
   end
 
   for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_class
