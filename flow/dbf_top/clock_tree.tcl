@@ -13,22 +13,43 @@ set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# Move the clock gates next to the die centre, in SLVT
-# Each gated branch spans most of the die, so a gate at the end of the trunk keeps its branch short.
-# The gates, the trunk and the tree are SLVT, which takes about 60 ps off the insertion at SS for
-# about 900 cells.
-set gates {}
+# Place the clock gates, in SLVT
+# A gate that clocks one memory stands beside that memory's clock pin, so its tree is a short wire and
+# the memory stays clocked with the registers around it. Every other gate clocks a branch that spans
+# most of the die, so it stands next to the die centre at the end of the trunk, which keeps its branch
+# short. The gates, the trunk and the tree are SLVT, which takes about 60 ps off the insertion at SS
+# for about 900 cells.
+proc memory_clock_pin {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+        return [lindex $pins 0]
+    }
+    return ""
+}
+
+set index 0
+set memory_gates 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    $inst swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
+    set pin [memory_clock_pin $inst]
+    if {$pin ne ""} {
+        set box [$pin getBBox]
+        $inst setLocation [expr {[$box xMin] - 4 * $unit}] [$box yMin]
+        incr memory_gates
+    } else {
+        $inst setLocation [expr {$centre_x + (3 + 2 * ($index % 3)) * $unit}] [expr {$centre_y + (2 * ($index / 3) - 3) * $unit}]
+        incr index
     }
 }
-set index 0
-foreach gate $gates {
-    $gate swapMaster [$db findMaster ICGx1_ASAP7_75t_SL]
-    $gate setLocation [expr {$centre_x + (3 + 2 * ($index % 3)) * $unit}] [expr {$centre_y + (2 * ($index / 3) - 3) * $unit}]
-    incr index
-}
+puts "placed $memory_gates memory clock gates at their memories and $index branch gates at the centre"
 
 # Find the channel east of the memory under the clock pin
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
