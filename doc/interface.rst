@@ -373,7 +373,8 @@ two register stages, so the logic is in reset from the second cycle after
 high.
 
 * The minimum assertion is 2 cycles. Every control, valid and output register
-  is then cleared, and every clock gate is open while the reset lasts.
+  is then cleared, and every clock gate in front of such registers is open
+  while the reset lasts.
 * A reset discards every beat and packet in the pipeline, a status packet
   being sent included. Configuration, pattern holding register, frame count,
   flags and histogram return to their reset values. The pattern memory keeps
