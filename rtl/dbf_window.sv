@@ -31,10 +31,25 @@ module dbf_window
 
     logic [STAGES-1:0][3:0][9:0] luma_line;
     logic [STAGES-1:0][1:0][9:0] chroma_line;
+    logic [STAGES-1:0][3:0][9:0] luma_store;
+    logic [STAGES-1:0][1:0][9:0] chroma_store;
 
+    // Store every stage as the complement of the one before, so that each flop takes
+    // the inverted output of its neighbour and the even stages, where the taps are,
+    // give the sample itself.
     always_ff @(posedge clk) begin
-      luma_line <= {luma_line[STAGES-2:0], luma_lead[row]};
-      chroma_line <= {chroma_line[STAGES-2:0], chroma_lead[row]};
+      luma_store <= ~{luma_store[STAGES-2:0], luma_lead[row]};
+      chroma_store <= ~{chroma_store[STAGES-2:0], chroma_lead[row]};
+    end
+
+    for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+      if (stage % 2 == 0) begin : g_even
+        assign luma_line[stage] = ~luma_store[stage];
+        assign chroma_line[stage] = ~chroma_store[stage];
+      end else begin : g_odd
+        assign luma_line[stage] = luma_store[stage];
+        assign chroma_line[stage] = chroma_store[stage];
+      end
     end
 
     if (row == CENTRE_ROW) begin : g_centre
@@ -63,17 +78,25 @@ module dbf_window
   end
 
   // Centre classes
-  logic [CLASS_STAGES-1:0][1:0] luma_class_line;
-  logic [CLASS_STAGES-1:0][1:0] chroma_class_line;
+  logic [CLASS_STAGES-1:0][1:0] luma_class_store;
+  logic [CLASS_STAGES-1:0][1:0] chroma_class_store;
 
   always_ff @(posedge clk) begin
-    luma_class_line <= {luma_class_line[CLASS_STAGES-2:0], luma_lead_class};
-    chroma_class_line <= {chroma_class_line[CLASS_STAGES-2:0], chroma_lead_class};
+    luma_class_store <= ~{luma_class_store[CLASS_STAGES-2:0], luma_lead_class};
+    chroma_class_store <= ~{chroma_class_store[CLASS_STAGES-2:0], chroma_lead_class};
   end
 
-  for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_class
-    assign luma_class[lane] = luma_class_line[CLASS_STAGES-1];
+  // Take the class from the last stage, which holds the complement when its index is even
+  if ((CLASS_STAGES - 1) % 2 == 0) begin : g_class_even
+    for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_class
+      assign luma_class[lane] = ~luma_class_store[CLASS_STAGES-1];
+    end
+    assign chroma_class = ~chroma_class_store[CLASS_STAGES-1];
+  end else begin : g_class_odd
+    for (genvar lane = 0; lane < BEAT_PIXELS; lane++) begin : g_class
+      assign luma_class[lane] = luma_class_store[CLASS_STAGES-1];
+    end
+    assign chroma_class = chroma_class_store[CLASS_STAGES-1];
   end
-  assign chroma_class = chroma_class_line[CLASS_STAGES-1];
 
 endmodule
