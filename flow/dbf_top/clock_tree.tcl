@@ -125,7 +125,9 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_mar
 
 # Repair hold at every corner, the fast one binding
 # The margin covers the memories' 50 ps hold and leaves some room for routing.
+set select_nets [hold_guard_select_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+hold_release_select_nets $select_nets
 
 # Legalize and report
 detailed_placement

@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 report_clock_arrival
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_margin 0
+set select_nets [hold_guard_select_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+hold_release_select_nets $select_nets
 
 # Legalize what the repairs added and route it
 detailed_placement

@@ -78,3 +78,73 @@ proc report_clock_arrival {} {
             $corner $low $high $late [expr {$high - $low}] $first $last]
     }
 }
+
+# Collect the nets from a register output through its buffers and inverters
+# The walk stops at the scan link buffers, so that a later stage finds no scan input to split again.
+proc select_tree_nets {inst} {
+    set found {}
+    set pending {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend found $net
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]
+                    && ![string match lane_scan_link* [$cell getName]]} {
+                set output [[$cell findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Keep hold repair off the lane select nets
+# Each tap multiplexer output feeds its stage-6 pixel register one gate away and the range index logic,
+# which is setup-critical at SS. Hold repair buffers the first net of a short path that still has setup
+# slack, which is the shared select net, so its buffers slowed the index paths. With the select nets
+# untouchable, the buffers go on the multiplexer outputs and on the scan links, which are split off
+# first because they have no other net to take a buffer.
+proc hold_guard_select_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set links 0
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match {u_frame_ctrl.lane_half*} [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        foreach net [select_tree_nets $inst] {
+            set scan_pins {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+                    lappend scan_pins [get_pins [$load getName]]
+                }
+            }
+            if {[llength $scan_pins]} {
+                while {[$block findInst lane_scan_link_$links] ne "NULL"} {
+                    incr links
+                }
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $scan_pins \
+                    -buffer_name lane_scan_link_$links
+                incr split
+            }
+            lappend nets [$net getName]
+        }
+    }
+    set_dont_touch [get_nets $nets]
+    puts "hold repair keeps off [llength $nets] lane select nets, $split scan links split off"
+    return $nets
+}
+
+# Free the select nets for setup repair
+proc hold_release_select_nets {nets} {
+    unset_dont_touch [get_nets $nets]
+}
