@@ -14,10 +14,20 @@ foreach corner $corners {
     puts [format "before: corner %s setup %.1f hold %.1f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Time the scan inputs 10 ps early for hold while repairing
+# Their first flops sit on the late channel branch, and on the first gated layout the sign-off's mean
+# clock arrival, which the port budgets count from, read 7 ps earlier at FF than the flow's.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+
 # Repair the last setup, hold, slew and load misses, routing each change
 # Routing moves the hold slack of the scan links by a few picoseconds, so the ECO keeps a small margin.
+set select_nets [hold_guard_select_nets]
 repair_routed_timing -setup_margin 0 -hold_margin 3 -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_pin_swap -skip_gate_cloning} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+hold_release_select_nets $select_nets
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # Check the routes again
 set reports $build/reports
