@@ -179,7 +179,8 @@ BAD = $(BUILD)/bad
 REPORT_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(FINAL_LAYOUT))
 BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
-REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power check-final
+REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power scan-enable-arrival \
+    check-final
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 
 .PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
@@ -303,6 +304,19 @@ test-shift-power: scan-shift
 	@mkdir -p $(BAD)
 	@sed -E 's/^(\$$var [a-z]+ [0-9]+ [^ ]+ )/\1other_/' $(BUILD)/scan_shift/shift.vcd > $(BAD)/shift_other.vcd
 	$(call expect_failure,$@,VCD=$(BAD)/shift_other.vcd REPORT=$(BAD)/shift_power.rpt $(SHIFT_POWER),scan register outputs have no activity)
+
+# Latest arrival of scan_en at the scan enable pins at SS, from the port with no input delay
+SCAN_ENABLE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
+
+.PHONY: scan-enable-arrival test-scan-enable-arrival
+
+scan-enable-arrival:
+	@DEF=$(REPORT_BASE).def SPEF=$(SCAN_ENABLE_SPEF) REPORT=$(REPORTS)/scan_enable_arrival.rpt $(PNR_RUN) \
+	    scripts/scan_enable_arrival.tcl
+
+# A scan enable port that the layout does not have
+test-scan-enable-arrival:
+	$(call expect_failure,$@,DEF=$(REPORT_BASE).def SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE=scan_enable $(PNR_RUN) scripts/scan_enable_arrival.tcl,no port)
 
 # Hand-off views of the final layout, one timing session a corner
 # They take the parasitics and the GDS of the sign-off run, and the clone list and stage balance of the
