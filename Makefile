@@ -433,3 +433,27 @@ mutant-proofs:
 test-mutant-proofs:
 	$(call expect_failure,$@-packet_hold,proofs/prove_mutant.sh packet_hold rtl/dbf_frame_ctrl.sv proofs/packet_hold_bad.sed $(BAD)/proofs,failed assertion)
 	$(call expect_failure,$@-loaded_group,proofs/prove_mutant.sh loaded_group rtl/dbf_dither.sv proofs/loaded_group_bad.sed $(BAD)/proofs,failed assertion)
+
+# Clock edges of every gate against its enable, on the workload
+GATE_CHECK = $(BUILD)/gate_check
+
+.PHONY: gate-check test-gate-check
+
+gate-check:
+	@tests/power/run_gate_check.sh $(GATE_CHECK)
+
+# The channel gate held open by its test enable
+test-gate-check:
+	$(call expect_failure,$@,tests/power/run_gate_check.sh $(BAD)/gate_check rtl/dbf_linebuf.sv tests/power/channel_gate_open.sed,FAIL  clock gate dbf_tb.dut.u_linebuf.u_gate_channel)
+
+# Early write of a short line held off by one-beat lines, with the write order checked
+EARLY_WRITE = $(BUILD)/early_write
+
+.PHONY: early-write test-early-write
+
+early-write:
+	@tests/linebuf/run_early_write.sh $(EARLY_WRITE)
+
+# The early write of macro 6 never dropped
+test-early-write:
+	$(call expect_failure,$@,tests/linebuf/run_early_write.sh $(BAD)/early_write rtl/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed,early write lands over its full word)
