@@ -53,6 +53,9 @@ module dbf_config
   logic        packet_drop;
 
   // Beat at stage 2
+  // write_data, the luma, chroma and threshold shadow and frame registers and pattern_low hold
+  // the complement of the word. Each then loads from the QN of the one before it in the same
+  // polarity as its hold path, which takes the inverters off their outputs.
   logic        register_write;
   logic        pattern_accept;
   logic [15:0] write_address;
@@ -115,16 +118,16 @@ module dbf_config
   always_ff @(posedge clk) begin
     if (config_beat) begin
       write_address <= in_address;
-      write_data <= in_word;
+      write_data <= ~in_word;
     end
   end
 
   // Write the shadow copy
   always_ff @(posedge clk_config) begin
     if (rst) begin
-      luma_shadow <= '0;
-      chroma_shadow <= '0;
-      thresholds_shadow <= '0;
+      luma_shadow <= '1;
+      chroma_shadow <= '1;
+      thresholds_shadow <= '1;
       count_shadow <= '0;
       strength_shadow <= '0;
       lines_shadow <= '0;
@@ -139,26 +142,26 @@ module dbf_config
         thresholds_shadow <= write_data[29:0];
       end
       if (write_address == ADDRESS_COUNT) begin
-        count_shadow <= write_data[4:0];
+        count_shadow <= ~write_data[4:0];
       end
       if (write_address == ADDRESS_STRENGTH) begin
-        strength_shadow <= write_data[DITHER_BITS-1:0];
+        strength_shadow <= ~write_data[DITHER_BITS-1:0];
       end
       if (write_address == ADDRESS_LINES) begin
-        lines_shadow <= write_data[LINE_BITS-1:0];
+        lines_shadow <= ~write_data[LINE_BITS-1:0];
       end
     end
   end
 
   // Pass a frame length written just ahead of the start of frame
-  assign frame_lines_next = (register_write && (write_address == ADDRESS_LINES)) ? write_data[LINE_BITS-1:0] : lines_shadow;
+  assign frame_lines_next = (register_write && (write_address == ADDRESS_LINES)) ? ~write_data[LINE_BITS-1:0] : lines_shadow;
 
   // Copy the shadow to the frame set at the start of frame
   always_ff @(posedge clk_config) begin
     if (rst) begin
-      luma_frame <= '0;
-      chroma_frame <= '0;
-      thresholds_frame <= '0;
+      luma_frame <= '1;
+      chroma_frame <= '1;
+      thresholds_frame <= '1;
       count_frame <= '0;
       strength_frame <= '0;
     end else if (frame_start[2]) begin
@@ -178,8 +181,8 @@ module dbf_config
       luma_tables <= '0;
       chroma_tables <= '0;
     end else if (frame_start[WINDOW_STAGE-1]) begin
-      luma_tables <= luma_frame;
-      chroma_tables <= chroma_frame;
+      luma_tables <= ~luma_frame;
+      chroma_tables <= ~chroma_frame;
     end
   end
 
@@ -191,9 +194,9 @@ module dbf_config
       step_t3 <= '0;
       count_k <= '0;
     end else if (frame_start[5]) begin
-      step_t1 <= thresholds_frame[9:0];
-      step_t2 <= thresholds_frame[19:10];
-      step_t3 <= thresholds_frame[29:20];
+      step_t1 <= ~thresholds_frame[9:0];
+      step_t2 <= ~thresholds_frame[19:10];
+      step_t3 <= ~thresholds_frame[29:20];
       count_k <= count_frame;
     end
   end
@@ -211,7 +214,7 @@ module dbf_config
   // Hold the low half, write the word with the high half
   always_ff @(posedge clk_config) begin
     if (rst) begin
-      pattern_low <= '0;
+      pattern_low <= '1;
     end else if (pattern_accept && !write_address[0]) begin
       pattern_low <= write_data;
     end
@@ -228,7 +231,7 @@ module dbf_config
   always_ff @(posedge clk) begin
     if (pattern_accept && write_address[0]) begin
       pattern_address <= write_address[8:1];
-      pattern_data <= {write_data, pattern_low};
+      pattern_data <= ~{write_data, pattern_low};
     end
   end
 

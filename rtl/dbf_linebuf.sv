@@ -85,6 +85,8 @@ module dbf_linebuf
   logic [5:3]                 stage_first_line;
   logic [9:3][3:0][9:0]       stage_luma;
   logic [9:3][1:0][9:0]       stage_chroma;
+  logic [9:3][3:0][9:0]       luma_at_stage;
+  logic [9:3][1:0][9:0]       chroma_at_stage;
 
   always_ff @(posedge clk_buffer) begin
     if (rst) begin
@@ -99,8 +101,22 @@ module dbf_linebuf
     stage_word <= {stage_word[8:3], beat_word};
     stage_phase <= {stage_phase[8:3], beat_phase};
     stage_first_line <= {stage_first_line[4:3], beat_line == 13'd0};
-    stage_luma <= {stage_luma[8:3], beat_luma};
-    stage_chroma <= {stage_chroma[8:3], beat_cr, beat_cb};
+    stage_luma <= ~{stage_luma[8:3], beat_luma};
+    stage_chroma <= ~{stage_chroma[8:3], beat_cr, beat_cb};
+  end
+
+  // Recover the samples of each stage
+  // Every stage stores the complement of the one before, so that it loads from the QN of its
+  // neighbour without an inverter. The odd stages hold the complement, like the collect and
+  // write data registers that they feed.
+  for (genvar stage = 3; stage <= 9; stage++) begin : g_stage
+    if (stage % 2 == 1) begin : g_odd
+      assign luma_at_stage[stage] = ~stage_luma[stage];
+      assign chroma_at_stage[stage] = ~stage_chroma[stage];
+    end else begin : g_even
+      assign luma_at_stage[stage] = stage_luma[stage];
+      assign chroma_at_stage[stage] = stage_chroma[stage];
+    end
   end
 
   // Clock of the registers that load as a beat leaves stage 4: the stream words, the
@@ -153,6 +169,8 @@ module dbf_linebuf
   end
 
   // Luma write buffer
+  // The collect, early and write data registers hold the complement of the word, so that
+  // the macro data pins take the QN of the write data directly.
   logic [LUMA_BITS-1:0]   luma_write_data;
   logic [7:0]             luma_write_address;
   logic [LUMA_MACROS-1:0] luma_write_pending;
@@ -172,7 +190,7 @@ module dbf_linebuf
 
   always_ff @(posedge clk_buffer) begin
     if (stage_valid[9] && stage_phase[9][0]) begin
-      luma_class_collect <= {segment_class, luma_class_collect[3:2]};
+      luma_class_collect <= {~segment_class, luma_class_collect[3:2]};
     end
   end
 
@@ -260,9 +278,9 @@ module dbf_linebuf
 
   always_ff @(posedge clk_buffer) begin
     if (luma_complete) begin
-      luma_write_data <= {segment_class, luma_class_collect, stage_luma[9], luma_collect};
+      luma_write_data <= {~segment_class, luma_class_collect, stage_luma[9], luma_collect};
     end else if (!luma_write_busy) begin
-      luma_write_data <= {6'd0, early_complete ? {stage_luma[3], early_collect} : early_data};
+      luma_write_data <= {6'h3f, early_complete ? {stage_luma[3], early_collect} : early_data};
     end
   end
 
@@ -311,7 +329,7 @@ module dbf_linebuf
       .ce      (luma_ce[m]),
       .we      (luma_we[m]),
       .addr    (luma_address[m]),
-      .wdata   ({10'd0, luma_write_data}),
+      .wdata   ({10'd0, ~luma_write_data}),
       .rdata   (luma_rdata[m])
     );
   end
@@ -340,7 +358,7 @@ module dbf_linebuf
     end
   end
 
-  // Chroma write buffer
+  // Chroma write buffer, which holds the complement like the luma one
   logic [CHROMA_BITS-1:0]   chroma_write_data;
   logic [7:0]               chroma_write_address;
   logic [CHROMA_MACROS-1:0] chroma_write_pending;
@@ -359,13 +377,13 @@ module dbf_linebuf
 
   always_ff @(posedge clk_buffer) begin
     if (stage_valid[9] && stage_phase[9][0]) begin
-      chroma_class_collect <= {segment_class, chroma_class_collect[9:2]};
+      chroma_class_collect <= {~segment_class, chroma_class_collect[9:2]};
     end
   end
 
   always_ff @(posedge clk_buffer) begin
     if (chroma_complete) begin
-      chroma_write_data <= {segment_class, chroma_class_collect, stage_chroma[9], chroma_collect};
+      chroma_write_data <= {~segment_class, chroma_class_collect, stage_chroma[9], chroma_collect};
       chroma_write_address <= {stage_line[9][3:1], stage_line[9][0], stage_word[9][4:1]};
     end
   end
@@ -402,7 +420,7 @@ module dbf_linebuf
       .ce      (chroma_ce[m]),
       .we      (chroma_we[m]),
       .addr    (chroma_address[m]),
-      .wdata   ({4'd0, chroma_write_data}),
+      .wdata   ({4'd0, ~chroma_write_data}),
       .rdata   (chroma_rdata[m])
     );
   end
@@ -523,7 +541,7 @@ module dbf_linebuf
       luma_fetch[r] = luma_port[LUMA_PORT[r]];
       chroma_fetch[r] = chroma_port[CHROMA_PORT[r]];
     end
-    above_fetch = above_forward_s5 ? early_data : luma_port[3][239:0];
+    above_fetch = above_forward_s5 ? ~early_data : luma_port[3][239:0];
   end
 
   // Stream word registers, stepped one group or pair a beat on the advance clock
@@ -545,8 +563,8 @@ module dbf_linebuf
       luma_lead[r] = luma_load[r] ? luma_fetch[r][39:0] : luma_word[r][39:0];
       chroma_lead[r] = chroma_load[r] ? chroma_fetch[r][19:0] : chroma_word[r][19:0];
     end
-    luma_lead[8] = stage_luma[4];
-    chroma_lead[8] = stage_chroma[4];
+    luma_lead[8] = luma_at_stage[4];
+    chroma_lead[8] = chroma_at_stage[4];
     luma_lead_class = luma_load[4] ? luma_fetch[4][241:240] : luma_class_word[1:0];
     chroma_lead_class = chroma_load[4] ? chroma_fetch[4][241:240] : chroma_class_word[1:0];
   end
@@ -596,7 +614,7 @@ module dbf_linebuf
     .line_first    (stage_first_line[5]),
     .above_load    (stage_phase[5] == 3'd0),
     .above_word    (above_fetch),
-    .beat_luma     (stage_luma[5]),
+    .beat_luma     (luma_at_stage[5]),
     .step_t1       (step_t1),
     .step_t2       (step_t2),
     .step_t3       (step_t3),
@@ -669,7 +687,7 @@ module dbf_linebuf
       end
       assert ((luma_write_pending & (luma_write_pending - 8'd1)) == 8'd0);
       assert (luma_write_busy == (luma_write_pending != '0));
-      assert (early_grant == '0 || luma_write_data == {6'd0, early_data});
+      assert (early_grant == '0 || luma_write_data == {6'h3f, early_data});
       assert (!luma_complete || luma_write_pending == '0 || luma_write_grant != '0);
       assert (!chroma_complete || chroma_write_pending == '0 || chroma_write_grant != '0);
     end
