@@ -8,7 +8,11 @@ describes the result. Findings R1 to R11 come from the review of the plan, and
 S1 from the second review. Findings C1 to C10 come from the review of the
 crossbar cut at commit c22d860, which splits the crossbar into two levels
 around a register in each macro channel. Findings F1 to F3 come from reading
-the landed design after the sign-off run of the fixed outline.
+the landed design after the sign-off run of the fixed outline. Findings G1 to
+G4 come from the review of the clock gates added for power after release 1.0
+(advance, channel and memory gates, doc/specification.rst, Clocking and clock
+gating), which worked concrete cases through the changed specification.
+Findings P1 to P4 come from reading the release 1.0 layout and its records.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
 tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
@@ -329,3 +333,92 @@ has not been made on this design.
      - ``make fanout-report``: 9,609 inverters, 9.6% of the logic cells, on
        the release candidate (runs/release.rst)
      - recorded, not removed
+   * - G1
+     - A memory gate placed at its macro and hung on the register tree would
+       clock the macro one gate delay (40.2 ps on the placed tree) after the
+       channel registers that capture its read data. Stage 4 would then need
+       about 701.6 ps of the 709 ps period, the latest macro clock pin would
+       reach about 390 ps against the 380 ps insertion limit, and the skew
+       would take 60 ps on the gate alone.
+     - major
+     - The tree builder counts each memory gate's delay into the balance, so
+       the macro clock pin lands within the registers' spread. The
+       specification says so and no longer calls the macro pins early.
+     - clock report at SS, TT and FF and the sign-off ``slack`` and
+       ``clocks`` checks on the gated layouts (runs/power_recovery.rst)
+     - measured: insertion and skew within the limits, the latest sink a
+       macro clock pin
+   * - G2
+     - The specification said the new gates stay closed in reset, while the
+       interface said every gate is open in reset. A pattern write issued
+       in the first reset cycle would be lost if a gate stayed shut.
+     - minor
+     - The memory gate's enable is the wrapper's chip enable, the same
+       signal that issues the write, so a write or load under way when the
+       reset starts still gets its edge. The specification and interface now
+       say that the internal reset opens the gates in front of registers
+       that have a reset, and that the advance, channel and memory gates
+       clock only registers and macros without one.
+     - ``make gate-check``: every gate's edges equal its enable's cycles on
+       the workload; no directed test puts a pattern write at a reset edge
+     - text fixed; the directed reset case is not covered
+   * - G3
+     - The memory gate's enable was called a stage-2 decode. The classifier
+       read (stage 3), the full and early writes and the pattern writes come
+       in other cycles, and a stage-2 enable would lose them.
+     - minor
+     - The enable is the chip enable of every access, and the text says so.
+     - the seven testbench runs (classes and writes reach the macros), and
+       ``make gate-check``
+     - pass
+   * - G4
+     - The specification said every gate enable is a register that rises a
+       cycle ahead. The new enables are formed in the cycle of the load, so
+       their gates see same-cycle clock-gating checks.
+     - minor
+     - The sentence is limited to the four older gates. The new enables are
+       timed as clock-gating checks at SS.
+     - sign-off ``slack`` at SS in both modes
+     - pass on the gated layouts (runs/power_recovery.rst)
+   * - P1
+     - On release 1.0, twelve of the twenty worst setup paths at SS ran from
+       ``u_frame_ctrl.lane_half`` through two to five hold buffers near the
+       launching flop (about 120 ps for three). The hold repair had buffered
+       the shared select net for short paths from the same select into the
+       lanes' ``pixel_6`` registers and scan links one gate away.
+     - minor
+     - Hold repair keeps off the lane select nets, after splitting their
+       scan links off behind a buffer of their own, so the hold buffers go on
+       the short branches (flow/dbf_top/setup.tcl).
+     - the flow's setup and hold reports, before and after, in
+       runs/power_recovery.rst
+     - no select net carries a hold buffer on the gated layout
+   * - P2
+     - The release 1.0 record gave no lines of the sign-off's worst setup
+       and hold paths.
+     - minor
+     - The release 1.1 records show the worst setup path at SS and the worst
+       hold path at FF, with launch and capture latency.
+     - runs/power_recovery.rst, runs/release_1_1.rst
+     - recorded
+   * - P3
+     - ``scan_en`` is a constant in both modes, so no timing run gave its
+       arrival at the scan flops, which the chip's tester needs.
+     - minor
+     - ``make scan-enable-arrival`` times ``scan_en`` from the clock edge at
+       SS with no input delay and lists every scan enable pin. The
+       integration notes give the latest arrival.
+     - ``make scan-enable-arrival`` and ``make test-scan-enable-arrival``
+     - in the project reports
+   * - P4
+     - The README called the equivalence of the final netlist with the RTL
+       proved, but the sign-off's ``rtl`` check rests 232 of 73,183 compare
+       points (``u_chroma_lane[0].u_lane.partial_10[*]`` and others) on
+       20,000 random cycles.
+     - minor
+     - The README and the release record say so. The project's own
+       ``make equivalence`` proves the layout netlist equal to the RTL at
+       every output and macro pin from reset, with registers free, which
+       covers those points.
+     - ``make equivalence``: both steps end ``Verdict: EQUIVALENT (exit 0)``
+     - recorded
