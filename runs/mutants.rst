@@ -79,3 +79,30 @@ That step and the counter sequence and beat groups above, which explain why
 the proofs pass, are reasoning. The earlier comparison in a scratch copy of
 the testbench (476 cycles with a running hold counter and 8,062 group loads,
 with no difference) was not kept.
+
+Clock gates and stored polarity
+-------------------------------
+
+The RTL of the power recovery (runs/rtl_freeze.rst) changes the drawn
+mutants. On commit 9bcd08c the check caught 27 of 30 and 19 of 20, above both
+bars, with the two survivors above and two new ones that no output shows:
+
+* ``dbf_clock_gate.sv:9``, the test enable of the channel gate stuck at 1.
+  The channel registers are then clocked in every cycle and load zeros
+  between reads, which no select passes on. ``make gate-check`` runs the
+  workload with a monitor in every clock gate, which fails on any gated edge
+  in a cycle whose enable is low and on any missing edge. All 21 gates pass,
+  and ``make test-gate-check`` applies this mutant and fails in its first
+  cycle.
+* ``dbf_linebuf.sv:243``, bit 6 of the early-write cancel stuck at 0 (luma
+  macro 6). It can change a macro write. A line that ends after its first
+  two words, between lines of one beat in the same macro, holds its early
+  write until the full word is on its way, and the mutant then writes the
+  early word over the full one and clears its class bits. Every output
+  centred on such a short line is undefined in the model, so the bench
+  cannot see it. ``make early-write`` runs that case with a monitor of the
+  write order and passes on the design, and ``make test-early-write`` fails
+  on the mutant (``early write lands over its full word: macro 6 address
+  65``).
+
+Neither target is in CI. Both take under two minutes.

@@ -1,10 +1,34 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit c22d860, the last commit that changed rtl/. Later
+The RTL is frozen at commit 9bcd08c, the last commit that changed rtl/. Later
 RTL changes need a reason from a report, a review finding or a failing test.
-It was first frozen at 8dc325b, and the one change since is the crossbar cut
-below.
+It was first frozen at 8dc325b, then at c22d860 after the crossbar cut, and
+release 1.0 used that freeze. The power recovery below changed it again.
+
+Power recovery at 9bcd08c
+-------------------------
+
+The power analysis of release 1.0 (runs/power_analysis.rst) was the reason.
+Three commits changed rtl/:
+
+* 886d325: a clock gate in each memory wrapper, enabled by the chip enable;
+  an advance gate for the window, stream words and class words, enabled by
+  ``buffer_enable & stage_valid[4]``, in place of their hold multiplexers; a
+  channel gate for the crossbar's channel registers in the cycle after a
+  read.
+* d4fe617: the window's delay lines stored in alternating polarity.
+* 9bcd08c: the configuration chains and the line buffer's stage data,
+  collect, early and write words stored as complements.
+
+The latency stays 15 cycles. On 9bcd08c the seven testbench runs pass with a
+latency of 15 on every beat, the coverage and mutation checks pass (27 of
+30 and 19 of 20, runs/mutants.rst), ``make equivalence`` proves the layout
+netlist equal to the RTL, both mutant proofs pass and their bad mutants fail,
+and ``make gate-check`` and ``make early-write`` pass. The four-state and scan
+shift tests ran in the project reports of the sign-off run
+(runs/release_1_1.rst). The specification's review of the gates is in
+doc/design_review.rst (G1 to G4).
 
 Crossbar cut at c22d860
 -----------------------
@@ -20,16 +44,16 @@ The crossbar selects and the first crossbar level moved into stage 4, ahead
 of a register per channel and port (doc/specification.rst, Crossbar). The
 latency stays 15 cycles.
 
-===========================  ===================  ===================
-Placed layout, SS            8dc325b              c22d860
-===========================  ===================  ===================
-stage 4                      562.9 ps             661.4 ps
-stage 5                      620.8 ps             662.4 ps
-slowest stage                702.2 ps (7)         704.9 ps (7)
-spread                       139.3 ps             58.9 ps
-synthesized cells            95,875               88,603
-setup after detail placement +6.9 ps              +4.2 ps
-===========================  ===================  ===================
+=============================  ===================  ===================
+Placed layout, SS              8dc325b              c22d860
+=============================  ===================  ===================
+stage 4                        562.9 ps             661.4 ps
+stage 5                        620.8 ps             662.4 ps
+slowest stage                  702.2 ps (7)         704.9 ps (7)
+spread                         139.3 ps             58.9 ps
+synthesized cells              95,875               88,603
+setup after detail placement   +6.9 ps              +4.2 ps
+=============================  ===================  ===================
 
 The seven testbench runs pass with a latency of 15 on every beat, coverage
 reads 98.7% of lines and 97.9% of branches, and the mutation check caught
