@@ -19,3 +19,6 @@ EQUIV_RUN = THREADS=$(THREADS) tools/eqcheck.sh
 # Four-state reset and scan shift simulations
 FOURSTATE_RUN = tools/fourstate.sh
 SCAN_RUN = tools/scan_shift.sh
+
+# Workload simulation of a layout netlist, for power
+WORKLOAD_RUN = tools/workload_sim.sh
