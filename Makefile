@@ -305,6 +305,36 @@ test-shift-power: scan-shift
 	@sed -E 's/^(\$$var [a-z]+ [0-9]+ [^ ]+ )/\1other_/' $(BUILD)/scan_shift/shift.vcd > $(BAD)/shift_other.vcd
 	$(call expect_failure,$@,VCD=$(BAD)/shift_other.vcd REPORT=$(BAD)/shift_power.rpt $(SHIFT_POWER),scan register outputs have no activity)
 
+# Power at TT on the workload, from a simulation of the layout netlist
+# LAYOUT=tree takes the clock tree database, whose DEF and netlist are written beside it on first use.
+WORKLOAD_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(if $(filter tree,$(LAYOUT)),$(BUILD)/10_clock_tree,$(FINAL_LAYOUT)))
+WORKLOAD_SPEF = $(if $(filter placed tree,$(LAYOUT)),placement,$(PARASITICS)/TT.spef)
+WORKLOAD_TREE = $(if $(filter placed,$(LAYOUT)),0,1)
+WORKLOAD_DIR = $(BUILD)/workload/$(LAYOUT)
+WORKLOAD_VCD = $(WORKLOAD_DIR)/workload.vcd
+WORKLOAD_POWER = DEF=$(WORKLOAD_BASE).def SPEF=$(WORKLOAD_SPEF) CLOCK_TREE=$(WORKLOAD_TREE) $(PNR_RUN) scripts/workload_power.tcl
+
+.PHONY: workload-sim workload-power test-workload-power
+
+workload-sim:
+	@mkdir -p $(LOGS)
+	@if [ "$(LAYOUT)" = tree ] && [ ! $(WORKLOAD_BASE).v -nt $(WORKLOAD_BASE).odb ]; then \
+	    echo "workload-sim: writing the DEF and netlist of $(WORKLOAD_BASE).odb"; \
+	    ODB=$(WORKLOAD_BASE).odb $(PNR_RUN) scripts/export_layout.tcl > $(LOGS)/export_tree.log 2>&1 || \
+	        (tail -5 $(LOGS)/export_tree.log; exit 1); \
+	fi
+	@$(WORKLOAD_RUN) $(WORKLOAD_BASE).v $(WORKLOAD_DIR) $(WORKLOAD_VCD)
+
+workload-power: workload-sim
+	@VCD=$(WORKLOAD_VCD) REPORT=$(REPORTS)/workload_power.rpt $(WORKLOAD_POWER)
+
+# A dump whose net names match none of the layout's, as from another netlist
+# The test takes the dump of an earlier workload-power run where there is one, to avoid a second simulation.
+test-workload-power: $(if $(wildcard $(WORKLOAD_VCD)),,workload-sim)
+	@mkdir -p $(BAD)
+	@sed -E 's/^(\$$var [a-z]+ [0-9]+ [^ ]+ )/\1other_/' $(WORKLOAD_VCD) > $(BAD)/workload_other.vcd
+	$(call expect_failure,$@,VCD=$(BAD)/workload_other.vcd REPORT=$(BAD)/workload_power.rpt $(WORKLOAD_POWER),FAIL  .* annotated)
+
 # Latest arrival of scan_en at the scan enable pins at SS, from the port with no input delay
 SCAN_ENABLE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 

@@ -32,7 +32,8 @@ if {$parasitics eq "placement"} {
 
 # Read the activity of each net and give it to every pin on the net
 puts "reading $vcd"
-read_vcd -scope dbf_scan_tb/dut -nets $vcd
+source tools/net_activity.tcl
+read_net_activity dbf_scan_tb/dut $vcd
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
 
