@@ -49,6 +49,7 @@ map_registers {^u_linebuf\.stage_chroma\[\d+\]$} {3 + $i / 20}
 
 # Read cycle: stream positions, read flags, dither read and configuration writes
 map_registers {^u_linebuf\.(next_word|next_word_back|next_phase)\[\d+\]$} 3
+map_registers {^u_linebuf\.(luma_read_done|chroma_read_done)\[\d+\]$} 3
 map_registers {^u_dither\.(luma_loaded|chroma_loaded|loaded_group)(\[\d+\])?$} 3
 map_registers {^u_config\.(\w+_shadow|\w+_frame|pattern_low|pattern_write|pattern_address|pattern_data)(\[\d+\])?$} 3
 
