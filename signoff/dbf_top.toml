@@ -67,6 +67,11 @@ name = "m_axis_*"
 modes = ["shift"]
 output_ns = [0.0, 0.355]
 
+# Power on the workload at TT, at most 10% under release 1.0's 163.1 mW
+[[goal]]
+figure = "power_mw"
+max = 147
+
 # Supply feed points for IR analysis, on the M9 straps under the chip's bumps
 # The bumps are 16 um squares at a 50 um pitch for each rail, VDD from (25, 25) um and VSS from
 # (50, 25) um. scripts/bump_sources.py writes these lists from the final DEF.
