@@ -8,11 +8,16 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-This is release 1.0, commit e1cac46. The release run (runs/release_1_0.rst)
+This is release 1.1, commit 024e271. The release run (runs/release_1_1.rst)
 rebuilt the block from a clean checkout of that commit and ran the sign-off
 command with its release bars, which gave ``SIGNOFF PASS``. Every project
 report and the check of the hand-off views passed on its final layout. The
-figures below come from that run.
+figures below come from that run. Release 1.1 has the same ports, budgets,
+outline, pins and grid as release 1.0 (commit e1cac46). It uses 87.1 mW at
+TT on the workload where release 1.0 used 163.1 mW, because clock gates now
+stop the memories', window's and crossbar's clocks in the cycles in which
+they take no data (runs/power_recovery.rst). Its cells fill 59.4% of the
+die, down from 61.5%.
 
 Ports and budgets
 -----------------
@@ -55,7 +60,7 @@ closed with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
 output, with 21 ps of setup and 8 ps of hold uncertainty and a 5% derate.
 Every input but ``core_clk`` and ``scan_en`` enters through a ``BUFx4`` at its
 pin, so each of them loads your net with 0.53 fF at SS; ``core_clk`` loads it
-with 6.3 fF. The Liberty models give each pin's figure.
+with 6.2 fF. The Liberty models give each pin's figure.
 
 ====================================  ============  ============  ===========
 Ports                                 func, max     shift, max    min
@@ -68,10 +73,10 @@ Ports                                 func, max     shift, max    min
 ====================================  ============  ============  ===========
 
 In the release run the mean clock arrival at the registers, with the port
-driver on ``core_clk``, was 328.2 ps at SS, 259.7 ps at TT and 223.3 ps at FF,
-and no port register lay more than 9.8 ps from it. Every port budget was met
-in both modes at SS and FF. The worst slack over the whole block was 16.4 ps
-for setup at SS and 5.3 ps for hold at FF.
+driver on ``core_clk``, was 322.3 ps at SS, 254.3 ps at TT and 218.5 ps at FF,
+and no port register lay more than 12.2 ps from it. Every port budget was met
+in both modes at SS and FF. The worst slack over the whole block was 35.9 ps
+for setup at SS and 8.7 ps for hold at FF.
 
 Clock
 -----
@@ -82,16 +87,16 @@ pin of every register and memory, with the transition that a
 ahead of the pin and is not part of it. Skew is the spread of that latency
 over every sink, the 13 memory clock pins included.
 
-The clock report of the release run (runs/release_1_0.rst) counts the latency from
+The clock report of the release run (runs/release_1_1.rst) counts the latency from
 the pin at every corner, with the sign-off parasitics. The port driver's delay
 is shown beside it and is not part of it.
 
 ==========  =================  ===========  ===================
 Corner      Latency, latest    Skew         Port driver
 ==========  =================  ===========  ===================
-SS          330.0 ps           30.8 ps      21.2 ps
-TT          265.3 ps           25.4 ps      13.3 ps
-FF          232.1 ps           28.4 ps      9.1 ps
+SS          328.3 ps           32.2 ps      20.9 ps
+TT          261.1 ps           25.1 ps      13.1 ps
+FF          228.9 ps           26.7 ps      9.0 ps
 ==========  =================  ===========  ===================
 
 The limits are 380 ps of latency at SS and 60 ps of skew at every corner, and
@@ -145,12 +150,14 @@ line and 768 lane cycles, against a limit of 768.
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains of 1,451 or 1,452 flops, 23,230
+Every flop is a scan flop on one of 16 chains of 1,398 or 1,399 flops, 22,380
 in all. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
 ``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
 chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
 the budgets above. The scan flops (``SDFHx1``) have only an inverted output,
-so the data inverts along a chain. The project's scan shift test derives
+so the data inverts along a chain. Some registers store the complement of
+their RTL value (doc/specification.rst, Register polarity), which changes
+nothing at the ports. The project's scan shift test derives
 each chain's order and polarity from the final netlist, and in the release run
 it shifted every chain with no wrong bit.
 
@@ -158,7 +165,19 @@ it shifted every chain with no wrong bit.
 chains are stitched, with its top buffers chained from the pin and routed on
 M5 to M7 (runs/scan_enable.rst). In the release run no pin of the block was
 over the 320 ps slew limit in either mode at any corner, and the worst slew
-at SS was 246.5 ps. The Liberty models are of the functional mode, where
+at SS was 241 ps.
+
+``scan_en`` is held by case analysis in both modes, so neither mode times it.
+``make scan-enable-arrival`` times it from a clock edge at the pin with no
+input delay, at SS with the sign-off parasitics. In the release run it reached
+the last scan flop's enable 662.9 ps after that edge and the last clock
+gate's 665.5 ps after it (``reports/scan_enable_arrival.rpt`` lists every
+pin). A change of ``scan_en`` must therefore reach the pin at least 663 ps
+plus the scan flops' setup time before the first clock edge that is to shift
+or capture in the new mode. At the 100 MHz shift clock that fits in one
+cycle. At the 709 ps functional period it leaves almost nothing, so put at
+least one idle cycle between a change of ``scan_en`` and an at-speed capture
+edge. The Liberty models are of the functional mode, where
 ``scan_en`` is held at 0, so they have no arc on ``scan_en`` and do not model
 shift.
 
@@ -191,8 +210,8 @@ bumps at (50, 25) um, which gave 256 feed points for ``VDD`` and 128 for
 =======  ================  ======  ======================================
 Rail     Drop              Limit   Worst point
 =======  ================  ======  ======================================
-VDD      1.32% (9.2 mV)    3%      clock buffer at (116.2, 68.3) um
-VSS      1.83% (12.8 mV)   3%      clock buffer at (35.0, 204.1) um
+VDD      0.98% (6.8 mV)    3%      clock buffer at (191.5, 98.6) um
+VSS      1.32% (9.2 mV)    3%      clock buffer at (180.6, 105.3) um
 =======  ================  ======  ======================================
 
 The drop in your grid and bumps adds to these figures, so the 3% limit is
@@ -213,12 +232,12 @@ full of them.
 ===================  ==========  ==========
 Group                func, mW    shift, mW
 ===================  ==========  ==========
-memories             83.6        5.2
-sequential cells     44.9        5.4
-clock tree           14.6        1.2
-combinational cells  20.1        4.0
-total                163.1       15.8
-leakage, included    1.9         1.9
+memories             38.1        5.2
+sequential cells     27.5        5.0
+clock tree           9.1         1.1
+combinational cells  12.5        3.3
+total                87.1        14.6
+leakage, included    1.9         1.8
 ===================  ==========  ==========
 
 In ``func`` the memories' figure holds the specification's estimates of
@@ -295,9 +314,9 @@ straps, and that the Liberty pins are the netlist's ports. It then times every
 port of the flat layout at SS and FF with the sign-off parasitics, and one
 instance of the model at the same corner, with the same port drivers, loads
 and derates. Setup, hold and clock to output must agree within 3 ps at every
-port. In the release run every port agreed within 1.05 ps; the largest
-differences were +0.58 ps for setup at the inputs, -0.71 ps for hold at the
-inputs and +1.05 ps for the latest clock to output, so the models may be
+port. In the release run every port agreed within 1.03 ps; the largest
+differences were +0.51 ps for setup at the inputs, -0.65 ps for hold at the
+inputs and +1.03 ps for the latest clock to output, so the models may be
 used without added margin beyond your own derate. The release candidate's
 models had been 3.55 ps optimistic for the setup of one stream input, whose
 first cell lay 83 um from the pin; the buffer at each input pin removed the
@@ -306,18 +325,20 @@ cause (runs/release_1_0.rst).
 Open items and limits
 ---------------------
 
-Nothing is open at release 1.0: no item is pending, and the sign-off passed
+Nothing is open at release 1.1: no item is pending, and the sign-off passed
 with its release bars. Keep in mind:
 
 * The Liberty models are of the ``func`` mode and have no arc on
   ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
   SPEF.
 * The SDC views are pessimistic at the outputs, as described under Views.
-* The block's own hold slack is 5.3 ps at FF, with the clock transition that
-  a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.8 ps at FF,
-  52.8 ps at SS). Drive the pin with no slower transition, or time the block
+* The block's own hold slack is 8.7 ps at FF, with the clock transition that
+  a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.4 ps at FF,
+  51.9 ps at SS). Drive the pin with no slower transition, or time the block
   flat with its netlist and SPEF in your clock's conditions.
 * The memories have typical views only, so paths through them at SS and FF,
   their power and the IR drop are estimates.
 * Only the two-lane build is hardened and tested. The four-lane build of the
   RTL elaborates but was neither built nor simulated.
+* The target of at most 2,000 inverters right behind register outputs was
+  not met (4,914). It concerns area and power inside the block only.

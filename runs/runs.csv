@@ -6,3 +6,5 @@ first_route,first_route.rst,2,95875,404.46 x 202.23,routed ECO,12.1,0,8.9,0,0,52
 fixed_outline,fixed_outline.rst,2,95875,408.78 x 204.39,sign-off,10.8,0,9.2,0,0,52554,62.9
 release,release.rst,2,88590,408.78 x 204.39,sign-off,21.5,0,9.7,0,0,51313,61.4
 release_1_0,release_1_0.rst,2,88590,408.78 x 204.39,sign-off,16.4,0,5.3,0,0,51389,61.5
+power_recovery,power_recovery.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,0,49644,59.4
+release_1_1,release_1_1.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,0,49644,59.4
