@@ -164,7 +164,9 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION)
 
 # What CI runs
-ci: function synth floorplan place early check-floorplan route check-route equivalence
+# The gate and early-write checks catch the two mutants that survive the testbench runs.
+ci: function gate-check test-gate-check early-write test-early-write synth floorplan place early check-floorplan route \
+    check-route equivalence
 
 clean:
 	rm -rf $(BUILD)

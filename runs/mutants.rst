@@ -105,4 +105,20 @@ bars, with the two survivors above and two new ones that no output shows:
   on the mutant (``early write lands over its full word: macro 6 address
   65``).
 
-Neither target is in CI. Both take under two minutes.
+The sign-off report numbers the channel gate mutant 13 and the early-write
+mutant 28. ``make ci`` runs
+``gate-check``, ``test-gate-check``, ``early-write`` and ``test-early-write``,
+so CI now catches both mutants. The sign-off's own mutation check runs only
+the seven testbench runs and still lists 13 and 28 as survivors, beside 22
+and 106 (the two proved above).
+
+====================  ======================================  ==========
+Target                Result                                  Time
+====================  ======================================  ==========
+``gate-check``        21 of 21 gates follow their enables     3.5 s
+``test-gate-check``   fails in cycle 1 at the channel gate    2.9 s
+``early-write``       1 early write of macro 6 dropped        1.0 s
+``test-early-write``  fails at macro 6 address 65             0.6 s
+====================  ======================================  ==========
+
+The times are from one run on this machine.
