@@ -17,5 +17,14 @@ for file in "$kit"/stdcell/asap7sc7p5t_*_RVT_TT_*.v "$kit"/stdcell/empty.v; do
         echo "$copy" >> "$list"
     done
 done
-echo "$kit/fakeram7_256x256.v" >> "$list"
-echo "$kit/fakeram_256x64.v" >> "$list"
+
+# Correct the kit's memory models, whose write ORs the new word into the old one
+for memory in fakeram7_256x256 fakeram_256x64; do
+    copy=$out/${memory}_write.v
+    sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' "$kit/$memory.v" > "$copy"
+    if grep -q 'mem\[addr_in\]);' "$copy"; then
+        echo "cell_models: FAIL, cannot correct the write of $memory"
+        exit 1
+    fi
+    echo "$copy" >> "$list"
+done
