@@ -165,8 +165,8 @@ function:
 
 # What CI runs
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
-ci: function gate-check test-gate-check early-write test-early-write synth floorplan place early check-floorplan route \
-    check-route equivalence
+ci: function gate-check test-gate-check early-write test-early-write reset-write test-reset-write synth floorplan place \
+    early check-floorplan route check-route equivalence
 
 clean:
 	rm -rf $(BUILD)
@@ -489,3 +489,18 @@ early-write:
 # The early write of macro 6 never dropped
 test-early-write:
 	$(call expect_failure,$@,tests/linebuf/run_early_write.sh $(BAD)/early_write rtl/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed,early write lands over its full word)
+
+# Pattern writes in the cycle before core_rst_n falls and in its first low cycle, with the pattern memory checked
+RESET_WRITE = $(BUILD)/reset_write
+
+.PHONY: reset-write test-reset-write
+
+reset-write:
+	@tests/reset_write/run_reset_write.sh $(RESET_WRITE)
+
+# A write in flight dropped by the reset, and a write of the first reset cycle let through
+test-reset-write:
+	$(call expect_failure,$@-lost,tests/reset_write/run_reset_write.sh $(BAD)/reset_write_lost rtl/dbf_dither.sv \
+	    tests/reset_write/write_lost.sed,pattern write before the reset lost)
+	$(call expect_failure,$@-landed,tests/reset_write/run_reset_write.sh $(BAD)/reset_write_landed rtl/dbf_config.sv \
+	    tests/reset_write/write_landed.sed,pattern write in the reset landed)

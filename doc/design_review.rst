@@ -360,8 +360,15 @@ has not been made on this design.
        that have a reset, and that the advance, channel and memory gates
        clock only registers and macros without one.
      - ``make gate-check``: every gate's edges equal its enable's cycles on
-       the workload; no directed test puts a pattern write at a reset edge
-     - text fixed; the directed reset case is not covered
+       the workload; ``make reset-write``: at the minimum reset length, a
+       pattern write with its high half in the cycle before ``core_rst_n``
+       falls and one with its high half in the first cycle with
+       ``core_rst_n`` low, with every word of the pattern memory checked
+     - text fixed; ``make reset-write`` passes on the RTL of 9bcd08c: the
+       first write lands and the second leaves the old word, as the
+       interface specification states (Reset), and ``make test-reset-write``
+       fails on a write dropped by the reset and on one let through
+       (runs/test_gaps.rst)
    * - G3
      - The memory gate's enable was called a stage-2 decode. The classifier
        read (stage 3), the full and early writes and the pattern writes come

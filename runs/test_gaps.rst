@@ -1,6 +1,51 @@
 Test gaps of release 1.1
 ========================
 
+Pattern writes at a reset edge
+------------------------------
+
+Review finding G2 (doc/design_review.rst) left a pattern write at a reset
+edge without a directed test. The interface specification (Reset) gives the
+outcome. With ``core_rst_n`` low first in cycle F, a pattern write whose high
+half was on the pins before cycle F still reaches the pattern memory, and a
+beat in cycle F or later has no effect. In the RTL a high half in cycle F-1
+sets ``pattern_accept`` in F+1, ahead of the internal reset in F+2, so
+``pattern_write`` is high in F+2 and the memory gate opens on that chip
+enable. A high half in cycle F reaches ``pattern_accept`` in F+2, when the
+internal reset clears ``pattern_write``.
+
+``tests/reset_write/dbf_reset_write_tb.sv`` writes words 37 and 194 in the
+blanking after reset, then sends a new word 37 with its high half in F-1 and
+a new word 194 with its high half in F, each before a reset at the minimum
+length of 2 cycles. Every new word is the complement of the old one. After
+each reset it reads all 256 words of the memory model and compares them with
+the expected contents. ``make test-reset-write`` runs it on two mutants:
+``write_lost.sed`` drops the chip enable of a write in the internal reset, and
+``write_landed.sed`` takes the reset off ``pattern_write``.
+
+======================  =================================================  ======  ======
+Target                  Result                                             Must    Time
+======================  =================================================  ======  ======
+``reset-write``         word 37 holds the new word, word 194 the old one    pass    0.8 s
+``test-reset-write``    ``pattern write before the reset lost: word 37``    fail    1.3 s
+                        ``pattern write in the reset landed: word 194``
+======================  =================================================  ======  ======
+
+::
+
+    dbf_reset_write_tb: cycle 22: core_rst_n low for 2 cycles (F = 22)
+    dbf_reset_write_tb: cycle 32: high half in cycle F-1: word 37 is 0xfedcba9876543210, 0 of 256 words wrong
+    dbf_reset_write_tb: cycle 33: core_rst_n low for 2 cycles (F = 33)
+    dbf_reset_write_tb: cycle 43: high half in cycle F: word 194 is 0x5a5a0f0f3c3c9669, 0 of 256 words wrong
+    dbf_reset_write_tb: PASS
+
+The design does what the interface states, so no miss is listed. With the
+kit's OR-ing memory models the same test fails on the design, because word
+37 reads 0xffffffffffffffff, the OR of the old word and its complement, and
+on ``write_landed.sed`` word 194 reads the same, so the test could not tell
+the design from the mutant. The test was run on the RTL only. High halves in
+cycles F+1 and F+2 and resets longer than 2 cycles were not run.
+
 Memory models of the four-state and scan shift runs
 ---------------------------------------------------
 
