@@ -309,9 +309,12 @@ proc scan_loads {net} {
 # Trace the chains from scan_in to scan_out
 set scan_flops 0
 set plain_flops 0
+set spare_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[string match SDFH* [$master getName]]} {
+    if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } elseif {[string match SDFH* [$master getName]]} {
         incr scan_flops
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr plain_flops
@@ -352,8 +355,16 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 result [expr {[llength $broken] == 0}] "$chain_count chains run from scan_in to scan_out [join $broken {, }]"
 result [expr {$longest - $shortest <= 1}] "chains balanced within one flop ($shortest to $longest)"
+set chained_spares {}
+foreach name $spare_flops {
+    if {[dict exists $visited $name]} {
+        lappend chained_spares $name
+    }
+}
 result [expr {[dict size $visited] == $scan_flops && $plain_flops == 0}] \
     "every flop on a chain ([dict size $visited] of $scan_flops scan flops, $plain_flops plain flops)"
+result [expr {[llength $chained_spares] == 0}] \
+    "[llength $spare_flops] spare flops off the chains [join $chained_spares {, }]"
 
 # Check that scan_en reaches every scan enable, not inverted
 set enables 0

@@ -94,6 +94,9 @@ map_registers {^u_frame_ctrl\.\w+_enable$} outside "clock-gate enable"
 map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_address|early_pending)(\[\d+\])?$} outside \
     "write buffer, which waits for a free macro cycle"
 
+# Spare flops of the metal-only change pool, which hold no state of the design
+map_registers {^spare_\d+_flop_\d+$} outside "spare flop, tied off"
+
 # Return {stage reason} for an instance name, with "outside" or "" as the stage where it has none
 # Copies take the stage of their source.
 proc register_stage {name} {

@@ -61,7 +61,9 @@ def main():
         return found
 
     # Trace each chain from scan_in to scan_out
-    scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+    # Spare flops stay off the chains, with their scan pins tied
+    spares = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master)) - len(spares)
     visited = set()
     chains = []
     failures = 0
@@ -96,8 +98,8 @@ def main():
     print(f"{'chain':>5} {'length':>7} {'inverting':>9}")
     for chain, length, inverted, fault in chains:
         print(f"{chain:>5} {length:>7} {'yes' if inverted else 'no':>9}  {('FAIL ' + fault) if fault else ''}")
-    print(f"scan_chains: {len(visited)} of {scan_flops} scan flops on the chains")
-    if len(visited) != scan_flops:
+    print(f"scan_chains: {len(visited)} of {scan_flops} scan flops on the chains, {len(spares)} spare flops off them")
+    if len(visited) != scan_flops or visited & spares:
         failures += 1
     with open(output, "w") as file:
         for chain, length, inverted, fault in chains:
