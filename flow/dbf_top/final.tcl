@@ -5,10 +5,13 @@ source flow/dbf_top/setup.tcl
 open_stage 13_route_eco
 set_propagated_clock [all_clocks]
 
-# Fill every row gap, with fillers of each threshold to match the implant of the neighbours
+# Fill every row gap, decoupling cells first and the largest that fit, then plain fillers where no
+# decoupling cell fits, each of the threshold that matches the implant of the neighbours
 set fillers {}
 foreach vt {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 global_connect
