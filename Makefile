@@ -182,7 +182,7 @@ REPORT_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(FINAL_LAYOUT))
 BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
 REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power scan-enable-arrival \
-    check-final
+    check-final spare-report
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 
 .PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
@@ -292,6 +292,43 @@ test-check-final:
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
 
+# Spare-cell pool against the plan that the flow wrote when it inserted the pool
+SPARE_PLAN = $(BUILD)/spare_clusters.txt
+SPARE_REPORT = SPARE_PLAN=$(SPARE_PLAN) $(PNR_RUN) scripts/spare_report.tcl
+
+.PHONY: spare-report test-spare-report
+
+spare-report:
+	@DEF=$(REPORT_BASE).def REPORT=$(REPORTS)/spare_report.rpt SPARE_LIST=$(REPORTS)/spares.txt $(SPARE_REPORT)
+
+# Layouts with one spare moved by 20 um, one spare output wired to a port net, and one spare removed
+test-spare-report:
+	@mkdir -p $(BAD)
+	@awk '/^ *- spare_05_nand2_0 / {for (i = 1; i <= NF; i++) if ($$i == "(") {$$(i + 1) += 20000; break}} {print}' \
+	    $(REPORT_BASE).def > $(BAD)/spare_moved.def
+	$(call expect_failure,$@-moved,DEF=$(BAD)/spare_moved.def $(SPARE_REPORT),FAIL  every spare within)
+	@awk '/^NETS / {nets = 1} nets && !done && sub(/^ *- m_axis_tvalid /, "    - m_axis_tvalid ( spare_05_inv_x2_0 Y ) ") {done = 1} {print}' \
+	    $(REPORT_BASE).def > $(BAD)/spare_connected.def
+	$(call expect_failure,$@-connected,DEF=$(BAD)/spare_connected.def $(SPARE_REPORT),FAIL  every spare output open)
+	@awk '/^COMPONENTS [0-9]+ ;/ {print "COMPONENTS " $$2 - 1 " ;"; next} /^ *- spare_05_flop_1 / {next} \
+	    {gsub(/ \( spare_05_flop_1 [A-Z]+ \)/, ""); print}' $(REPORT_BASE).def > $(BAD)/spare_missing.def
+	$(call expect_failure,$@-missing,DEF=$(BAD)/spare_missing.def $(SPARE_REPORT),FAIL  every planned spare)
+
+# Metal-only trial on a copy of the final layout, judged by the frozen check of its own configuration
+SPARE_TRIAL = $(BUILD)/spare_trial
+
+.PHONY: spare-trial
+
+spare-trial: $(FINAL_LAYOUT).odb
+	@mkdir -p $(LOGS)
+	@echo "layout: spare trial"
+	@$(PNR_RUN) $(FLOW)/spare_trial.tcl > $(LOGS)/spare_trial.log 2>&1 || (tail -20 $(LOGS)/spare_trial.log; exit 1)
+	@grep "^trial:" $(LOGS)/spare_trial.log
+	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $(SPARE_TRIAL)/$(TOP).def $(SPARE_TRIAL)/$(TOP).gds > $(LOGS)/spare_trial_stream.log 2>&1 || \
+	    (tail -20 $(LOGS)/spare_trial_stream.log; exit 1)
+	@grep "vias in the GDS" $(LOGS)/spare_trial_stream.log
+	signoff run signoff/$(TOP)_spare_trial.toml --only frozen --out build/signoff/spare_trial
+
 # Power in the scan shift mode at TT, on the activity of the scan shift simulation
 SHIFT_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/TT.spef)
 SHIFT_POWER = DEF=$(REPORT_BASE).def SPEF=$(SHIFT_SPEF) $(PNR_RUN) scripts/shift_power.tcl
@@ -354,7 +391,7 @@ test-scan-enable-arrival:
 # They take the parasitics and the GDS of the sign-off run, and the clone list and stage balance of the
 # project reports.
 VIEW_FILES = $(addprefix $(VIEWS)/$(TOP), .gds .v _memories.v .lef _ss.lib _ff.lib _ss.spef _tt.spef _ff.spef \
-    _func.sdc _shift.sdc) $(VIEWS)/clones.txt $(VIEWS)/stage_balance.rpt
+    _func.sdc _shift.sdc _spares.txt) $(VIEWS)/clones.txt $(VIEWS)/stage_balance.rpt
 VIEW_SESSION = PARASITICS=$(PARASITICS) $(PNR_RUN)
 
 .PHONY: check-views test-check-views
@@ -371,6 +408,10 @@ $(VIEWS)/$(TOP).v: $(FINAL_LAYOUT).v
 	cp $< $@
 
 $(VIEWS)/clones.txt: $(REPORTS)/clones.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_spares.txt: $(REPORTS)/spares.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -268,7 +268,7 @@ def main():
     files = {name: os.path.join(views, name) for name in (
         f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_memories.v", f"{TOP}_ss.lib", f"{TOP}_ff.lib",
         f"{TOP}_ss.spef", f"{TOP}_tt.spef", f"{TOP}_ff.spef", f"{TOP}_func.sdc", f"{TOP}_shift.sdc",
-        "clones.txt", "stage_balance.rpt")}
+        f"{TOP}_spares.txt", "clones.txt", "stage_balance.rpt")}
     missing = [name for name, path in files.items() if not os.path.isfile(path)]
     report(not missing, "views", f"{len(files) - len(missing)} of {len(files)} present" +
            (f", missing {' '.join(missing)}" if missing else ""))
@@ -383,9 +383,11 @@ def main():
         report(not helpers and len(plain) == len(budgets) == wanted, f"sdc {mode}",
                f"{len(plain)} of {wanted} budgets as plain numbers" + (f", needs {helpers[0]}" if helpers else ""))
 
-    # Compare the clone list and the stage balance with the reports
+    # Compare the clone list, the spare list and the stage balance with the reports
     same = filecmp.cmp(files["clones.txt"], os.path.join(options.reports, "clones.txt"), shallow=False)
     report(same, "clones", "equals the fanout report's clone list" if same else "differs from the clone list")
+    same = filecmp.cmp(files[f"{TOP}_spares.txt"], os.path.join(options.reports, "spares.txt"), shallow=False)
+    report(same, "spares", "equals the spare report's list" if same else "differs from the spare report's list")
     with open(files["stage_balance.rpt"]) as stream:
         balance = stream.read()
     with open(os.path.join(options.reports, "stage_balance.rpt")) as stream:
