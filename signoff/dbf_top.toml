@@ -67,10 +67,10 @@ name = "m_axis_*"
 modes = ["shift"]
 output_ns = [0.0, 0.355]
 
-# Power on the workload at TT, at most 10% under release 1.0's 163.1 mW
+# Power on the workload at TT, release 1.1's 87.1 mW with 10% room
 [[goal]]
 figure = "power_mw"
-max = 147
+max = 96
 
 # Supply feed points for IR analysis, on the M9 straps under the chip's bumps
 # The bumps are 16 um squares at a 50 um pitch for each rail, VDD from (25, 25) um and VSS from
