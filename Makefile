@@ -121,8 +121,12 @@ global-route: $(BUILD)/11_global_route.odb
 
 route: $(ROUTED).odb
 
-# Pictures of the placed and the routed layout
-picture: doc/layout_placed.png doc/layout.png
+# Pictures of the placed and the routed layout, and of the spare clusters
+picture: doc/layout_placed.png doc/layout.png doc/spare_cells.png
+
+doc/spare_cells.png: $(FINAL_LAYOUT).def $(REPORTS)/spares.txt scripts/spare_picture.py
+	@echo "picture: $@"
+	@$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_LAYOUT).def $(REPORTS)/spares.txt $@
 
 doc/layout.png: $(FINAL_LAYOUT).def $(FLOW)/picture.tcl
 	@echo "picture: $@"
