@@ -150,8 +150,9 @@ line and 768 lane cycles, against a limit of 768.
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains of 1,398 or 1,399 flops, 22,380
-in all. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
+Every flop of the design is a scan flop on one of 16 chains of 1,398 or
+1,399 flops, 22,380 in all. The 256 spare flops are on no chain (see Spare
+cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
 ``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
 chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
 the budgets above. The scan flops (``SDFHx1``) have only an inverted output,
@@ -180,6 +181,53 @@ least one idle cycle between a change of ``scan_en`` and an at-speed capture
 edge. The Liberty models are of the functional mode, where
 ``scan_en`` is held at 0, so they have no arc on ``scan_en`` and do not model
 shift.
+
+Spare cells
+-----------
+
+The block holds 128 clusters of spare cells for a later change in metal
+alone. Every standard cell lies within 30 um of a cluster, and clusters stand
+closer together among the input, configuration, frame control, status,
+output, lane and window logic and near the west and east edges
+(doc/spare_cells.png). The pool takes 1.80% of the cell area.
+
+==================  ======  =================================================
+Spare               Count   Cells
+==================  ======  =================================================
+flop                2       ``SDFHx1_ASAP7_75t_R``, clocked, not on a chain
+inverter            3       ``INVx2_ASAP7_75t_R`` (2), ``INVx4_ASAP7_75t_R``
+buffer              2       ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+two-input gate      5       ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+                            ``XOR2x1``, all ``_ASAP7_75t_R``
+complex gate        3       ``AOI22x1``, ``OAI22x1``, ``AO21x1``
+tie cell            2       ``TIEHIx1``, ``TIELOx1``
+==================  ======  =================================================
+
+The view ``dbf_top_spares.txt`` lists every spare with its cell, its centre
+and its cluster. A cluster ``spare_NN`` has a tie-low cell ``spare_NN_tie``
+whose net ``spare_NN_tie_low`` holds every input of the cluster's spares;
+their outputs are open. The spare flops' clock pins are on leaves of the
+ungated clock tree, balanced with the registers, so using one needs no clock
+change.
+
+To make a change in metal alone, take the spares of the cluster nearest the
+logic that changes. Move the inputs that you use from the tie net to their
+new nets, leave unused inputs on it, and connect the outputs. Then route
+again only the nets whose pins changed, the tie net among them, and check the
+result against the released layout with the sign-off's ``frozen`` check,
+keeping the base layers, pins and outline. ``make spare-trial`` does this on a
+copy of the final database for a buffer pair in the output unit
+(runs/spare_cells.rst), and its script, ``flow/dbf_top/spare_trial.tcl``, is a
+starting point for a real change. A spare flop has only the inverted output
+``QN``, like every register of the block.
+
+The spare flops' ``SI`` and ``SE`` are tied low, and they are on no chain.
+A register made from a spare flop can therefore be neither set nor read by
+scan, and the logic that only it observes loses its stuck-at coverage. Logic
+made of spare gates between chained registers stays testable. If a change
+needs a testable register, the chain must be rewired through it in metal
+(from a neighbouring flop's ``QN`` to its ``SI``, and ``scan_en`` to its
+``SE``), which changes that chain's length and the test patterns.
 
 Supply and IR drop
 ------------------
@@ -255,6 +303,12 @@ and the abstract blocks M1 to M7 over the whole die. M8 and M9 belong to the
 chip's grid. The block has no signal wire on them, only the supply straps
 above.
 
+Free sites in the rows hold the kit's decoupling cells (``DECAPx1`` to
+``DECAPx10``) where one fits and plain fillers elsewhere, in the threshold
+flavour of their neighbours. Decoupling cells take 30,663 um2, 96.6% of the
+free site area. They have no Liberty view, so their leakage is not in the
+power figures.
+
 Views
 -----
 
@@ -281,6 +335,7 @@ File                       Content
 ``dbf_top_shift.sdc``      constraints of the ``shift`` mode, port budgets as numbers
 ``clones.txt``             every register copy with its source register, its stage and
                            its sinks
+``dbf_top_spares.txt``      every spare cell with its cell, centre and cluster
 ``stage_balance.rpt``      the stage definitions of the specification and the measured
                            stage balance at SS
 =========================  ==========================================================
