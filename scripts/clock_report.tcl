@@ -85,6 +85,7 @@ foreach pin [concat [get_pins */CLK] [get_pins */clk]] {
 }
 set latest ""
 set earliest ""
+set probe ""
 set memory_range {}
 set unknown {}
 foreach name $sinks {
@@ -99,6 +100,9 @@ foreach name $sinks {
     }
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
         set latest [list $arrival $name]
+    }
+    if {![string match spare_* $name] && ($probe eq "" || $arrival > [lindex $probe 0])} {
+        set probe [list $arrival $name]
     }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
         set earliest [list $arrival $name]
@@ -119,14 +123,14 @@ if {$latest eq ""} {
     exit 1
 }
 
-# Read the port driver's delay from the launch path of the latest sink
+# Read the port driver's delay from the launch path of the latest register that launches one
 # The insertion counts from the core_clk pin, with the transition that the port driver gives it. The
-# driver's own delay lies ahead of the pin and is shown apart.
+# driver's own delay lies ahead of the pin and is shown apart. Spare flops launch no path.
 with_output_to_variable path_text {
-    report_checks -path_delay max -from [dict get $clock_pins [lindex $latest 1]] -format full_clock_expanded -digits 3
+    report_checks -path_delay max -from [dict get $clock_pins [lindex $probe 1]] -format full_clock_expanded -digits 3
 }
 if {![regexp -line {([-\d.]+)\s+([-\d.]+)\s+\^\s+core_clk \(in\)} $path_text -> driver_delay pin_arrival]} {
-    puts "FAIL  cannot read the clock pin's arrival on the launch path of [lindex $latest 1]"
+    puts "FAIL  cannot read the clock pin's arrival on the launch path of [lindex $probe 1]"
     puts "clock_report $corner: FAIL"
     exit 1
 }
