@@ -21,7 +21,11 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_arrival
 repair_design -case_ports
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_margin 0
+
+# Repair setup with 15 ps of margin
+# The slowest stage must stay within 106 ps of the fastest, which no repair slows. On the first layout
+# with spare cells the lanes' stages lost 20 ps, and the spread at sign-off came to 107.6 ps.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_margin 15
 set select_nets [hold_guard_select_nets]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 hold_release_select_nets $select_nets

@@ -107,16 +107,58 @@ proc spare_tile {x0 y0 x1 y1 items} {
     return $parts
 }
 
-# Take the cell nearest the centre that stands clear of every memory
+# Take the emptiest place near the centre that stands clear of every memory
+# Among the cells within the search radius of the weighted centre, or the nearest one where none is, the
+# anchor is the cell whose 6 um square holds the fewest cells. On the first pool, anchors at the centre
+# stood in the densest lane logic, and the cells that the legalizer moved around them cost the lanes
+# about 20 ps of setup slack.
+set spare_search 6.0
+set spare_bin 2.0
+
+proc spare_crowd {x y} {
+    global spare_bins spare_bin
+    set column [expr {int($x / $spare_bin)}]
+    set row [expr {int($y / $spare_bin)}]
+    set count 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {[dict exists $spare_bins $key]} {
+                incr count [dict get $spare_bins $key]
+            }
+        }
+    }
+    return $count
+}
+
+# Compare two scores, each a list of figures where the lower wins, the first figure first
+proc spare_better {score best} {
+    if {$best eq ""} {
+        return 1
+    }
+    foreach a $score b $best {
+        if {$a != $b} {
+            return [expr {$a < $b}]
+        }
+    }
+    return 0
+}
+
 proc spare_anchor {items centre_x centre_y} {
+    global spare_search
     set best ""
-    set best_distance 1e9
+    set best_score ""
     foreach item $items {
         lassign $item name x y
         set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-        if {$distance < $best_distance && [spare_clear $x $y]} {
+        if {![spare_clear $x $y]} {
+            continue
+        }
+        set score [list [expr {$distance <= $spare_search ? 0 : 1}] \
+            [expr {$distance <= $spare_search ? [spare_crowd $x $y] : 0}] $distance]
+        if {[spare_better $score $best_score]} {
             set best [list $x $y]
-            set best_distance $distance
+            set best_score $score
         }
     }
     if {$best ne ""} {
@@ -188,6 +230,10 @@ foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         lappend items [list $name $x $y [spare_weight $name $x $die_width]]
     }
+}
+set spare_bins [dict create]
+foreach item $items {
+    dict incr spare_bins [list [expr {int([lindex $item 1] / $spare_bin)}] [expr {int([lindex $item 2] / $spare_bin)}]]
 }
 puts "spare cells: [llength $items] placed cells, [llength $spare_macro_boxes] memories"
 
