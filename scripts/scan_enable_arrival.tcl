@@ -28,11 +28,17 @@ set_input_delay 0 -clock core_clk $port
 puts "timing $port_name from core_clk with an input delay of 0"
 
 # Find the scan enable pins of the scan flops and clock gates
+# Spare flops have SE tied low and are on no chain, so they are left out.
 set flop_pins {}
 set gate_pins {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[$inst findITerm SE] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     if {[string match SDFH* $master]} {
@@ -41,7 +47,7 @@ foreach inst [$block getInsts] {
         lappend gate_pins [get_pins [$inst getName]/SE]
     }
 }
-puts "found [llength $flop_pins] scan flop and [llength $gate_pins] clock gate SE pins"
+puts "found [llength $flop_pins] scan flop and [llength $gate_pins] clock gate SE pins, $spares spare flops left out"
 if {[llength $flop_pins] == 0} {
     puts "FAIL  no SE pin of a scan flop in the layout"
     puts "scan_enable_arrival: FAIL"

@@ -38,11 +38,14 @@ with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
 
 # Every register output must take its activity from the dump; a dump of another design or scope leaves them
-# without one
+# without one. Spare flops are left out, because their outputs are open and their inputs tied.
 set registers 0
+set spares 0
 set missing {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+        incr spares
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         incr registers
         set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
         set activity [get_property $pin activity]
@@ -56,7 +59,7 @@ if {$registers == 0 || [llength $missing] > 0} {
     puts "FAIL  [llength $missing] of $registers scan register outputs have no activity from the dump, such as [lrange $missing 0 2]"
     set status FAIL
 } else {
-    puts "PASS  all $registers scan register outputs have activity from the dump"
+    puts "PASS  all $registers scan register outputs have activity from the dump ($spares spare flops left out)"
 }
 
 # Report the power by group
