@@ -124,9 +124,9 @@ route: $(ROUTED).odb
 # Pictures of the placed and the routed layout, and of the spare clusters
 picture: doc/layout_placed.png doc/layout.png doc/spare_cells.png
 
-doc/spare_cells.png: $(FINAL_LAYOUT).def $(REPORTS)/spares.txt scripts/spare_picture.py
+doc/spare_cells.png: $(FINAL_LAYOUT).def $(BUILD)/reports/spares.txt scripts/spare_picture.py
 	@echo "picture: $@"
-	@$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_LAYOUT).def $(REPORTS)/spares.txt $@
+	@$(PYTHON_EXE) scripts/spare_picture.py $(FINAL_LAYOUT).def $(BUILD)/reports/spares.txt $@
 
 doc/layout.png: $(FINAL_LAYOUT).def $(FLOW)/picture.tcl
 	@echo "picture: $@"
