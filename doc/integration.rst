@@ -151,7 +151,7 @@ Scan
 ----
 
 Every flop of the design is a scan flop on one of 16 chains of 1,398 or
-1,399 flops, 22,380 in all. The 256 spare flops are on no chain (see Spare
+1,399 flops, 22,380 in all. The 252 spare flops are on no chain (see Spare
 cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
 ``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
 chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
@@ -185,11 +185,11 @@ shift.
 Spare cells
 -----------
 
-The block holds 128 clusters of spare cells for a later change in metal
+The block holds 126 clusters of spare cells for a later change in metal
 alone. Every standard cell lies within 30 um of a cluster, and clusters stand
 closer together among the input, configuration, frame control, status,
 output, lane and window logic and near the west and east edges
-(doc/spare_cells.png). The pool takes 1.80% of the cell area.
+(doc/spare_cells.png). The pool takes 1.76% of the cell area.
 
 ==================  ======  =================================================
 Spare               Count   Cells
@@ -305,7 +305,7 @@ above.
 
 Free sites in the rows hold the kit's decoupling cells (``DECAPx1`` to
 ``DECAPx10``) where one fits and plain fillers elsewhere, in the threshold
-flavour of their neighbours. Decoupling cells take 30,663 um2, 96.6% of the
+flavour of their neighbours. Decoupling cells take 30,542 um2, 96.5% of the
 free site area. They have no Liberty view, so their leakage is not in the
 power figures.
 
