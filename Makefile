@@ -278,10 +278,10 @@ test-fourstate:
 scan-shift:
 	@$(SCAN_RUN) $(REPORT_BASE).v $(BUILD)/scan_shift $(BUILD)/scan_shift/shift.vcd
 
-# A netlist with one scan enable tied low
+# A netlist with one scan enable tied low, on the first flop that is not a spare
 test-scan-shift:
 	@mkdir -p $(BAD)
-	@awk '!done && /^ *SDFH/ {found = 1} found && !done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' \
+	@awk '!done && /^ *SDFH/ && !/ spare_/ {found = 1} found && !done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' \
 	    $(REPORT_BASE).v > $(BAD)/scan_enable.v
 	$(call expect_failure,$@,$(SCAN_RUN) $(BAD)/scan_enable.v $(BAD)/scan_shift,wrong  FAIL)
 
