@@ -8,16 +8,16 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-This is release 1.1, commit 024e271. The release run (runs/release_1_1.rst)
+This is release 1.2, commit a188ddc. The release run (runs/release_1_2.rst)
 rebuilt the block from a clean checkout of that commit and ran the sign-off
 command with its release bars, which gave ``SIGNOFF PASS``. Every project
 report and the check of the hand-off views passed on its final layout. The
-figures below come from that run. Release 1.1 has the same ports, budgets,
-outline, pins and grid as release 1.0 (commit e1cac46). It uses 87.1 mW at
-TT on the workload where release 1.0 used 163.1 mW, because clock gates now
-stop the memories', window's and crossbar's clocks in the cycles in which
-they take no data (runs/power_recovery.rst). Its cells fill 59.4% of the
-die, down from 61.5%.
+figures below come from that run. Release 1.2 has the same ports, budgets,
+outline, pins and grid as releases 1.1 (commit 024e271) and 1.0 (commit
+e1cac46). It adds a pool of spare cells for changes in metal alone and
+decoupling cells in the free sites (see Spare cells and Layers). It uses
+89.7 mW at TT on the workload, against 87.1 mW at release 1.1 and 163.1 mW at
+release 1.0, and its cells fill 59.9% of the die.
 
 Ports and budgets
 -----------------
@@ -73,10 +73,10 @@ Ports                                 func, max     shift, max    min
 ====================================  ============  ============  ===========
 
 In the release run the mean clock arrival at the registers, with the port
-driver on ``core_clk``, was 322.3 ps at SS, 254.3 ps at TT and 218.5 ps at FF,
-and no port register lay more than 12.2 ps from it. Every port budget was met
-in both modes at SS and FF. The worst slack over the whole block was 35.9 ps
-for setup at SS and 8.7 ps for hold at FF.
+driver on ``core_clk``, was 332.5 ps at SS, 263.0 ps at TT and 226.5 ps at FF,
+and no port register lay more than 15.6 ps from it. Every port budget was met
+in both modes at SS and FF. The worst slack over the whole block was 33.6 ps
+for setup at SS and 6.4 ps for hold at FF.
 
 Clock
 -----
@@ -171,11 +171,11 @@ at SS was 241 ps.
 ``scan_en`` is held by case analysis in both modes, so neither mode times it.
 ``make scan-enable-arrival`` times it from a clock edge at the pin with no
 input delay, at SS with the sign-off parasitics. In the release run it reached
-the last scan flop's enable 662.9 ps after that edge and the last clock
-gate's 665.5 ps after it (``reports/scan_enable_arrival.rpt`` lists every
-pin). A change of ``scan_en`` must therefore reach the pin at least 663 ps
-plus the scan flops' setup time before the first clock edge that is to shift
-or capture in the new mode. At the 100 MHz shift clock that fits in one
+the last scan flop's enable 671.8 ps after that edge and the last clock
+gate's 676.0 ps after it (``reports/scan_enable_arrival.rpt`` lists every
+pin). A change of ``scan_en`` must therefore reach the pin at least 676 ps
+plus the setup time of the scan flops and clock gates before the first clock
+edge that is to shift or capture in the new mode. At the 100 MHz shift clock that fits in one
 cycle. At the 709 ps functional period it leaves almost nothing, so put at
 least one idle cycle between a change of ``scan_en`` and an at-speed capture
 edge. The Liberty models are of the functional mode, where
@@ -258,8 +258,8 @@ bumps at (50, 25) um, which gave 256 feed points for ``VDD`` and 128 for
 =======  ================  ======  ======================================
 Rail     Drop              Limit   Worst point
 =======  ================  ======  ======================================
-VDD      0.98% (6.8 mV)    3%      clock buffer at (191.5, 98.6) um
-VSS      1.32% (9.2 mV)    3%      clock buffer at (180.6, 105.3) um
+VDD      1.13% (7.9 mV)    3%      clock buffer at (363.2, 143.4) um
+VSS      1.59% (11.1 mV)   3%      clock buffer at (363.2, 143.6) um
 =======  ================  ======  ======================================
 
 The drop in your grid and bumps adds to these figures, so the 3% limit is
@@ -281,11 +281,11 @@ full of them.
 Group                func, mW    shift, mW
 ===================  ==========  ==========
 memories             38.1        5.2
-sequential cells     27.5        5.0
-clock tree           9.1         1.1
-combinational cells  12.5        3.3
-total                87.1        14.6
-leakage, included    1.9         1.8
+sequential cells     28.5        5.1
+clock tree           10.1        1.2
+combinational cells  13.0        3.5
+total                89.7        15.0
+leakage, included    1.9         1.9
 ===================  ==========  ==========
 
 In ``func`` the memories' figure holds the specification's estimates of
@@ -369,9 +369,9 @@ straps, and that the Liberty pins are the netlist's ports. It then times every
 port of the flat layout at SS and FF with the sign-off parasitics, and one
 instance of the model at the same corner, with the same port drivers, loads
 and derates. Setup, hold and clock to output must agree within 3 ps at every
-port. In the release run every port agreed within 1.03 ps; the largest
-differences were +0.51 ps for setup at the inputs, -0.65 ps for hold at the
-inputs and +1.03 ps for the latest clock to output, so the models may be
+port. In the release run every port agreed within 1.02 ps; the largest
+differences were +0.52 ps for setup at the inputs, -0.65 ps for hold at the
+inputs and +1.02 ps for the latest clock to output, so the models may be
 used without added margin beyond your own derate. The release candidate's
 models had been 3.55 ps optimistic for the setup of one stream input, whose
 first cell lay 83 um from the pin; the buffer at each input pin removed the
@@ -380,14 +380,14 @@ cause (runs/release_1_0.rst).
 Open items and limits
 ---------------------
 
-Nothing is open at release 1.1: no item is pending, and the sign-off passed
+Nothing is open at release 1.2: no item is pending, and the sign-off passed
 with its release bars. Keep in mind:
 
 * The Liberty models are of the ``func`` mode and have no arc on
   ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
   SPEF.
 * The SDC views are pessimistic at the outputs, as described under Views.
-* The block's own hold slack is 8.7 ps at FF, with the clock transition that
+* The block's own hold slack is 6.4 ps at FF, with the clock transition that
   a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.4 ps at FF,
   51.9 ps at SS). Drive the pin with no slower transition, or time the block
   flat with its netlist and SPEF in your clock's conditions.
@@ -396,4 +396,6 @@ with its release bars. Keep in mind:
 * Only the two-lane build is hardened and tested. The four-lane build of the
   RTL elaborates but was neither built nor simulated.
 * The target of at most 2,000 inverters right behind register outputs was
-  not met (4,914). It concerns area and power inside the block only.
+  not met (4,913). It concerns area and power inside the block only.
+* The spare flops are on no scan chain (see Spare cells), and the decoupling
+  cells have no Liberty view, so their leakage is not in the power figures.

@@ -8,3 +8,5 @@ release,release.rst,2,88590,408.78 x 204.39,sign-off,21.5,0,9.7,0,0,51313,61.4
 release_1_0,release_1_0.rst,2,88590,408.78 x 204.39,sign-off,16.4,0,5.3,0,0,51389,61.5
 power_recovery,power_recovery.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,0,49644,59.4
 release_1_1,release_1_1.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,0,49644,59.4
+spare_first_pool,spare_cells.rst,2,74090,408.78 x 204.39,sign-off,13.7,0,7.7,0,0,49974,59.8
+release_1_2,release_1_2.rst,2,74090,408.78 x 204.39,sign-off,33.6,0,6.4,0,0,50088,59.9

@@ -78,9 +78,11 @@ spare output wired to ``m_axis_tvalid`` and on a missing spare flop.
 Placement and tree
 ------------------
 
-Each pool was judged at placement and on the placed tree, against the build
-of release 1.1. Slack is the flow's, in ps, with ideal clocks at placement
-and propagated clocks from the tree on. Power is
+Each pool was built from repair through routing in one run of about four
+minutes, and its figures at placement and on the placed tree are set here
+against the build of release 1.1 beside those after routing. Slack is the
+flow's, in ps, with ideal clocks at placement and propagated clocks from the
+tree on. Power is
 ``make workload-power LAYOUT=tree``, on placement parasitics. The last rows
 are the sign-off's, on the final layout of each build.
 
