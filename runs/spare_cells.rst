@@ -1,5 +1,5 @@
 Spare cells and decoupling fill
-==============================
+===============================
 
 Release 1.1 had no spare cells, so no change could be made to it in metal
 alone, and its free sites held plain fillers. The flow now inserts a pool of
