@@ -130,7 +130,8 @@ for 229 of 70,646 compare points (``u_chroma_lane[0].u_lane.partial_10[*]``
 and others), which rest on 20,000 random cycles with no difference. The
 project's ``make equivalence`` proved the routed netlist of the recorded
 build equal to the RTL at every output and macro pin from reset, with the
-spare flops in it (``Verdict: EQUIVALENT (exit 0)`` for both steps).
+spare flops in it: the equivalence checker found both of its steps
+equivalent and exited with 0.
 
 The project's reports on the final layout:
 
