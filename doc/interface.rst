@@ -263,11 +263,12 @@ beat that has TLAST = 1. Each beat is one register write::
     TDATA[47:32]   ignored
     TDATA[31:0]    data
 
-TUSER[0] is ignored on configuration beats, and a configuration beat never
-ends a line. A packet whose first beat arrives while no line is open (see
-Lines) is applied beat by beat to the shadow registers. A packet whose first
-beat arrives inside a line is dropped whole and sets ``config_in_line``
-only, whatever its beats hold. A video beat between the beats of a packet is
+TUSER[0] on a configuration beat raises only the flag ``start_in_config``
+(see Error cases), and a configuration beat never ends a line. A packet whose
+first beat arrives while no line is open (see Lines) is applied beat by beat
+to the shadow registers. A packet whose first beat arrives inside a line is
+dropped whole. It sets ``config_in_line``, and ``start_in_config`` for each
+beat with TUSER[0] = 1, whatever else its beats hold. A video beat between the beats of a packet is
 taken as video and leaves the packet open.
 
 Status packet
@@ -282,7 +283,7 @@ output beat. They have TUSER[1] = 1, TUSER[0] = 0, and TLAST on the third beat:
 Beat  TDATA bits   Content
 ====  ===========  ===========================================================
 0     [15:0]       frame count: frames ended since reset, this one included
-0     [23:16]      error flags raised since the previous status packet
+0     [24:16]      error flags raised since the previous status packet
 1     [19:0]       segments of class 0 in the frame
 1     [39:20]      segments of class 1
 1     [59:40]      segments of class 2
@@ -330,6 +331,8 @@ n    Flag                 Case                                             Outco
 6    ``config_in_line``   packet starting inside an open line              the packet is dropped
 7    ``beat_too_soon``    video beat in the cycle after a video beat       the beat is dropped
                           taken into a line (two luma lanes only)
+8    ``start_in_config``  a configuration beat (TUSER[1] = 1) with         none: the beat is a configuration beat as before, whether
+                          TUSER[0] = 1                                     its packet is applied or dropped
 ===  ===================  ===============================================  =========================================================
 
 A line cut short stores only its whole memory words: luma columns 0 to
@@ -341,6 +344,9 @@ output of the short line itself, as the newest tap row, is defined. A
 ``frame_in_line`` cut leaves nothing undefined, because the frame ends there.
 The output beats of the cut line's received beats are still sent, without
 TLAST, and the cut raises ``frame_in_line`` only.
+
+``start_in_config`` is raised by every configuration beat with TUSER[0] = 1, also
+by each such beat of a packet that ``config_in_line`` drops.
 
 A beat after the 192nd beat of line N-1 that has no TLAST before it is taken
 as part of that long line (``long_line``), not as an extra line. TLAST on an
@@ -355,7 +361,8 @@ Requests                               Outcome
 configuration packet and start of      a beat carries one or the other; configuration beats before the
 frame                                  start-of-frame beat are in the new frame's set, later ones wait for
                                        the next start of frame
-a beat with TUSER[1] and TUSER[0]      a configuration beat; TUSER[0] is ignored
+a beat with TUSER[1] and TUSER[0]      a configuration beat; TUSER[0] is ignored, except that it raises
+                                       ``start_in_config``
 pattern write and pattern read         never meet: writes only in vertical blanking, reads only during
                                        input lines 64 to N-1
 two accesses of one line-buffer        never meet: each memory takes at most one access a cycle by
