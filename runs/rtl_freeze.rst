@@ -5,6 +5,31 @@ The RTL is frozen at commit 9bcd08c, the last commit that changed rtl/. Later
 RTL changes need a reason from a report, a review finding or a failing test.
 It was first frozen at 8dc325b, then at c22d860 after the crossbar cut, and
 release 1.0 used that freeze. The power recovery below changed it again.
+Releases 1.1 and 1.2 are built from 9bcd08c.
+
+The start_in_config change is frozen at commit cf9fb87, which added
+eco/start_in_config/rtl.diff. rtl/ itself stays at 9bcd08c, so that the base
+layout of the metal-only change rebuilds, and the build applies the diff to a
+copy of rtl/.
+
+start_in_config at cf9fb87
+--------------------------
+
+The new error flag ``start_in_config`` (doc/interface.rst, Error cases) was
+the reason. The diff touches three files and six lines:
+
+======================  =====================================================
+File                    Change
+======================  =====================================================
+rtl/dbf_pkg.sv          ``FLAG_BITS`` from 8 to 9, ``FLAG_START_IN_CONFIG`` = 8
+rtl/dbf_frame_ctrl.sv   raise term ``in_valid & in_user[1] & in_user[0]`` in
+                        ``new_flags``
+rtl/dbf_output.sv       status beat 0 carries ``status_flags`` in TDATA[24:16]
+======================  =====================================================
+
+The collecting register ``flags`` and the status register ``status_flags``
+grow by one bit and keep their update rule. Nothing else changes, and the
+latency stays 15 cycles.
 
 Power recovery at 9bcd08c
 -------------------------
