@@ -14,17 +14,21 @@ SDC = constraints/$(TOP)_func.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED = $(BUILD)/9_detail_place
 ROUTED = $(BUILD)/13_route_eco
-FINAL_LAYOUT = $(BUILD)/final/$(TOP)
+BASE_LAYOUT = $(BUILD)/final/$(TOP)
+FINAL_LAYOUT = $(BUILD)/eco/$(TOP)
 VIEWS = $(BUILD)/views
 SIGNOFF_OUT = build/signoff/full
+BASE_SIGNOFF_OUT = build/signoff/base
+ECO_SIGNOFF = signoff/$(TOP)_start_in_config.toml
 PYTHON_EXE ?= python3
 EARLY = build/signoff/$(TOP).early
 
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: all synth floorplan place clock-tree global-route route final views signoff picture early check-floorplan \
-    equivalence check-route function ci clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco final views signoff picture \
+    early check-floorplan equivalence test-equivalence check-route test-eco-base case-changes test-case-changes function \
+    eco-function ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -81,32 +85,93 @@ $(PLACED).def $(PLACED).v: $(PLACED).odb ;
 
 $(ROUTED).def $(ROUTED).v: $(ROUTED).odb ;
 
-# Final layout with fill, its netlist and GDS
-final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
+# Base layout with fill: the frozen design, release 1.2
+base: $(BASE_LAYOUT).gds
 
 $(STAMPS)/final.sum: $(FLOW)/setup.tcl $(FLOW)/final.tcl $(ROUTED).odb FORCE
 	$(record_inputs)
 
-$(FINAL_LAYOUT).odb: $(STAMPS)/final.sum
+$(BASE_LAYOUT).odb: $(STAMPS)/final.sum
 	@mkdir -p $(@D) $(LOGS)
 	@echo "layout: final"
 	@$(PNR_RUN) $(FLOW)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
+$(BASE_LAYOUT).def $(BASE_LAYOUT).v: $(BASE_LAYOUT).odb ;
+
+# Sources of the start_in_config change: a copy of the RTL and tests with the change's diffs applied
+# The frozen design's own files stay as they are, so that the base rebuilds.
+ECO = eco/start_in_config
+ECO_SOURCE = $(BUILD)/eco_src
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_COPIED = rtl tb model tests/cases
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(STAMPS)/eco_src.sum: $(ECO)/rtl.diff $(ECO)/tests.diff $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
+	$(record_inputs)
+
+$(ECO_SOURCE)/applied: $(STAMPS)/eco_src.sum
+	@echo "eco: applying $(ECO)/rtl.diff and $(ECO)/tests.diff to a copy in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)
+	@cd $(ECO_SOURCE) && patch -p1 -s < $(abspath $(ECO)/rtl.diff) && patch -p1 -s < $(abspath $(ECO)/tests.diff)
+	@touch $@
+
+$(ECO_RTL): $(ECO_SOURCE)/applied ;
+
+# Synthesis of the changed RTL, the netlist that the equivalence checks compare with
+RESYNTH_DIR = $(BUILD)/resynth
+RESYNTH = $(RESYNTH_DIR)/$(TOP).v
+
+resynth: $(RESYNTH)
+
+$(STAMPS)/resynth.sum: $(ECO_RTL) $(SDC) tools/synth.tcl FORCE
+	$(record_inputs)
+
+$(RESYNTH): $(STAMPS)/resynth.sum
+	@mkdir -p $(RESYNTH_DIR) $(LOGS)
+	@echo "synthesis: $(TOP) with the start_in_config change"
+	@$(SYNTH_RUN) $(RESYNTH_DIR) $(ECO_RTL) > $(LOGS)/resynth.log 2>&1 || (tail -20 $(LOGS)/resynth.log; exit 1)
+
+# Metal-only change on the base layout, its netlist and GDS
+# The stage stops unless the base's DEF equals release 1.2's.
+eco: $(FINAL_LAYOUT).odb
+
+final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
+
+$(STAMPS)/eco.sum: $(FLOW)/setup.tcl $(FLOW)/eco_start_in_config.tcl $(SDC) $(BASE_LAYOUT).odb $(BASE_LAYOUT).def \
+        $(ECO)/base.sha256 FORCE
+	$(record_inputs)
+
+$(FINAL_LAYOUT).odb: $(STAMPS)/eco.sum
+	@mkdir -p $(@D) $(LOGS)
+	@echo "layout: start_in_config change"
+	@$(PNR_RUN) $(FLOW)/eco_start_in_config.tcl > $(LOGS)/eco.log 2>&1 || (grep "^eco:" $(LOGS)/eco.log; tail -5 $(LOGS)/eco.log; exit 1)
+	@grep -E "^eco: (base|[0-9]+ nets|corner)" $(LOGS)/eco.log
+
 $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).odb ;
 
-$(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def $(FLOW)/stream_gds.py
-	@echo "stream: $@"
-	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $< $@ > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
-	@grep "vias in the GDS" $(LOGS)/stream.log
+# A base whose DEF differs from release 1.2's in one placement
+test-eco-base: $(BASE_LAYOUT).def
+	@mkdir -p $(BAD)
+	@awk '!done && /^ *- u_output\.m_axis_tvalid/ {sub(/\( [0-9]+ /, "( 0 "); done = 1} {print}' $(BASE_LAYOUT).def > $(BAD)/base_changed.def
+	$(call expect_failure,$@,ECO_BASE_DEF=$(BAD)/base_changed.def $(PNR_RUN) $(FLOW)/eco_start_in_config.tcl,FAIL  base)
 
-# Clean rebuild to GDS, the whole sign-off and the project's own reports
+$(BASE_LAYOUT).gds $(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
+	@echo "stream: $@"
+	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $< $@ > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+	@grep "vias in the GDS" $(@D)/stream.log
+
+# Clean rebuild to GDS, the whole sign-off of the base and of the change, and the project's own reports
+# The reports and views are those of the changed layout, which is the release.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
+	$(MAKE) base final resynth
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) views check-views || status=1; \
 	exit $$status
@@ -153,24 +218,50 @@ check-floorplan: $(PLACED).def
 	    grep FAIL $(LOGS)/check_broken.log | head -3; echo "check-floorplan: the broken layout failed as it must"; \
 	fi
 
-# Equivalence of the routed netlist with the RTL
-equivalence: $(ROUTED).v $(NETLIST)
-	@$(EQUIV_RUN) $(BUILD)/equivalence $(ROUTED).v $(SYNTH_DIR) $(RTL)
+# Equivalence of the changed, routed netlist with the changed RTL
+# The new flags registers are spare flops, so the run pairs them with their RTL names.
+EQUIV_REGISTERS = $(dir $(FINAL_LAYOUT))registers.txt
+
+equivalence: $(FINAL_LAYOUT).v $(RESYNTH)
+	@EQUIV_REGISTERS=$(EQUIV_REGISTERS) $(EQUIV_RUN) $(BUILD)/equivalence $(FINAL_LAYOUT).v $(RESYNTH_DIR) $(ECO_RTL)
+
+# The same netlist against release 1.2's RTL, which lacks the new status bit
+test-equivalence: $(FINAL_LAYOUT).v $(NETLIST)
+	$(call expect_failure,$@,$(EQUIV_RUN) $(BAD)/equivalence $(FINAL_LAYOUT).v $(SYNTH_DIR) $(RTL),m_axis_tdata\[24\])
+
+# Expected streams of the change against release 1.2's, which may differ only in bit 24 of status beat 0
+CASE_CHANGES = $(PYTHON_EXE) scripts/compare_cases.py
+
+case-changes: eco-source
+	@$(CASE_CHANGES) tests/cases $(ECO_SOURCE)/tests/cases
+
+# A video bit flipped in a copy of the changed cases
+test-case-changes: eco-source
+	@rm -rf $(BAD)/cases && mkdir -p $(BAD) && cp -r $(ECO_SOURCE)/tests/cases $(BAD)/cases
+	@awk 'NR == 100 {$$0 = substr($$0, 1, length($$0) - 1) (substr($$0, length($$0)) == "0" ? "1" : "0")} {print}' \
+	    $(ECO_SOURCE)/tests/cases/gaps.expect.hex > $(BAD)/cases/gaps.expect.hex
+	$(call expect_failure,$@,$(CASE_CHANGES) tests/cases $(BAD)/cases,FAIL)
 
 # Slack, router violations and overflow of the routed layout, against the open items
-check-route: $(ROUTED).odb
-	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/route_summary.txt
+check-route: $(FINAL_LAYOUT).odb
+	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/eco_route_summary.txt
 
 # Project, design, testbench, coverage and mutation checks of the sign-off command
 FUNCTION = build/signoff/$(TOP).function
 
+ECO_FUNCTION = build/signoff/$(TOP)_start_in_config.function
+
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION)
 
+eco-function: eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION)
+
 # What CI runs
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
-ci: function gate-check test-gate-check early-write test-early-write reset-write test-reset-write synth floorplan place \
-    early check-floorplan route check-route equivalence
+ci: function eco-function case-changes test-case-changes gate-check test-gate-check early-write test-early-write \
+    reset-write test-reset-write synth floorplan place early check-floorplan route test-eco-base eco check-route \
+    equivalence test-equivalence
 
 clean:
 	rm -rf $(BUILD)
@@ -323,7 +414,7 @@ SPARE_TRIAL = $(BUILD)/spare_trial
 
 .PHONY: spare-trial
 
-spare-trial: $(FINAL_LAYOUT).odb
+spare-trial: $(BASE_LAYOUT).odb
 	@mkdir -p $(LOGS)
 	@echo "layout: spare trial"
 	@$(PNR_RUN) $(FLOW)/spare_trial.tcl > $(LOGS)/spare_trial.log 2>&1 || (tail -20 $(LOGS)/spare_trial.log; exit 1)
