@@ -10,6 +10,7 @@ sources=()
 for source in "$@"; do
     sources+=("$(realpath "$source")")
 done
+registers=${EQUIV_REGISTERS:+$(realpath "$EQUIV_REGISTERS")}
 platform=$FLOW_HOME/platforms/asap7
 threads=${THREADS:-8}
 
@@ -62,7 +63,7 @@ strip_scan_out in/copies/single.v in/single.v
 # afresh in the form of the hints of synthesis: each copy maps to its source, and each source to itself.
 echo "eqcheck: pairing the copies of the layout netlist with their sources"
 mkdir -p in/alike
-python3 - in/netlist.v in/alike/hints.lec <<'PY'
+python3 - in/netlist.v in/alike/hints.lec in/single.v "$registers" <<'PY'
 import re, sys
 netlist = open(sys.argv[1]).read()
 lines = []
@@ -76,8 +77,25 @@ for index, name in enumerate(copies):
 for offset, source in enumerate(sources):
     index = len(copies) + offset
     lines += [f"word c{index} = A:@q:{source}", f"word o{index} = B:@q:{source}", f"map c{index} = o{index}"]
-open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 print(f"eqcheck: {len(copies)} copies of {len(sources)} registers paired")
+
+# Pair the spare flops of a metal-only change with the registers they hold
+if sys.argv[4]:
+    single = open(sys.argv[3]).read()
+    index = len(copies) + len(sources)
+    for row in open(sys.argv[4]):
+        if not row.strip():
+            continue
+        spare, register = row.split()
+        unit, _, leaf = register.rpartition(".")
+        found = re.findall(r"^\s*\w+\s+\\?(" + re.escape(leaf) + r"\$\S*)\s*\(", single, re.M)
+        if len(found) != 1 or not re.search(r"^\s*SDFH\w+\s+\\?" + re.escape(spare) + r"\s*\(", netlist, re.M):
+            sys.exit(f"eqcheck: cannot pair spare {spare} with register {register}")
+        source = f"{unit}.{found[0]}" if unit else found[0]
+        lines += [f"word c{index} = A:@q:{spare}", f"word o{index} = B:@q:{source}", f"map c{index} = o{index}"]
+        index += 1
+        print(f"eqcheck: spare {spare} paired with {source}")
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
 
 # Write a job in functional mode, with scan_en held at 0
