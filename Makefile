@@ -276,6 +276,7 @@ BAD = $(BUILD)/bad
 REPORT_BASE = $(if $(filter placed,$(LAYOUT)),$(PLACED),$(FINAL_LAYOUT))
 BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
+SPARE_REGISTERS = $(dir $(REPORT_BASE))registers.txt
 REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power scan-enable-arrival \
     check-final spare-report
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
@@ -316,17 +317,19 @@ test-clock-report:
 
 # Stage balance at SS
 stage-balance:
-	@DEF=$(REPORT_BASE).def SPEF=$(BALANCE_SPEF) REPORT=$(REPORTS)/stage_balance.rpt $(PNR_RUN) scripts/stage_balance.tcl
+	@DEF=$(REPORT_BASE).def SPEF=$(BALANCE_SPEF) REGISTERS=$(SPARE_REGISTERS) REPORT=$(REPORTS)/stage_balance.rpt \
+	    $(PNR_RUN) scripts/stage_balance.tcl
 
 # A register renamed out of the stage map
 test-stage-balance:
 	@mkdir -p $(BAD)
 	@sed 's/u_input\.beat_valid/u_spare.beat_valid/g' $(REPORT_BASE).def > $(BAD)/renamed.def
-	$(call expect_failure,$@,DEF=$(BAD)/renamed.def SPEF=placement $(PNR_RUN) scripts/stage_balance.tcl,unmapped register u_spare)
+	$(call expect_failure,$@,DEF=$(BAD)/renamed.def SPEF=placement REGISTERS=$(SPARE_REGISTERS) $(PNR_RUN) scripts/stage_balance.tcl,unmapped register u_spare)
 
 # Register fanout and the clone list
 fanout-report:
-	@DEF=$(REPORT_BASE).def CLONES=$(REPORTS)/clones.txt REPORT=$(REPORTS)/fanout.rpt $(PNR_RUN) scripts/fanout_report.tcl
+	@DEF=$(REPORT_BASE).def REGISTERS=$(SPARE_REGISTERS) CLONES=$(REPORTS)/clones.txt REPORT=$(REPORTS)/fanout.rpt \
+	    $(PNR_RUN) scripts/fanout_report.tcl
 
 # A thousand more loads on the output valid register, more than any register drives
 test-fanout-report:
@@ -343,7 +346,7 @@ test-fanout-report:
 	        $$0 = substr($$0, 1, at + length(pin) - 1) loads substr($$0, at + length(pin)) \
 	    } \
 	    { print }' $(REPORT_BASE).def > $(BAD)/loaded.def
-	$(call expect_failure,$@,DEF=$(BAD)/loaded.def CLONES=$(BAD)/clones.txt $(PNR_RUN) scripts/fanout_report.tcl,m_axis_tvalid.*drives)
+	$(call expect_failure,$@,DEF=$(BAD)/loaded.def REGISTERS=$(SPARE_REGISTERS) CLONES=$(BAD)/clones.txt $(PNR_RUN) scripts/fanout_report.tcl,m_axis_tvalid.*drives)
 
 # SLVT share of the netlist
 slvt-share:
@@ -369,10 +372,12 @@ test-fourstate:
 scan-shift:
 	@$(SCAN_RUN) $(REPORT_BASE).v $(BUILD)/scan_shift $(BUILD)/scan_shift/shift.vcd
 
-# A netlist with one scan enable tied low, on the first flop that is not a spare
+# A netlist with one scan enable tied low, on the first flop that is not an unused spare
+# An unused spare has its scan enable on its cluster's tie net.
 test-scan-shift:
 	@mkdir -p $(BAD)
-	@awk '!done && /^ *SDFH/ && !/ spare_/ {found = 1} found && !done && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' \
+	@awk '/^ *[A-Za-z]/ {flop = /^ *SDFH/; name = $$2} flop && !done && /\.SE\(/ && !/\.SE\(spare_[0-9]+_tie_low\)/ \
+	    {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1; print "$@: scan enable of " name " tied low" > "/dev/stderr"} {print}' \
 	    $(REPORT_BASE).v > $(BAD)/scan_enable.v
 	$(call expect_failure,$@,$(SCAN_RUN) $(BAD)/scan_enable.v $(BAD)/scan_shift,wrong  FAIL)
 
@@ -389,14 +394,14 @@ test-check-final:
 
 # Spare-cell pool against the plan that the flow wrote when it inserted the pool
 SPARE_PLAN = $(BUILD)/spare_clusters.txt
-SPARE_REPORT = SPARE_PLAN=$(SPARE_PLAN) $(PNR_RUN) scripts/spare_report.tcl
+SPARE_REPORT = SPARE_PLAN=$(SPARE_PLAN) REGISTERS=$(SPARE_REGISTERS) $(PNR_RUN) scripts/spare_report.tcl
 
 .PHONY: spare-report test-spare-report
 
 spare-report:
 	@DEF=$(REPORT_BASE).def REPORT=$(REPORTS)/spare_report.rpt SPARE_LIST=$(REPORTS)/spares.txt $(SPARE_REPORT)
 
-# Layouts with one spare moved by 20 um, one spare output wired to a port net, and one spare removed
+# Layouts with one spare moved by 20 um, one unused spare output wired to a port net, and one spare removed
 test-spare-report:
 	@mkdir -p $(BAD)
 	@awk '/^ *- spare_05_nand2_0 / {for (i = 1; i <= NF; i++) if ($$i == "(") {$$(i + 1) += 20000; break}} {print}' \
@@ -404,7 +409,7 @@ test-spare-report:
 	$(call expect_failure,$@-moved,DEF=$(BAD)/spare_moved.def $(SPARE_REPORT),FAIL  every spare within)
 	@awk '/^NETS / {nets = 1} nets && !done && sub(/^ *- m_axis_tvalid /, "    - m_axis_tvalid ( spare_05_inv_x2_0 Y ) ") {done = 1} {print}' \
 	    $(REPORT_BASE).def > $(BAD)/spare_connected.def
-	$(call expect_failure,$@-connected,DEF=$(BAD)/spare_connected.def $(SPARE_REPORT),FAIL  every spare output open)
+	$(call expect_failure,$@-connected,DEF=$(BAD)/spare_connected.def $(SPARE_REPORT),FAIL  every unused spare output open)
 	@awk '/^COMPONENTS [0-9]+ ;/ {print "COMPONENTS " $$2 - 1 " ;"; next} /^ *- spare_05_flop_1 / {next} \
 	    {gsub(/ \( spare_05_flop_1 [A-Z]+ \)/, ""); print}' $(REPORT_BASE).def > $(BAD)/spare_missing.def
 	$(call expect_failure,$@-missing,DEF=$(BAD)/spare_missing.def $(SPARE_REPORT),FAIL  every planned spare)

@@ -8,6 +8,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF)
+source scripts/spare_use.tcl
 
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -307,15 +308,20 @@ proc scan_loads {net} {
 }
 
 # Trace the chains from scan_in to scan_out
+# A spare flop that a change has taken is a design flop and must be on a chain. The others must stay off.
 set scan_flops 0
 set plain_flops 0
 set spare_flops {}
+set used_spares 0
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+    if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
         lappend spare_flops [$inst getName]
     } elseif {[string match SDFH* [$master getName]]} {
         incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr used_spares
+        }
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr plain_flops
     }
@@ -362,9 +368,9 @@ foreach name $spare_flops {
     }
 }
 result [expr {[dict size $visited] == $scan_flops && $plain_flops == 0}] \
-    "every flop on a chain ([dict size $visited] of $scan_flops scan flops, $plain_flops plain flops)"
+    "every flop on a chain ([dict size $visited] of $scan_flops scan flops with $used_spares spare flops in use, $plain_flops plain flops)"
 result [expr {[llength $chained_spares] == 0}] \
-    "[llength $spare_flops] spare flops off the chains [join $chained_spares {, }]"
+    "[llength $spare_flops] unused spare flops off the chains [join $chained_spares {, }]"
 
 # Check that scan_en reaches every scan enable, not inverted
 set enables 0

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
 
 source scripts/open_layout.tcl
+source scripts/spare_use.tcl
 
 set insertion_limit 380.0
 set skew_limit 60.0
@@ -40,6 +41,10 @@ while {[llength $nets]} {
     }
 }
 set memories [llength [lsearch -all -regexp $sinks {u_macro/clk$}]]
+set unused_spares [dict create]
+foreach name [unused_spare_flops $block] {
+    dict set unused_spares $name/CLK 1
+}
 puts "core_clk reaches [llength $sinks] sinks ($memories memories) through $buffers buffers and inverters and $gates gates"
 if {[llength $others]} {
     puts "note: core_clk also reaches [llength $others] other pins, such as [lindex $others 0]"
@@ -101,7 +106,7 @@ foreach name $sinks {
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
         set latest [list $arrival $name]
     }
-    if {![string match spare_* $name] && ($probe eq "" || $arrival > [lindex $probe 0])} {
+    if {![dict exists $unused_spares $name] && ($probe eq "" || $arrival > [lindex $probe 0])} {
         set probe [list $arrival $name]
     }
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
@@ -125,7 +130,7 @@ if {$latest eq ""} {
 
 # Read the port driver's delay from the launch path of the latest register that launches one
 # The insertion counts from the core_clk pin, with the transition that the port driver gives it. The
-# driver's own delay lies ahead of the pin and is shown apart. Spare flops launch no path.
+# driver's own delay lies ahead of the pin and is shown apart. Unused spare flops launch no path.
 with_output_to_variable path_text {
     report_checks -path_delay max -from [dict get $clock_pins [lindex $probe 1]] -format full_clock_expanded -digits 3
 }

@@ -94,14 +94,46 @@ map_registers {^u_frame_ctrl\.\w+_enable$} outside "clock-gate enable"
 map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_address|early_pending)(\[\d+\])?$} outside \
     "write buffer, which waits for a free macro cycle"
 
-# Spare flops of the metal-only change pool, which hold no state of the design
+# Spare flops of the metal-only change pool, which hold no state of the design until a change takes them
 map_registers {^spare_\d+_flop_\d+$} outside "spare flop, tied off"
 
+# Find the RTL register of each spare flop in use
+# A change that takes a spare flop lists it with the register that it holds beside its layout, and the flop
+# takes that register's stage. A spare flop in use that the list leaves out has no stage.
+source scripts/spare_use.tcl
+set register_list [expr {[info exists ::env(REGISTERS)] ? $::env(REGISTERS) : "[file dirname $layout]/registers.txt"}]
+set listed [dict create]
+if {[file isfile $register_list]} {
+    set channel [open $register_list]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[llength $line] == 2} {
+            dict set listed {*}$line
+        }
+    }
+    close $channel
+}
+set spare_registers [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && [string match SDFH* [[$inst getMaster] getName]] && [spare_in_use $inst]} {
+        dict set spare_registers $name [expr {[dict exists $listed $name] ? [dict get $listed $name] : ""}]
+    }
+}
+dict for {flop register} $spare_registers {
+    puts "spare flop $flop in use, holds [expr {$register eq "" ? "no listed register" : $register}]"
+}
+
 # Return {stage reason} for an instance name, with "outside" or "" as the stage where it has none
-# Copies take the stage of their source.
+# Copies take the stage of their source, and spare flops in use that of their register.
 proc register_stage {name} {
-    global stage_map window_stage result_stage output_stage
+    global stage_map window_stage result_stage output_stage spare_registers register_list
     set name [string map {\\ {}} $name]
+    if {[dict exists $spare_registers $name]} {
+        set name [dict get $spare_registers $name]
+        if {$name eq ""} {
+            return [list "" "spare flop in use, not listed in $register_list"]
+        }
+    }
     regsub {\$_\w+$} $name {} name
     regsub {_copy\d+$} $name {} name
     set i -1

@@ -61,10 +61,20 @@ def main():
         return found
 
     # Trace each chain from scan_in to scan_out
-    # Spare flops stay off the chains, with their scan pins tied
-    spares = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and name.startswith("spare_")}
+    # Unused spare flops stay off the chains, with their inputs on their cluster's tie net. A spare flop that
+    # a change has taken is a design flop and must be on a chain.
+    def spare_in_use(name, pins):
+        cluster = re.match(r"spare_\d+", name).group(0)
+        tie = instances.get(f"{cluster}_tie", ("", {}))[1].get("L", f"{cluster}_tie_low")
+        return any(pins.get(pin, "") not in ("", tie) for pin in ("D", "SE", "SI"))
+
+    spare_flops = {name for name, (master, _) in instances.items()
+                   if SCAN_FLOP.match(master) and re.match(r"spare_\d+_", name)}
+    in_use = {name for name in spare_flops if spare_in_use(name, instances[name][1])}
+    spares = spare_flops - in_use
     scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master)) - len(spares)
     visited = set()
+    chain_of = {}
     chains = []
     failures = 0
     for chain in range(CHAINS):
@@ -87,6 +97,7 @@ def main():
                 fault = f"meets {name} again"
                 break
             visited.add(name)
+            chain_of[name] = chain
             length += 1
             inverted ^= 1
             net = instances[name][1].get("QN", "")
@@ -98,7 +109,10 @@ def main():
     print(f"{'chain':>5} {'length':>7} {'inverting':>9}")
     for chain, length, inverted, fault in chains:
         print(f"{chain:>5} {length:>7} {'yes' if inverted else 'no':>9}  {('FAIL ' + fault) if fault else ''}")
-    print(f"scan_chains: {len(visited)} of {scan_flops} scan flops on the chains, {len(spares)} spare flops off them")
+    print(f"scan_chains: {len(visited)} of {scan_flops} scan flops on the chains ({len(in_use)} spare flops in use among "
+          f"them), {len(spares)} unused spare flops off them")
+    for name in sorted(in_use):
+        print(f"scan_chains: spare flop {name} in use, " + (f"on chain {chain_of[name]}" if name in chain_of else "on no chain"))
     if len(visited) != scan_flops or visited & spares:
         failures += 1
     with open(output, "w") as file:

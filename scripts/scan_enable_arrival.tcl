@@ -2,6 +2,7 @@
 
 set env(CORNER) SS
 source scripts/open_layout.tcl
+source scripts/spare_use.tcl
 set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set port_name [expr {[info exists ::env(SCAN_ENABLE)] ? $::env(SCAN_ENABLE) : "scan_en"}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
@@ -28,7 +29,8 @@ set_input_delay 0 -clock core_clk $port
 puts "timing $port_name from core_clk with an input delay of 0"
 
 # Find the scan enable pins of the scan flops and clock gates
-# Spare flops have SE tied low and are on no chain, so they are left out.
+# Unused spare flops have SE tied low and are on no chain, so they are left out. Spare flops that a change
+# has taken are on the chains, with SE on the scan enable tree.
 set flop_pins {}
 set gate_pins {}
 set spares 0
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm SE] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
         incr spares
         continue
     }
@@ -47,7 +49,7 @@ foreach inst [$block getInsts] {
         lappend gate_pins [get_pins [$inst getName]/SE]
     }
 }
-puts "found [llength $flop_pins] scan flop and [llength $gate_pins] clock gate SE pins, $spares spare flops left out"
+puts "found [llength $flop_pins] scan flop and [llength $gate_pins] clock gate SE pins, $spares unused spare flops left out"
 if {[llength $flop_pins] == 0} {
     puts "FAIL  no SE pin of a scan flop in the layout"
     puts "scan_enable_arrival: FAIL"

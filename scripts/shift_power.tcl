@@ -5,6 +5,7 @@
 
 set env(CORNER) TT
 source scripts/open_layout.tcl
+source scripts/spare_use.tcl
 set vcd [expr {[info exists ::env(VCD)] ? $::env(VCD) : ""}]
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
 if {![file isfile $vcd]} {
@@ -38,12 +39,13 @@ with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
 
 # Every register output must take its activity from the dump; a dump of another design or scope leaves them
-# without one. Spare flops are left out, because their outputs are open and their inputs tied.
+# without one. Unused spare flops are left out, because their outputs are open and their inputs tied. Spare
+# flops that a change has taken are registers of the design.
 set registers 0
 set spares 0
 set missing {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
         incr spares
     } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         incr registers
@@ -59,7 +61,7 @@ if {$registers == 0 || [llength $missing] > 0} {
     puts "FAIL  [llength $missing] of $registers scan register outputs have no activity from the dump, such as [lrange $missing 0 2]"
     set status FAIL
 } else {
-    puts "PASS  all $registers scan register outputs have activity from the dump ($spares spare flops left out)"
+    puts "PASS  all $registers scan register outputs have activity from the dump ($spares unused spare flops left out)"
 }
 
 # Report the power by group

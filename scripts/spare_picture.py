@@ -41,16 +41,21 @@ def main():
         memories.append((float(x) / unit, float(y) / unit, width, height))
 
     # Read the cluster of each spare and take the mean place of its cells
+    # The list marks the spares that a metal-only change has taken as used, and their clusters are drawn apart.
     clusters = {}
+    taken = set()
     with open(spares) as stream:
         for line in stream:
             if line.startswith("#") or not line.strip():
                 continue
-            name, master, x, y, cluster = line.split()
+            name, master, x, y, cluster, *use = line.split()
             clusters.setdefault(cluster, []).append((float(x), float(y)))
+            if use == ["used"]:
+                taken.add(cluster)
     if not clusters:
         sys.exit(f"spare_picture: FAIL no spare in {spares}")
-    print(f"spare_picture: {len(memories)} memories, {len(clusters)} clusters", flush=True)
+    print(f"spare_picture: {len(memories)} memories, {len(clusters)} clusters, {len(taken)} with spares in use",
+          flush=True)
 
     # Draw the die, the memories, the reach of each cluster and the clusters
     width = (die[2] - die[0]) * SCALE
@@ -64,10 +69,11 @@ def main():
         x = sum(cell[0] for cell in cells) / len(cells)
         y = sum(cell[1] for cell in cells) / len(cells)
         shapes.append(f'<circle cx="{x * SCALE}" cy="{flip(y)}" r="{REACH * SCALE}" fill="#4060ff" fill-opacity="0.06"/>')
-    for cells in clusters.values():
+    for cluster, cells in clusters.items():
         x = sum(cell[0] for cell in cells) / len(cells)
         y = sum(cell[1] for cell in cells) / len(cells)
-        shapes.append(f'<circle cx="{x * SCALE}" cy="{flip(y)}" r="{2.5 * SCALE}" fill="#ff4040"/>')
+        radius, colour = (4.0, "#ffe040") if cluster in taken else (2.5, "#ff4040")
+        shapes.append(f'<circle cx="{x * SCALE}" cy="{flip(y)}" r="{radius * SCALE}" fill="{colour}"/>')
     svg = image.replace(".png", ".svg")
     with open(svg, "w") as stream:
         stream.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width}" height="{height}">\n')
