@@ -26,7 +26,7 @@ EARLY = build/signoff/$(TOP).early
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco final views signoff picture \
+.PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco-synth eco final views signoff picture \
     early check-floorplan equivalence test-equivalence check-route test-eco-base case-changes test-case-changes function \
     eco-function ci clean FORCE
 .DELETE_ON_ERROR:
@@ -133,14 +133,27 @@ $(RESYNTH): $(STAMPS)/resynth.sum
 	@echo "synthesis: $(TOP) with the start_in_config change"
 	@$(SYNTH_RUN) $(RESYNTH_DIR) $(ECO_RTL) > $(LOGS)/resynth.log 2>&1 || (tail -20 $(LOGS)/resynth.log; exit 1)
 
+# Synthesis netlist of the change: release 1.2's synthesis netlist with the patch's cells
+ECO_SYNTH = $(BUILD)/eco_synth/$(TOP).v
+
+eco-synth: $(ECO_SYNTH)
+
+$(STAMPS)/eco_synth.sum: $(FLOW)/setup.tcl $(FLOW)/eco_netlist.tcl $(ECO)/patch.tcl $(NETLIST) $(BUILD)/spare_clusters.txt FORCE
+	$(record_inputs)
+
+$(ECO_SYNTH): $(STAMPS)/eco_synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	@echo "eco: synthesis netlist of the start_in_config change"
+	@$(PNR_RUN) $(FLOW)/eco_netlist.tcl > $(LOGS)/eco_synth.log 2>&1 || (tail -20 $(LOGS)/eco_synth.log; exit 1)
+
 # Metal-only change on the base layout, its netlist and GDS
 # The stage stops unless the base's DEF equals release 1.2's.
 eco: $(FINAL_LAYOUT).odb
 
 final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
 
-$(STAMPS)/eco.sum: $(FLOW)/setup.tcl $(FLOW)/eco_start_in_config.tcl $(SDC) $(BASE_LAYOUT).odb $(BASE_LAYOUT).def \
-        $(ECO)/base.sha256 FORCE
+$(STAMPS)/eco.sum: $(FLOW)/setup.tcl $(FLOW)/eco_start_in_config.tcl $(ECO)/patch.tcl $(SDC) $(BASE_LAYOUT).odb \
+        $(BASE_LAYOUT).def $(ECO)/base.sha256 FORCE
 	$(record_inputs)
 
 $(FINAL_LAYOUT).odb: $(STAMPS)/eco.sum
@@ -168,7 +181,7 @@ $(BASE_LAYOUT).gds $(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
 signoff:
 	$(MAKE) clean
-	$(MAKE) base final resynth
+	$(MAKE) base final eco-synth resynth
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -278,7 +291,7 @@ BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
 SPARE_REGISTERS = $(dir $(REPORT_BASE))registers.txt
 REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power scan-enable-arrival \
-    check-final spare-report
+    check-final spare-report patch-timing changed-layers
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 
 .PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
@@ -391,6 +404,34 @@ test-check-final:
 	@awk '/^NETS [0-9]+ ;/ {print "NETS " $$2 + 1 " ;"; print "    - high_wire + ROUTED M8 ( 20000 20000 ) ( 60000 * ) + USE SIGNAL ;"; next} {print}' \
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
+
+# Setup at SS and hold at FF of every register pin that the patch drives, in both modes, one corner a session
+.PHONY: patch-timing test-patch-timing
+
+patch-timing:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	    DEF=$(REPORT_BASE).def CORNER=$$corner MODE=$$mode SPEF=$(PARASITICS)/$$corner.spef \
+	        REPORT=$(REPORTS)/patch_timing_$${mode}_$$corner.rpt $(PNR_RUN) scripts/patch_timing.tcl || status=1; \
+	done; done; exit $$status
+
+# The base layout, on which no spare drives a register
+test-patch-timing:
+	$(call expect_failure,$@,DEF=$(BASE_LAYOUT).def CORNER=SS MODE=func SPEF=$(PARASITICS)/SS.spef $(PNR_RUN) scripts/patch_timing.tcl,FAIL  no spare of the patch)
+
+# Metal and via layers whose signal wiring the patch changed, which are the masks to make again
+.PHONY: changed-layers test-changed-layers
+
+changed-layers:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON_EXE) scripts/changed_layers.py $(BASE_LAYOUT).def $(REPORT_BASE).def > $(REPORTS)/changed_layers.txt || \
+	    (tail -3 $(REPORTS)/changed_layers.txt; exit 1)
+	@grep -E "nets differ|masks" $(REPORTS)/changed_layers.txt
+
+# A layout whose nets were cut off
+test-changed-layers:
+	@mkdir -p $(BAD)
+	@sed '/^NETS /,$$d' $(REPORT_BASE).def > $(BAD)/no_nets.def
+	$(call expect_failure,$@,$(PYTHON_EXE) scripts/changed_layers.py $(BASE_LAYOUT).def $(BAD)/no_nets.def,FAIL no NETS section)
 
 # Spare-cell pool against the plan that the flow wrote when it inserted the pool
 SPARE_PLAN = $(BUILD)/spare_clusters.txt

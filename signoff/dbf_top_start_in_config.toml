@@ -4,10 +4,11 @@ name = "dbf_top-start_in_config"
 patience = 3
 
 # The start_in_config change, made in metal on release 1.2
-# files.synth is the changed RTL's own synthesis, so that equiv and rtl prove the patched layout
-# against the changed design.
+# files.synth is release 1.2's synthesis netlist with the patch's cells, written by the same patch
+# script as the layout. A new synthesis of the changed RTL copies registers unlike the layout, so that
+# equiv cannot pair them; rtl proves the layout against the changed RTL.
 [files]
-synth = "build/dbf_top/resynth/dbf_top.v"
+synth = "build/dbf_top/eco_synth/dbf_top.v"
 def = "build/dbf_top/eco/dbf_top.def"
 gds = "build/dbf_top/eco/dbf_top.gds"
 
