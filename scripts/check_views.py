@@ -279,7 +279,8 @@ def main():
     print("hashing the layout, the GDS and the sign-off inputs", flush=True)
     with open(os.path.join(options.signoff, "report.json")) as stream:
         inputs = json.load(stream)["inputs"]
-    signed = {os.path.splitext(path)[1]: digest for path, digest in inputs.items() if path.endswith((".def", ".gds"))}
+    # A run with a frozen check also lists its start layout, so the layout is looked up by its path.
+    signed = {".def": inputs.get(os.path.normpath(f"{layout}.def")), ".gds": inputs.get(os.path.normpath(f"{layout}.gds"))}
     layout_hash = sha256(f"{layout}.def")
     report(signed.get(".def") == layout_hash, "sign-off layout",
            "the sign-off run read this DEF" if signed.get(".def") == layout_hash else
