@@ -13,6 +13,11 @@ G4 come from the review of the clock gates added for power after release 1.0
 (advance, channel and memory gates, doc/specification.rst, Clocking and clock
 gating), which worked concrete cases through the changed specification.
 Findings P1 to P4 come from reading the release 1.0 layout and its records.
+Findings E1 to E6 come from the review of the ``start_in_config`` change
+(doc/interface.rst, Error cases) and its plan for a metal-only patch of
+release 1.2, which worked the change cycle by cycle through the specification
+and traced each net of the patch in the release netlist. E7 comes from the
+patch's first routed run.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
 tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
@@ -429,3 +434,85 @@ has not been made on this design.
        covers those points.
      - ``make equivalence``: both steps end ``Verdict: EQUIVALENT (exit 0)``
      - recorded
+   * - E1
+     - The plan put the change into rtl/, tb/, model/ and tests/cases/ in
+       place. A clean build then synthesized the base from the changed RTL,
+       so its final DEF no longer equalled release 1.2's and the patch stage
+       stopped at its base check.
+     - serious
+     - The frozen design keeps its RTL, testbench and cases. The change is
+       eco/start_in_config/rtl.diff and tests.diff, which the build applies
+       to a copy in build/dbf_top/eco_src/, with its own design description
+       and sign-off configuration (signoff/dbf_top_start_in_config.toml).
+       The patch stage stops unless the base DEF has release 1.2's sha256.
+     - ``make test-eco-base`` (a base with one cell moved stops the stage);
+       the base DEF of the release run
+     - fixed
+   * - E2
+     - Both new registers on the chain that passes nearest (chain 13, 1399
+       flops) made it 1401 long against a shortest chain of 1398. The
+       floorplan check's chain balance failed, and the chain checks failed
+       every spare flop found on a chain.
+     - serious
+     - ``flags[8]`` joins chain 12 and ``status_flags[8]`` chain 11, both of
+       1398 flops, each at the nearest link of its chain whose two flops are
+       on the ungated tree. The chain checks take a spare flop that has left
+       its tie net as a design flop.
+     - ``make check-final`` and ``make scan-shift`` on the patched layout
+     - fixed
+   * - E3
+     - The spare report failed on the nine used spares (inputs off the tie
+       net, outputs connected), and the stage map put the two new registers
+       outside the pipeline as tied-off spares.
+     - minor
+     - The reports tell used spares from unused ones by their connections.
+       The spare report checks the unused ones as before and lists each used
+       one with its nets, and the stage map places the new registers with
+       frame control's registers.
+     - ``make spare-report``, ``make stage-balance`` and their ``test-``
+       targets on the patched layout
+     - fixed
+   * - E4
+     - The plan named the patch's base nets by role. Next to several of them
+       lies a net of the other polarity: ``u_frame_ctrl._1418_`` is NOT
+       launch beside ``_1419_``, and a QN of a ``rst[1]`` copy is NOT rst
+       beside ``net294``. The plan also had no equivalence run of the patched
+       netlist against the changed RTL.
+     - minor
+     - The patch script names every base net by its driver pin, with the RTL
+       signal it carries, and checks the buffer it splits. ``make
+       equivalence`` proves the patched, routed netlist against the changed
+       RTL, with the two spare flops paired with ``flags[8]`` and
+       ``status_flags[8]``.
+     - ``make equivalence`` (both steps EQUIVALENT) and ``make
+       test-equivalence`` (release 1.2's RTL differs at
+       ``m_axis_tdata[24]``); sign-off ``equiv`` and ``rtl``
+     - fixed
+   * - E5
+     - The Packets section still said that a packet dropped for
+       ``config_in_line`` sets that flag only, while Error cases says that
+       each of its beats with TUSER[0] = 1 raises ``start_in_config``.
+     - minor
+     - The Packets section names both flags.
+     - testbench run ``start_config`` (a dropped packet with TUSER[0] = 1)
+     - fixed
+   * - E6
+     - The change asked for the flag raised in cycle E of a frame end. Cycle
+       E holds the video beat that ends the frame, so no configuration beat
+       can be on the pins in that cycle.
+     - none
+     - The directed run covers E-1 (the flag belongs to the ending frame's
+       packet) and E+1 (it belongs to the next), at both kinds of frame end.
+     - testbench run ``start_config``
+     - passed on the changed RTL
+   * - E7
+     - The first patch stitched both registers between two window flops of
+       a gated branch. The gated branch clocks 37 ps earlier than the spare
+       flops' leaf at FF, and the scan link into the first spare missed hold
+       by 2.0 ps.
+     - minor
+     - Each register takes a chain link whose flops are on the ungated tree,
+       as E2 says. The links then hold with 18.8 ps or more at FF.
+     - ``make patch-timing`` (both modes, setup at SS and hold at FF);
+       sign-off ``slack``
+     - fixed
