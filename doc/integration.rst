@@ -8,16 +8,57 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-This is release 1.2, commit a188ddc. The release run (runs/release_1_2.rst)
-rebuilt the block from a clean checkout of that commit and ran the sign-off
-command with its release bars, which gave ``SIGNOFF PASS``. Every project
-report and the check of the hand-off views passed on its final layout. The
-figures below come from that run. Release 1.2 has the same ports, budgets,
-outline, pins and grid as releases 1.1 (commit 024e271) and 1.0 (commit
-e1cac46). It adds a pool of spare cells for changes in metal alone and
-decoupling cells in the free sites (see Spare cells and Layers). It uses
-89.7 mW at TT on the workload, against 87.1 mW at release 1.1 and 163.1 mW at
-release 1.0, and its cells fill 59.9% of the die.
+This is release 1.3, commit 14122cb. It is release 1.2 (commit a188ddc)
+with one change made in metal alone, the status flag ``start_in_config``
+(see Release 1.3). The release run (runs/release_1_3.rst) rebuilt the block
+from a clean checkout of that commit, the base to release 1.2's final layout
+byte for byte and the change on it, and ran the sign-off command with its
+release bars on both, which gave ``SIGNOFF PASS``. Every project report and
+the check of the hand-off views passed on the patched layout. The figures
+below come from that run. Release 1.3 has the same ports, budgets, outline,
+pins, grid and base layers as release 1.2, and releases 1.1 (commit 024e271)
+and 1.0 (commit e1cac46) have the same ports, budgets, outline, pins and
+grid. Release 1.2 added a pool of spare cells for changes in metal alone and
+decoupling cells in the free sites (see Spare cells and Layers). The block
+uses 89.7 mW at TT on the workload, as at release 1.2, against 87.1 mW at
+release 1.1 and 163.1 mW at release 1.0, and its cells fill 59.9% of the die.
+
+Release 1.3
+-----------
+
+Status beat 0 now carries nine error flags in TDATA[24:16]. The new flag,
+bit 24, is ``start_in_config``: a configuration beat arrived with
+TUSER[0] = 1. The beat is still taken as a configuration beat, and the flag
+follows the rules of the others (interface specification, Error cases).
+Firmware that masked TDATA[23:16] sees nothing else change: video, latency,
+configuration and the other flags are as in release 1.2.
+
+The change was made on the fixed base layers of release 1.2, so only these
+masks change. Each carries new or removed wiring of the 25 rerouted nets:
+
+=======================  ==========================================
+Masks                    Change
+=======================  ==========================================
+M1 to M6, V1 to V5       wiring of 25 signal nets (V1 landing pads only on M1)
+V6, M7, V7 to M9         none
+base layers              none, checked by the sign-off's frozen check
+=======================  ==========================================
+
+Nine spares carry the change, and the pool keeps the rest:
+
+==========  ==============================================  ===========
+Cluster     Spares in use                                   Left of 17
+==========  ==============================================  ===========
+spare_89    OR2, AO21, NOR2, OAI22 and both flops            11
+            (``flags[8]``, ``status_flags[8]``)
+spare_94    AND2, NOR2, AO21 (the term of TDATA[24])         14
+others      none                                            17 each
+==========  ==============================================  ===========
+
+2,133 spares remain unused, 268.7 um2 or 1.75% of the cell area, among them
+250 flops. The two new registers are on scan chains, ``flags[8]`` on chain
+12 and ``status_flags[8]`` on chain 11, which now have 1,399 flops, so a
+pattern set for release 1.2 must be regenerated for release 1.3.
 
 Ports and budgets
 -----------------
@@ -76,7 +117,7 @@ In the release run the mean clock arrival at the registers, with the port
 driver on ``core_clk``, was 332.5 ps at SS, 263.0 ps at TT and 226.5 ps at FF,
 and no port register lay more than 15.6 ps from it. Every port budget was met
 in both modes at SS and FF. The worst slack over the whole block was 33.6 ps
-for setup at SS and 6.4 ps for hold at FF.
+for setup at SS and 6.5 ps for hold at FF.
 
 Clock
 -----
@@ -151,8 +192,8 @@ Scan
 ----
 
 Every flop of the design is a scan flop on one of 16 chains of 1,398 or
-1,399 flops, 22,380 in all. The 252 spare flops are on no chain (see Spare
-cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
+1,399 flops, 22,382 in all, the two spare flops that release 1.3 uses among
+them. The 250 unused spare flops are on no chain (see Spare cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
 ``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
 chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
 the budgets above. The scan flops (``SDFHx1``) have only an inverted output,
@@ -189,7 +230,8 @@ The block holds 126 clusters of spare cells for a later change in metal
 alone. Every standard cell lies within 30 um of a cluster, and clusters stand
 closer together among the input, configuration, frame control, status,
 output, lane and window logic and near the west and east edges
-(doc/spare_cells.png). The pool takes 1.76% of the cell area.
+(doc/spare_cells.png). The pool takes 1.76% of the cell area, and its unused
+spares take 1.75% after release 1.3.
 
 ==================  ======  =================================================
 Spare               Count   Cells
@@ -203,8 +245,8 @@ complex gate        3       ``AOI22x1``, ``OAI22x1``, ``AO21x1``
 tie cell            2       ``TIEHIx1``, ``TIELOx1``
 ==================  ======  =================================================
 
-The view ``dbf_top_spares.txt`` lists every spare with its cell, its centre
-and its cluster. A cluster ``spare_NN`` has a tie-low cell ``spare_NN_tie``
+The view ``dbf_top_spares.txt`` lists every spare with its cell, its centre,
+its cluster and its use (``used``, ``unused`` or ``tie``). A cluster ``spare_NN`` has a tie-low cell ``spare_NN_tie``
 whose net ``spare_NN_tie_low`` holds every input of the cluster's spares;
 their outputs are open. The spare flops' clock pins are on leaves of the
 ungated clock tree, balanced with the registers, so using one needs no clock
@@ -221,13 +263,12 @@ copy of the final database for a buffer pair in the output unit
 starting point for a real change. A spare flop has only the inverted output
 ``QN``, like every register of the block.
 
-The spare flops' ``SI`` and ``SE`` are tied low, and they are on no chain.
-A register made from a spare flop can therefore be neither set nor read by
-scan, and the logic that only it observes loses its stuck-at coverage. Logic
-made of spare gates between chained registers stays testable. If a change
-needs a testable register, the chain must be rewired through it in metal
-(from a neighbouring flop's ``QN`` to its ``SI``, and ``scan_en`` to its
-``SE``), which changes that chain's length and the test patterns.
+The unused spare flops' ``SI`` and ``SE`` are tied low, and they are on no
+chain. A register made from a spare flop must be rewired into a chain in
+metal (from a neighbouring flop's ``QN`` to its ``SI``, and a scan enable
+leaf to its ``SE``), or it can be neither set nor read by scan. Release 1.3
+did so for both of its new registers, on the two shortest chains, so the
+chains stay within one flop of each other (runs/eco_start_in_config.rst).
 
 Supply and IR drop
 ------------------
@@ -312,8 +353,8 @@ power figures.
 Views
 -----
 
-``make views`` writes the views into ``build/dbf_top/views`` from the final
-database (``build/dbf_top/final``) and the outputs of the sign-off run
+``make views`` writes the views into ``build/dbf_top/views`` from the patched
+database (``build/dbf_top/eco``) and the outputs of its sign-off run
 (``build/signoff/full``). The timing views are written in sessions that load
 one corner each, because with several corners loaded the fast model takes
 the slow clock-to-output times.
@@ -335,7 +376,7 @@ File                       Content
 ``dbf_top_shift.sdc``      constraints of the ``shift`` mode, port budgets as numbers
 ``clones.txt``             every register copy with its source register, its stage and
                            its sinks
-``dbf_top_spares.txt``      every spare cell with its cell, centre and cluster
+``dbf_top_spares.txt``      every spare cell with its cell, centre, cluster and use
 ``stage_balance.rpt``      the stage definitions of the specification and the measured
                            stage balance at SS
 =========================  ==========================================================
@@ -380,14 +421,14 @@ cause (runs/release_1_0.rst).
 Open items and limits
 ---------------------
 
-Nothing is open at release 1.2: no item is pending, and the sign-off passed
+Nothing is open at release 1.3: no item is pending, and the sign-off passed
 with its release bars. Keep in mind:
 
 * The Liberty models are of the ``func`` mode and have no arc on
   ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
   SPEF.
 * The SDC views are pessimistic at the outputs, as described under Views.
-* The block's own hold slack is 6.4 ps at FF, with the clock transition that
+* The block's own hold slack is 6.5 ps at FF, with the clock transition that
   a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.4 ps at FF,
   51.9 ps at SS). Drive the pin with no slower transition, or time the block
   flat with its netlist and SPEF in your clock's conditions.
@@ -397,5 +438,8 @@ with its release bars. Keep in mind:
   RTL elaborates but was neither built nor simulated.
 * The target of at most 2,000 inverters right behind register outputs was
   not met (4,913). It concerns area and power inside the block only.
-* The spare flops are on no scan chain (see Spare cells), and the decoupling
-  cells have no Liberty view, so their leakage is not in the power figures.
+* The unused spare flops are on no scan chain (see Spare cells), and the
+  decoupling cells have no Liberty view, so their leakage is not in the power
+  figures.
+* Scan chains 11 and 12 are one flop longer than in release 1.2. No test
+  pattern set was written for the changed chains.

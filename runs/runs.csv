@@ -10,3 +10,5 @@ power_recovery,power_recovery.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,
 release_1_1,release_1_1.rst,2,74090,408.78 x 204.39,sign-off,35.9,0,8.7,0,0,49644,59.4
 spare_first_pool,spare_cells.rst,2,74090,408.78 x 204.39,sign-off,13.7,0,7.7,0,0,49974,59.8
 release_1_2,release_1_2.rst,2,74090,408.78 x 204.39,sign-off,33.6,0,6.4,0,0,50088,59.9
+eco_start_in_config,eco_start_in_config.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
+release_1_3,release_1_3.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
