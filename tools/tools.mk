@@ -1,8 +1,9 @@
 # Tool commands
 
-# Synthesis
+# Synthesis, and the line of its log that sums up cells and timing
 SYNTH = gatesyn
 SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # Place and route
 PNR = laypnr
