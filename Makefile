@@ -51,7 +51,7 @@ $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	@echo "synthesis: $(TOP)"
 	@$(SYNTH_RUN) $(SYNTH_DIR) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(LOGS)/synth.log || true
+	@$(SYNTH_SUMMARY) $(LOGS)/synth.log || true
 
 # Layout stages, each from the database of the one before
 # stage NAME, SCRIPT, INPUTS
