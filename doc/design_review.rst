@@ -432,7 +432,7 @@ has not been made on this design.
        ``make equivalence`` proves the layout netlist equal to the RTL at
        every output and macro pin from reset, with registers free, which
        covers those points.
-     - ``make equivalence``: both steps end ``Verdict: EQUIVALENT (exit 0)``
+     - ``make equivalence``: both steps proved equivalent, exit code 0
      - recorded
    * - E1
      - The plan put the change into rtl/, tb/, model/ and tests/cases/ in
@@ -484,7 +484,7 @@ has not been made on this design.
        equivalence`` proves the patched, routed netlist against the changed
        RTL, with the two spare flops paired with ``flags[8]`` and
        ``status_flags[8]``.
-     - ``make equivalence`` (both steps EQUIVALENT) and ``make
+     - ``make equivalence`` (both steps proved equivalent) and ``make
        test-equivalence`` (release 1.2's RTL differs at
        ``m_axis_tdata[24]``); sign-off ``equiv`` and ``rtl``
      - fixed

@@ -139,11 +139,12 @@ Equivalence
 Check                              Result
 =================================  ==============================================================
 ``make equivalence``               patched, routed netlist against a fresh synthesis of the changed
-                                   RTL, and that against the changed RTL: both ``EQUIVALENT
-                                   (exit 0)``, with the two spare flops paired with ``flags[8]``
-                                   and ``status_flags[8]``
-``make test-equivalence``          the same netlist against release 1.2's RTL: ``Found difference
-                                   for PO: m_axis_tdata[24]``, ``NOT-EQUIVALENT (exit 1)``
+                                   RTL, and that against the changed RTL: both proved equivalent
+                                   (exit code 0), with the two spare flops paired with
+                                   ``flags[8]`` and ``status_flags[8]``
+``make test-equivalence``          the same netlist against release 1.2's RTL: not equivalent
+                                   (exit code 1), with the first difference at the output
+                                   ``m_axis_tdata[24]``
 sign-off ``equiv``                 patched layout against the patched synthesis netlist: pass
 sign-off ``rtl``                   patched layout against the changed RTL: pass, 226 of 70,652
                                    compare points resting on 20,000 random cycles

@@ -132,16 +132,9 @@ and others), which rest on 20,000 random cycles with no difference. The
 project's ``make equivalence``, run on the same RTL and layout in the build
 of the recorded run, proves the layout netlist equal to the RTL at every
 output and macro pin from reset, with registers free, so it covers those
-points:
-
-.. code-block:: text
-
-   eqcheck: proving the netlist without copies against the reference
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-   replace, with registers free (not paired one to one), assuming inputs held at
-   constants: scan_en=0
-   eqcheck: proving the layout netlist against the netlist without copies
-   Verdict: EQUIVALENT (exit 0)
+points. Both of its steps, the netlist without copies against the RTL and the
+layout netlist against the netlist without copies, were proved equivalent,
+with scan_en held at 0, and the checker exited with 0.
 
 The project's reports on the final layout:
 
