@@ -81,7 +81,7 @@ $(eval $(call stage,13_route_eco,route_eco,$(BUILD)/12_detail_route.odb))
 
 # The stage scripts write the DEF and netlist beside the database. The empty recipes make make read their
 # dates again after the stage runs; without one, a GDS stayed older than its new DEF and was not streamed.
-$(PLACED).def $(PLACED).v: $(PLACED).odb ;
+$(PLACED).def $(PLACED).v $(BUILD)/spare_clusters.txt: $(PLACED).odb ;
 
 $(ROUTED).def $(ROUTED).v: $(ROUTED).odb ;
 
