@@ -73,7 +73,7 @@ clock insertion SS / TT / FF           346.0 / 275.6 /        346.0 / 275.6 /
                                        241.2 ps               241.2 ps
 clock skew SS / TT / FF                40.8 / 32.4 / 32.3 ps  40.5 / 32.3 / 32.3 ps
 stage balance at SS                    93.1 ps                92.8 ps
-18.3% share                             18.3%                  18.3%
+SLVT share of cells                     18.3%                  18.3%
 IR drop VDD / VSS                      1.13% / 1.59%          1.13% / 1.59%
 placed cells                           89,564                 89,564
 spares in use                          0                      9
