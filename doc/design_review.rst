@@ -18,6 +18,12 @@ Findings E1 to E6 come from the review of the ``start_in_config`` change
 release 1.2, which worked the change cycle by cycle through the specification
 and traced each net of the patch in the release netlist. E7 comes from the
 patch's first routed run.
+Findings D1 to D4 come from the review of the 8K120 part's plan, which
+looked for faults where its two levels meet, and findings V1 onward from the
+review of its specification (doc/specification_8k120.rst), which worked
+concrete cases through it. Their covering runs are those of the 8K120 part:
+its testbench (tb/dbf8k_tb.sv, cases in tests/cases/8k120/) and the flows of
+``dbf8k_top`` and ``dbf_lane_block``.
 
 Covering tests are runs of the testbench (tb/dbf_tb.sv, with cases in
 tests/cases/ written by model/gen_cases.py) or runs of the flow. The seven
@@ -516,3 +522,50 @@ has not been made on this design.
      - ``make patch-timing`` (both modes, setup at SS and hold at FF);
        sign-off ``slack``
      - fixed
+   * - D1
+     - At one lane pass the window register of the centre sample drives the
+       lane's centre port straight. Inside the lane each bit reaches 32 ring
+       subtractors and ``pixel_6``, so the register drives at least 34 sinks
+       counted through the boundary, and a copy at the top cannot help while
+       every copy drives the same port net.
+     - serious
+     - The centre sample enters the block on four ports (``taps[4]`` and
+       ``centre_copies[2:0]``), each feeding at most nine loads, and the
+       top's flow drives each port from its own copy of the window register,
+       listed in the clone list. The class select moved to the top, so no
+       class port exists.
+     - fanout report over both levels on the placed and routed part, with
+       the clone list
+     - not yet run
+   * - D2
+     - Both levels held to 3% IR drop. The top measures to the lane pins and
+       the lane from its pins to its cells, so a lane cell could see 21 + 21
+       mV at TT, 6%.
+     - serious
+     - The 3% is split as 2.0% for the top and 1.0% for the lane. Each
+       level's sign-off configuration holds its share as a goal on
+       ``ir_drop_pct``, since the locked limit of 3% takes no second value,
+       and a project script adds the top's drop at each copy's supply pins
+       to the lane's own.
+     - sign-off ``ir`` and ``goals`` at both levels and the summing script
+     - not yet run
+   * - D3
+     - The plan put the class-selected tables by the lanes, but each lane
+       selected its table itself from all four: 256 table pins a block beside
+       330 tap pins, and 1,536 table nets over six blocks.
+     - minor
+     - The class select stands at the top, one for the four luma lanes and
+       one for the two chroma lanes, since a beat's four pixels share one
+       segment class. A block takes 64 table pins, 384 table nets in all.
+     - global route congestion of the top with the six blocks
+     - not yet run
+   * - D4
+     - A lane view written from an SDC with a driving cell on the clock port
+       counts that cell (about 25 ps) into every arc, so the top would clock
+       the lanes 25 ps early, using skew budget and setup slack on the
+       stage-6 paths.
+     - minor
+     - The lane views are written one corner a session from an SDC without
+       a driving cell on the clock port.
+     - flat clock report over every sink of both levels, and the view check
+     - not yet run

@@ -404,3 +404,31 @@ Scan
 
 ``scan_en`` = 1 shifts the 16 chains at 100 MHz and holds the memories' chip
 enables low. In functional mode ``scan_en`` must be 0.
+
+8K120 part
+----------
+
+``dbf8k_top``, the 8K120 part, has four luma lanes and the ports of
+``dbf_top``. Everything in this document holds for it as for release 1.3,
+except the following.
+
+=============================  ============================================================
+Item                           8K120 part
+=============================  ============================================================
+video beat rate                a video beat may come in every cycle, and lines back to back
+``beat_too_soon`` (flag 7)     never raised, because no beat is dropped as too soon
+latency L                      14 cycles, for luma and chroma alike
+throughput                     one beat a cycle, 192 cycles a line
+``start_in_config`` (flag 8)   as in release 1.3
+status packet                  beats in cycles E+L+1 to E+L+3, with L = 14
+=============================  ============================================================
+
+Idle cycles may still fall anywhere between beats and between lines, and
+configuration beats may arrive in any cycle.
+
+At four lanes the classifier's read and a tap row's read can meet on one
+line-buffer memory in one case: a line cut short after 6k+1 beats and
+followed in the next cycle by the next line of the frame, whose index mod 8 is
+2 or more. The row's read is served. The outputs and the class counts must
+be those of the reference model, which the testbench run ``short_line_c10``
+checks (doc/specification_8k120.rst, Access schedule at four lanes).

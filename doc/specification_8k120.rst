@@ -1,0 +1,561 @@
+Lammergeier-DBF 8K120 specification
+===================================
+
+The 8K120 part is the debanding filter of the 8K60 part built at its planned
+size, with four luma lanes and two chroma lanes. It takes a beat of four
+pixels in every cycle, so a 768-column stripe line takes 192 cycles, and its
+latency is 14 cycles. The top level, ``dbf8k_top``, holds the input,
+configuration, classifier, frame control, line buffer with its 13 memories,
+window, dither, output stage and clock gates. The lane is hardened once as
+``dbf_lane_block`` and placed six times, because the first synthesis at four
+lanes gave about 121,000 to 138,000 cells as one level, above the roughly
+110,000 cells at which the sign-off command fits this machine in one level.
+
+The function is that of release 1.3, with the status flag
+``start_in_config`` in the RTL from the start. What you see at the ports is
+given in the interface specification (doc/interface.rst), whose section
+8K120 part lists the differences from the 8K60 part. Whatever this document
+does not state is as in the 8K60 specification (doc/specification.rst), and
+the sections named below are sections of that document. Figures marked as
+first estimates are replaced by the flows' results as they come.
+
+Names
+-----
+
+The following names are used by the constraints, the flow and the sign-off
+configurations, and must not change.
+
+==================  ==============================================================
+Item                Name
+==================  ==============================================================
+top level, module   ``dbf8k_top``
+hardened lane       ``dbf_lane_block``
+lane copies         ``u_luma_lane[0..3].u_lane``, ``u_chroma_lane[0..1].u_lane``
+                    (index 0 is Cb, 1 is Cr)
+lane clock gates    ``u_gate_luma[0..3].u_gate``, ``u_gate_chroma[0..1].u_gate``
+clock               ``core_clk`` at both levels
+reset               ``core_rst_n`` at the top, synchronous, active low, and none in
+                    the lane
+modes               ``func`` (709 ps) and ``shift`` (10 ns) at both levels
+corners             SS, FF and TT, as in Corners and modes
+package             ``dbf_pkg`` in rtl/dbf8k/dbf_pkg.sv, ``LUMA_LANES`` = 4
+sign-off            signoff/dbf8k_top.toml and signoff/dbf_lane_block.toml
+limits              signoff/dbf8k_top.limits.toml and
+                    signoff/dbf_lane_block.limits.toml
+==================  ==============================================================
+
+The top has the ports of ``dbf_top``. An assertion in ``dbf8k_top`` rejects
+any ``LUMA_LANES`` other than 4 when simulation starts.
+
+Units
+-----
+
+The derivative's own files are in rtl/dbf8k/. Every other unit is the shared
+file in rtl/, unchanged, except ``dbf_frame_ctrl`` and ``dbf_output``, which
+are taken from the release 1.3 change. The build applies that change to a
+copy (``make eco-source``), so the 8K60 part still rebuilds from its own
+files.
+
+=========================  ==================================================================
+Module                     Source and difference from the 8K60 part
+=========================  ==================================================================
+``dbf8k_top``              rtl/dbf8k/dbf8k_top.sv, with six lane blocks, six lane gates,
+                           no lane-half multiplexers and the class-table select
+``dbf_lane_block``         rtl/dbf8k/dbf_lane_block.sv, the lane of ``dbf_lane`` with the
+                           centre sample on four ports, the table selected at the top,
+                           no lane-pass select and its own scan ports
+``dbf_pkg``                rtl/dbf8k/dbf_pkg.sv, ``LUMA_LANES`` = 4, so
+                           ``LANE_PASSES`` = 1 and ``LATENCY`` = 14, nine status flags
+``dbf_frame_ctrl``         release 1.3, with ``start_in_config`` (flag 8)
+``dbf_output``             release 1.3, with flag 8 in status beat 0, and one lane pass,
+                           so no holding register
+``dbf_recip``              shared, the only file that the lane block reads besides its own
+others                     shared, unchanged
+=========================  ==================================================================
+
+The 8K60 part's ``dbf_lane`` is not used. Each lane takes one pixel of every
+beat, luma lane i the pixel at column 4j+i of input beat j, and the chroma
+lanes take Cb and Cr. The lanes share the window, its classes and the
+configuration's tables, as in the 8K60 part.
+
+Rate and latency
+----------------
+
+With one lane pass a beat stays at the window for a single cycle, so the
+source may send a video beat in every cycle and lines back to back. A line
+of 192 beats then takes 192 cycles. An 8K120 picture (7,680 x 4,320 pixels at
+120 Hz) is 3.98 G pixels/s. Filtered in stripes of 704 output columns, each
+read as 768 columns, and with 64 extra input lines a stripe, it needs
+3.98 x 768/704 x 4,384/4,320 = 4.41 G pixels/s. Four pixels every 709 ps
+give 5.64 G pixels/s, so 8K120 uses about 78% of the cycles.
+
+The output beat leaves at stage 14, and L = 14 (``LATENCY`` =
+``RESULT_STAGE`` + ``LANE_PASSES`` = 13 + 1). No beat is dropped as too soon,
+and ``beat_too_soon`` (flag 7) stays clear.
+
+The settings switch as in Settings. With one pass each beat uses the lane
+tables and the dither strength once. A start of frame may follow the last
+beat of a frame in the next cycle, and the lane tables still switch when the
+start-of-frame beat enters stage 5, after that last beat has taken them into
+``table_6``.
+
+Lane block ports
+----------------
+
+=================  ===  ====  ====================================================================
+Port               Dir  Bits  Function
+=================  ===  ====  ====================================================================
+``core_clk``       in   1     the lane's gated clock, from its gate at the top
+``taps``           in   330   33 window taps of 10 bits, ``taps[4]`` is the centre sample
+``centre_copies``  in   30    the centre sample again, three copies of 10 bits
+``centre_table``   in   64    range-weight table of the centre class, 16 entries of 4 bits,
+                              selected at the top
+``result``         out  12    r, registered at stage 13
+``scan_en``        in   1     scan shift enable
+``scan_in``        in   2     inputs of the block's two chains
+``scan_out``       out  2     outputs of the block's two chains, 0 until they are stitched
+=================  ===  ====  ====================================================================
+
+The block has 442 signal pins, and with its two supply pins (VDD and VSS)
+444 pins in its abstract.
+
+The class select stands at the top because the four pixels of a beat lie in
+one 8-pixel segment and share its class. One select of four tables therefore
+serves the four luma lanes and one serves the two chroma lanes. A block takes
+64 table pins instead of the four tables (256 pins) and the class (2 pins),
+and 442 signal pins instead of 636. This removes 192 table pins a block and cuts the table pins over the six
+blocks from 1,536 to 384. The class register's fan-out also stays at the top,
+where the flow can copy the register. Inside a lane the class would reach 64
+select bits behind one port, more than 32 sinks that no copy at the top
+could split.
+
+The centre sample enters on four ports because it feeds 32 ring subtractors
+and ``pixel_6`` in every lane. A register that drives one port drives every
+sink behind it, so one centre register would drive at least 34 sinks counted
+through the boundary. The ring taps are the 32 taps other than the centre, in
+tap order with tap 4 left out, and each port serves a group of eight.
+
+=====================  =================================  ================  =====
+Port                   Feeds                              Ring taps         Loads
+=====================  =================================  ================  =====
+``taps[4]``            ``pixel_6[4]`` and ring group 0    taps 0 to 3 and   9
+                                                          5 to 8
+``centre_copies[0]``   ring group 1                       taps 9 to 16      8
+``centre_copies[1]``   ring group 2                       taps 17 to 24     8
+``centre_copies[2]``   ring group 3                       taps 25 to 32     8
+=====================  =================================  ================  =====
+
+The RTL ties the four centre ports of a lane to the one window register. The
+top's flow drives each port from its own copy of that register and lists
+every copy with its source in the clone list, so that no top register drives
+more than 32 sinks counted through the boundary (cell input pins, through
+buffers and inverters, as the fanout report counts them).
+
+Pipeline
+--------
+
+Stages 1 to 5 and 14 are at the top, and stages 6 to 13 inside the lane
+block. Stages 1 to 5 are as in Pipeline, and the lane stages as in the 8K60
+lane, except that stage 6 inside the block holds no lane-pass select and no
+table select.
+
+=====  =======  ==================================  ======================================
+Stage  Level    Registers                           Work ahead of the registers
+=====  =======  ==================================  ======================================
+1-5    top      as in the 8K60 part, window taps    as in the 8K60 part
+                and centre classes at stage 5
+6      lane     ``pixel_6``, ``index_6``,           range index of every ring tap inside
+                ``table_6``                         the block, and the class-table select
+                                                    at the top
+7-13   lane     as in the 8K60 lane, ``result``     as in the 8K60 lane
+                at stage 13
+14     top      output registers at the east pins   dither add, clip and packing
+=====  =======  ==================================  ======================================
+
+Three paths cross the boundary in the functional mode.
+
+====================================  ==========================  =====================  =====
+Path                                  Launched at the top         Captured               Stage
+====================================  ==========================  =====================  =====
+``taps``, ``centre_copies``           window tap registers and    ``pixel_6``,           6
+                                      the centre copies           ``index_6``
+``centre_table``                      centre class register,      ``table_6``            6
+                                      through the table select
+``result``                            (inside) result register    output registers       14
+====================================  ==========================  =====================  =====
+
+The data inputs of the table select come from the configuration's staged
+lane tables, which change only when a start of frame enters stage 5.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+Each path is split between the levels by the input and output delays of the
+lane's constraints. The values below are first values. They must be replaced
+from the top's placed timing once the six blocks are placed, with the
+reason written in the constraints, and the project's flat timing of both
+levels confirms them.
+
+================================================  ========  ===========  =========
+Path                                              Top (ps)  Uncertainty  Lane (ps)
+================================================  ========  ===========  =========
+window register to ``taps``, ``centre_copies``    140       21           548
+class register to ``centre_table``                330       21           358
+``result`` to the output registers                520       21           168
+================================================  ========  ===========  =========
+
+The lane's share is the period less the top's share and the setup
+uncertainty.
+
+* Taps. The window register's clock to output is about 60 ps at SS, and its
+  wire to the lane pin, up to about 80 um, about 50 ps buffered. With 30 ps
+  of margin the top takes 140 ps. Inside, the port buffer, the 11-bit
+  subtractor, the absolute value, the compare with 60 and the index
+  multiplexer fit the 548 ps with room, because the lane-pass select of the
+  8K60 lane is gone. This is the critical crossing, because the top's wire
+  depends on where the centre copies and tap registers are placed.
+* Table. Only ``table_6`` reads the port inside, so the top takes the larger
+  share: the class register's clock to output (about 60 ps), its copies to
+  the 64 select bits (about 50 ps), the four-way select (about 50 ps) and a
+  net that spans the four luma blocks, about 165 um from end to end, with
+  the select at its middle (about 90 ps), and 80 ps of margin.
+* Result. The result register stands at its pin, so the block needs only its
+  clock to output and the pin's load (about 100 ps of the 168 ps). The top
+  takes the wire of up to about 200 um from the luma blocks to the output
+  registers at the east pins (about 120 ps), the dither term, add and clip
+  (about 250 ps) and setup, with the rest as margin.
+
+Access schedule at four lanes
+-----------------------------
+
+The access schedule of the line buffer (Access schedule) holds for every
+pattern of beats and gaps at a beat in every cycle, with the one exception
+below. It is stated precisely so that the run ``short_line_c10`` can decide
+it.
+
+Input line n is cut short after 6k+1 beats (k = 0 to 31), so its last beat,
+beat 6k, has phase 0 and carries TLAST. Beat 0 of line n+1 of the same frame
+is on the pins in the next cycle, and (n+1) mod 8 is 2 or more. The
+classifier's read of line n-1 for that last beat is then issued in the same
+cycle as the row -32 read of line n-63 for beat 0 of line n+1, and both
+lines lie in one macro. The macro takes the stream's address, and port 3
+carries row +8's word in the classifier's cycle, so the classifier takes
+that word as the line above for beat 6k. Beat 6k opens a segment that line n
+never completes, and a class is formed only on a segment's second beat, so
+no class or count should change. The line buffer's read assertion leaves
+out beat 0 of a line for this case.
+
+Until ``short_line_c10`` passes on the derivative, the statement of the 8K60
+specification stands: four lanes do not meet the access schedule in this
+case. The run checks the following, and its results go here.
+
+=========================================================  ===============
+Check in ``short_line_c10``                                Result
+=========================================================  ===============
+pairs of a short line and the next line for every          not yet run
+(n+1) mod 8 from 2 to 7, with small and large k
+output beats that use row -32's word 0 of line n-63        not yet run
+(beats 8 to 13 of output line n-31), against the model
+status packet and class counts of a frame of such pairs,   not yet run
+against the model
+=========================================================  ===============
+
+If the run passes, the case is harmless and this section records it. If it
+fails, the RTL must change before the derivative is frozen.
+
+Clocking
+--------
+
+``core_clk`` enters at the south-west corner. A trunk runs to the tree root
+in the middle of the central region, and the tree fans out from there to the
+top's registers, the memory gates and the six lane gates. Each lane gate
+stands beside its block's clock pin, has ``scan_en`` on its test enable and
+drives only that pin. The block's own tree is balanced inside the block from
+its clock pin. The other gates and their enables are as in Clocking and
+clock gating, with six lane gates instead of three.
+
+The top's tree counts each lane clock pin as a sink that lies deeper by the
+block's internal insertion, read from the block's timing view, and so
+delivers the pin that much early. The views are written one corner a session
+from constraints without a driving cell on the clock port. Otherwise the
+timing model counts that cell (about 25 ps) into every arc, and the top would
+clock the lanes that much early, which costs skew and setup on the stage-6
+crossings.
+
+Insertion is counted from the ``core_clk`` pin to every register and macro
+clock pin of both levels, and must be at most 380 ps at SS. The budget below
+is derived from the 8K60 part's placed tree (Clocking and clock gating) and
+is a first estimate. The tree root stands east of the luma blocks at
+mid-height, about 327 um from the corner along the trunk against about 307 um
+on the 8K60 die, so the trunk gets 101.8 x 327/307 = about 108 ps.
+
+==============================================  ======  ====================
+Part of the clock path                          Budget  8K60 placed tree
+==============================================  ======  ====================
+trunk, pin to the tree root                     110     101.8
+top tree above the lane gates                   85      79.1
+lane clock gate                                 45      40.2
+block tree, clock pin to the flops, with leaf   105     91.7 (tree below the
+nets (three levels)                                     gates and leaf net)
+total, placed                                   345     312.8
+routing                                         35
+limit at SS                                     380
+==============================================  ======  ====================
+
+The 8K60 part's routed tree read 346.0 ps at SS at release 1.3, about 33 ps
+above the placed tree, which the routing line covers. The top's own farthest
+sinks, in the west of the luma field, lie about 222 um from the root against
+about 204 um in the 8K60 part.
+
+The skew must be at most 60 ps over every register and macro clock pin of
+both levels, at every corner. The block's tree holds its own flops within
+15 ps, and the top holds its sinks and the lane pins (each taken with the
+block's insertion) within 45 ps, against the 8K60 part's routed 40.5 ps at
+SS. These shares are first estimates. The project's clock report measures
+insertion and skew on the flat timing of both levels and reads the arrival
+at each lane pin.
+
+Power grid
+----------
+
+The chip's grid is on M8 and M9, and signal routing stays on M1 to M7 at both
+levels. The lane block has M1 and M2 rails and M5 straps, and its straps are
+its supply pins. The top's grid runs on M6 and M7 over the blocks and joins
+the block straps where its M6 straps cross them.
+
+Static IR drop is at most 3% per rail from the chip's grid to any cell. The
+top's check measures the drop from the grid to the lane blocks' supply pins
+and the lane's check from those pins to its cells, so the two add. The 3% is
+shared out as follows.
+
+=======  =====================================  =====  ============
+Level    Path                                   Share  mV at TT
+=======  =====================================  =====  ============
+top      chip grid to the lane blocks' supply   2.0%   14
+         pins, and to every cell of the top
+lane     its supply pins to its cells           1.0%   7
+sum      chip grid to any lane cell             3.0%   21
+=======  =====================================  =====  ============
+
+The 8K60 part measured 1.13% on VDD and 1.59% on VSS at release 1.3, flat,
+from the feed points to every cell. The lane's own part of that path is
+short, because no cell lies farther than half a strap pitch from an M5
+strap, and the top feeds six lanes instead of three, at a beat in every cycle,
+through the same chip grid, so the top takes the larger share.
+
+Each level's sign-off configuration holds its share as a goal on the figure
+``ir_drop_pct``, because the locked limit of 3% is set in the included
+limits file and the configuration can take no second value for it. A project
+script will add the top's drop at each copy's supply pins to the lane's own
+drop and hold the sum to 3%. The memories count 2.5 mW per 256x256 and
+0.8 mW per 256x64, and each lane copy its power on the top's workload.
+
+Lane block floorplan
+--------------------
+
+The outline is sized from the trial synthesis of the lane (10,378 cells and
+1,479 um2, with 1,466 registers, 248 of them register copies) with the 8K60
+part's factor of 1.16 for scan flops, taps and repair. It is a first
+estimate.
+
+=============================================  =========
+Item                                           um2
+=============================================  =========
+synthesized cell area                          1,479
+times 1.16 for scan flops, taps and repair     1,716
+clock tree, about 50 buffers                   about 15
+cells                                          about 1,731
+outline at 70%                                 2,473
+54.00 x 45.90 um (1,000 sites by 170 rows)     2,479
+=============================================  =========
+
+The tree is counted at one buffer for about 29 flops, as in the 8K60 part's
+placed tree (774 buffers). The outline of 54.00 x 45.90 um gives 69.8%. The 63% of the requirements is a
+rule for the top's outline, and the lane's density is set by its own global
+route on M2 to M5.
+
+=================  ==============================================================
+Item               Setting
+=================  ==============================================================
+signal layers      M2 to M5, so that the top can route over the block on M6 and M7
+pins               442 signal pins on M4 at the east edge (in R0)
+supply             M1 and M2 rails, M5 straps as the VDD and VSS pins
+clock              its own tree from ``core_clk``, in SLVT as at the top
+scan               two chains, stitched after global placement
+spare cells        its own pool, by the rule of Spare cells and fill (later)
+=================  ==============================================================
+
+The east edge of 45.90 um has 956 M4 tracks at 0.048 um. With a pin on every
+other track the 442 pins take 42.4 um of it.
+
+Top floorplan
+-------------
+
+The outline is a 2:1 rectangle, long side east-west, sized so that the
+standard cells of every level plus the 13 memories fill 63% of it, and fixed
+at RTL freeze. The first estimate below uses the method of Floorplan. The
+top's own logic is taken as that of the 8K60 part without its lanes and the
+top level's lane-half multiplexers, from the 8K60 Cells table.
+
+=============================================  ==========  =========
+Item                                           Cells       um2
+=============================================  ==========  =========
+top's own logic                                57,491      9,454
+six lane blocks                                62,268      8,874
+standard cells, synthesized                    119,759     18,328
+times 1.16                                                 21,260
+13 memories                                                34,218
+total                                                      55,478
+core at 63%                                                88,061
+outline 420.12 x 210.06 um (778 rows)                      88,252
+=============================================  ==========  =========
+
+The top's own logic is the 8K60 part's 89,857 cells less its luma lanes
+(20,859), its chroma lane (10,676) and the lane-half multiplexers of its top
+level (831). Its area is 47,643 um2 less the same units (2,914, 1,483 and
+54 um2) and the row of memories and gates (33,738 um2). The synthesized total agrees with the 120,753 cells of the 8K60 part's
+first synthesis at four lanes. The outline gives 62.9%. The 8K60 part's die, sized the same way, grew from
+400.14 x 200.07 um to 408.78 x 204.39 um once its first routed layout was
+known, so the derivative's outline is fixed from its own first routed layout
+in the same way.
+
+The memories keep the 8K60 arrangement: two mirrored pairs of luma memories
+in each row of the west field (161 um), one mirrored pair of chroma memories
+in each row at the east edge (80.5 um) and the dither memory at the north
+edge against the chroma field. Each field holds one memory flush with the
+south edge and one flush with the north edge, so the band between the rows is
+210.06 - 2 x 84 = 42.06 um high. The central region between the fields is
+420.12 - 161 - 80.5 = 178.62 um wide.
+
+===============  ==================  ==================================================
+Column           x (um)              Contents
+===============  ==================  ==================================================
+luma field       0 to 161            luma memories
+channel          161 to 166          the top's routes along the luma field
+luma blocks      166 to 220          four luma lanes in R0, pins east
+middle           220 to 266.90       window tap registers, centre copies, class and
+                                     table registers and the table select, classifier,
+                                     configuration, frame control, tree root and lane
+                                     gates
+chroma blocks    266.90 to 320.90    two chroma lanes in MY, pins west
+chroma channel   320.90 to 339.62    dither memory at the north edge, output stage
+chroma field     339.62 to 420.12    chroma memories
+===============  ==================  ==================================================
+
+The luma blocks stand in two pairs, one flush with the south edge and one
+with the north edge. Four blocks take 4 x 45.90 = 183.60 um of the
+210.06 um, which leaves a passage of 26.46 um at mid-height, inside the band.
+The chroma blocks stand one below and one above the band, so the band runs
+through the chroma column at its full height, and the column keeps 2 um from
+the dither memory (16.72 um wide). The window's tap registers stand between
+the two block columns, beside the pins of the lanes they feed, because each
+lane's delay lines are its own registers. The configuration's table
+registers and the table select stand central to the six blocks.
+
+The input path runs east from the west pins in the band and through the luma
+passage, and the output path runs from the middle through the band to the
+output registers at the east pins. The top routes over the blocks on M6 and
+M7. Every net between the luma field and the middle crosses the luma column,
+on M6 over the blocks (about 2,870 tracks at 0.064 um, less the grid's
+straps) or through the passage. The fewest nets cross when the luma stream
+words stand on the luma side, since only the leading samples of the nine
+rows (360 bits) go on to the window. The global route of the top with the
+six blocks decides the arrangement, and its congestion goes into the run
+record.
+
+The top's own cells, 1.16 x 9,454 = about 10,970 um2, fill about 28% of the
+88,252 - 34,218 - 6 x 2,479 = 39,160 um2 left outside the memories and the
+blocks.
+
+Scan
+----
+
+Every flop is a scan flop. The top keeps 16 chains at 100 MHz in the
+``shift`` mode. Each lane copy's two chains are segments of the top's chains,
+stitched at the top after its global placement, and every chain must be
+within one flop of the others. As a first estimate the part has about 26,800
+flops (the 8K60 part's about 22,400 at release 1.3 with three lanes, and three
+more lanes of 1,466), so a chain holds about 1,670 flops and a lane segment
+about 733. Twelve chains take one lane segment each and fill up with top
+flops, and four chains hold top flops only. The scan shift simulation runs
+through every chain on the flat netlist of both levels.
+
+Verification
+------------
+
+The top's testbench, tb/dbf8k_tb.sv, follows tb/dbf_tb.sv. It compares every
+output beat and status packet with the release 1.3 reference model at four
+lanes (L = 14, video beats in any cycle), checks the latency of every beat
+and has the following runs. model/gen_cases_8k120.py writes their cases into
+tests/cases/8k120/.
+
+==================  =================================================================
+Run                 Covers
+==================  =================================================================
+release runs        ``workload``, ``frames``, ``errors``, ``reset``, ``gaps``,
+                    ``noconfig``, ``classes`` and ``start_config`` of the release
+                    bench, at the derivative's rate: beats that the 8K60 part takes
+                    at most every other cycle may come in consecutive cycles, and in
+                    ``errors`` the beats that two lanes drop as too soon are taken
+                    into lines, with pairs of short lines in consecutive cycles
+workload_8k120      lines of 192 beats with 54 idle cycles between them, so that
+                    video beats fill 192/246 = 78.0% of the cycles, with the
+                    throughput and latency figures (``line_cycles``, ``luma_lanes``)
+                    and the activity for power at both levels
+short_line_c10      the case of Access schedule at four lanes
+==================  =================================================================
+
+No run may raise ``beat_too_soon``. The lane block has no bench of its own. It
+is tested where it stands, by the top's bench on the RTL and on the netlists
+of both levels, and the top's sign-off checks the lane with its ``levels``
+check. The four-state simulation runs on the top as in the 8K60 part.
+
+Targets
+-------
+
+Every target must be met on the routed layouts of a clean rebuild of both
+levels. The limits stand in signoff/dbf8k_top.limits.toml and
+signoff/dbf_lane_block.limits.toml. The measured figures are recorded in
+runs/, and none is given here.
+
+==================  ================================  ============================================
+Target              Limit                             Measured by
+==================  ================================  ============================================
+latency             at most 18 cycles, the same on    testbench figure ``latency_cycles`` on
+                    every beat (14 by design)         every output beat of every run
+throughput          at most 192 line cycles and at    testbench figures ``line_cycles`` and
+                    least 4 luma lanes                ``luma_lanes`` in ``workload_8k120``
+setup and hold      no negative slack                 sign-off command at each level, both
+                                                      modes, SS and FF, and the project's flat
+                                                      timing of both levels
+port budgets        as in Ports of the 8K60 part      sign-off command at the top
+boundary budgets    as in Boundary budgets            each level's sign-off, and the flat timing
+clock insertion     at most 380 ps to every sink of   the project's clock report on the flat
+                    both levels                       timing, every corner
+clock skew          at most 60 ps                     the same report
+stage balance       at most 106 ps over both levels   the project's stage-balance report on the
+                                                      flat timing, at SS
+fanout              at most 32 sinks for every        the project's fanout script over both
+                    filter-pipeline register,         levels, which also writes the clone list
+                    counted through the boundary
+SLVT                at most 28% of the cells of both  the project's script on the final netlists
+                    levels, every copy counted
+outline             2:1, long side east-west, 63%     the project's floorplan check in CI
+                    at the top, fixed at RTL freeze
+pins, orientation   as in Lane block floorplan, Top   the same floorplan check
+and layers          floorplan and Scan
+static IR drop      3% per rail: 2.0% at the top,     sign-off ``ir`` at each level, and the
+                    1.0% in the lane, and the sum     project's summing script
+routing layers      M1 to M7 at the top, M2 to M5     sign-off command and the floorplan check
+                    for the lane's signals
+scan                16 chains within one flop, every  the project's scan shift simulation on the
+                    chain shifts                      flat netlist
+reset               no unknown control output after   the project's four-state simulation
+                    reset
+spare cells         as in Spare cells and fill, at    the project's spare report
+                    each level
+==================  ================================  ============================================
+
+The clone list names each cloned register with its source register, the
+centre copies of every lane included. It is handed over with the
+stage-balance report.
