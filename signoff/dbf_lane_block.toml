@@ -24,6 +24,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, so the RTL ties scan_out low"
 
+# Port budgets at the lane's edge, first values from the 8K60 part's placed timing
+# The constraints give each its reason. They follow the top's placed timing once the six lanes are placed.
+[[timing.port]]
+name = "taps*"
+input_ns = [0.0, 0.14]
+
+[[timing.port]]
+name = "centre_copies*"
+input_ns = [0.0, 0.14]
+
+[[timing.port]]
+name = "centre_table*"
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "result*"
+output_ns = [0.0, 0.52]
+
+# Scan chain ends in functional mode, budgeted as the taps beside them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.14]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Drivers and loads at every port, as at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # The top's 8K120 workload gives the activity for power
 [power]
 workload = "test=workload_8k120"

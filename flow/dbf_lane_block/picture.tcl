@@ -1,0 +1,12 @@
+# Lane block picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(DEF)
+
+# Draw cells and pins without the supply nets
+save_image -resolution 0.02 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $::env(IMAGE)
