@@ -1,0 +1,9 @@
+# Tool commands of the 8K120 levels
+
+# 8K120 top: synthesis and layout sessions at the top's own thread count
+DBF8K_TOP_SYNTH_RUN = THREADS=$(DBF8K_TOP_THREADS) $(SYNTH) tools/synth_dbf8k.tcl
+DBF8K_TOP_PNR_RUN = THREADS=$(DBF8K_TOP_THREADS) $(PNR) -exit
+
+# Lane block: synthesis and layout sessions at the lane's own thread count
+DBF8K_LANE_SYNTH_RUN = THREADS=$(DBF8K_LANE_THREADS) $(SYNTH) tools/synth_dbf8k.tcl
+DBF8K_LANE_PNR_RUN = THREADS=$(DBF8K_LANE_THREADS) $(PNR) -exit
