@@ -24,6 +24,13 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x64"
 
+# The hardened lane, from the views of its routed layout
+[[macro]]
+name = "dbf_lane_block"
+lef = "build/dbf_lane_block/views/dbf_lane_block.lef"
+gds = "build/dbf_lane_block/views/dbf_lane_block.gds"
+lib = { slow = "build/dbf_lane_block/views/dbf_lane_block_ss.lib", typical = "build/dbf_lane_block/views/dbf_lane_block_tt.lib", fast = "build/dbf_lane_block/views/dbf_lane_block_ff.lib" }
+
 # Scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,189 @@
+# Floorplan of the 8K120 top
+
+source flow/dbf8k_top/setup.tcl
+
+# Read layout views and the netlist
+read_layout_views
+read_verilog $build/synth/$top.v
+link_design $top
+read_sdc $sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Find the line buffer and dither memories and the lane blocks
+set luma {}
+set chroma {}
+set dither {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq "fakeram_256x64"} {
+        lappend dither $inst
+    } elseif {$master eq "fakeram7_256x256" && [string match *luma* $name]} {
+        lappend luma $inst
+    } elseif {$master eq "fakeram7_256x256" && [string match *chroma* $name]} {
+        lappend chroma $inst
+    }
+}
+set luma_lanes [lane_blocks luma]
+set chroma_lanes [lane_blocks chroma]
+if {[llength $luma] != 8 || [llength $chroma] != 4 || [llength $dither] != 1} {
+    error "expected 8 luma, 4 chroma and 1 dither memory, found [llength $luma], [llength $chroma] and [llength $dither]"
+}
+if {[llength $luma_lanes] != 4 || [llength $chroma_lanes] != 2} {
+    error "expected 4 luma and 2 chroma lane blocks, found [llength $luma_lanes] and [llength $chroma_lanes]"
+}
+
+# Sum the areas of the top's own cells and of the memories
+set memory_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+    if {[string match fakeram* [$master getName]]} {
+        set memory_area [expr {$memory_area + $area}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Read the cell area of one lane from the synthesis with the lane as RTL
+set lane_area ""
+set units [open $build/synth_flat/units.csv]
+foreach line [split [read $units] \n] {
+    if {[regexp {^u_luma_lane\[0\]/u_lane,[0-9]+,([0-9.]+)$} $line -> area]} {
+        set lane_area $area
+    }
+}
+close $units
+if {$lane_area eq ""} {
+    error "no lane cell area in $build/synth_flat/units.csv"
+}
+
+# Size the outline at 63% utilization, 2:1 on the row grid
+# The standard cells of both levels grow by 16% from synthesis (scan flops, taps, repair), as on the 8K60 part.
+# The lane blocks count by their cells, not by their outlines, and the memories by their outlines.
+set growth 1.16
+set utilization 0.63
+set row_height 0.27
+set standard_area [expr {$growth * ($cell_area + 6 * $lane_area)}]
+set core_area [expr {($standard_area + $memory_area) / $utilization}]
+set rows [expr {int(ceil(sqrt($core_area / 2) / $row_height))}]
+set die_height [expr {$rows * $row_height}]
+set die_width [expr {2 * $die_height}]
+puts [format "cells: top %.1f um2, one lane %.1f um2, memories %.1f um2" $cell_area $lane_area $memory_area]
+puts [format "die %.2f x %.2f um, %d rows, for %.0f um2 of cells and memories at %.0f%%" \
+    $die_width $die_height $rows [expr {$standard_area + $memory_area}] [expr {100 * $utilization}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Sort instances by name
+proc by_name {insts} {
+    set named {}
+    foreach inst $insts {
+        lappend named [list [$inst getName] $inst]
+    }
+    lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}
+}
+
+# Place a column of two memories, pins facing east (MY) or west (R0)
+# Each column has one memory flush with the south edge and one with the north edge.
+set macro_width 33.25
+set macro_height 84.0
+set channel 14.0
+proc place_column {south north x orient} {
+    global macro_height die_height
+    place_macro -macro_name [$south getName] -location [list $x 0] -orientation $orient
+    place_macro -macro_name [$north getName] -location [list $x [expr {$die_height - $macro_height}]] -orientation $orient
+}
+
+# Place luma memories in the west, two mirrored pairs a row
+set luma [by_name $luma]
+set pair_width [expr {2 * $macro_width + $channel}]
+for {set pair 0} {$pair < 2} {incr pair} {
+    set x [expr {$pair * $pair_width}]
+    set first [expr {4 * $pair}]
+    place_column [lindex $luma $first] [lindex $luma [expr {$first + 1}]] $x MY
+    place_column [lindex $luma [expr {$first + 2}]] [lindex $luma [expr {$first + 3}]] \
+        [expr {$x + $macro_width + $channel}] R0
+}
+
+# Place chroma memories at the east edge, one mirrored pair a row
+set chroma [by_name $chroma]
+set chroma_x [expr {$die_width - $pair_width}]
+place_column [lindex $chroma 0] [lindex $chroma 1] $chroma_x MY
+place_column [lindex $chroma 2] [lindex $chroma 3] [expr {$chroma_x + $macro_width + $channel}] R0
+
+# Place the dither memory at the north edge beside the chroma memories, pins toward the lanes
+set dither [lindex $dither 0]
+set dither_width [expr {[[$dither getMaster] getWidth] / $unit}]
+set dither_height [expr {[[$dither getMaster] getHeight] / $unit}]
+set dither_x [expr {$chroma_x - $dither_width}]
+place_macro -macro_name [$dither getName] \
+    -location [list $dither_x [expr {$die_height - $dither_height}]] -orientation R0
+
+# Place the luma lane blocks in a column against the luma memories, pins east toward the window
+# Two blocks stand flush with the south edge and two with the north edge, 2 um apart, so that the
+# channel between the pairs lies in the band between the memory rows.
+set lane_master [[lindex $luma_lanes 0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / $unit}]
+set lane_height [expr {[$lane_master getHeight] / $unit}]
+set lane_gap 2.0
+set luma_east [expr {2 * $pair_width}]
+set luma_lane_x [expr {$luma_east + $lane_gap}]
+set stack_y [list 0 [expr {$lane_height + $lane_gap}] \
+    [expr {$die_height - 2 * $lane_height - $lane_gap}] [expr {$die_height - $lane_height}]]
+foreach inst $luma_lanes y $stack_y {
+    place_macro -macro_name [$inst getName] -location [list $luma_lane_x $y] -orientation R0
+}
+
+# Place the chroma lane blocks against the dither memory, pins west toward the window
+set chroma_lane_x [expr {$dither_x - $lane_gap - $lane_width}]
+set chroma_y [list 0 [expr {$die_height - $lane_height}]]
+foreach inst $chroma_lanes y $chroma_y {
+    place_macro -macro_name [$inst getName] -location [list $chroma_lane_x $y] -orientation MY
+}
+
+# Report the window region between the lane columns and the channel at the band
+set window_west [expr {$luma_lane_x + $lane_width}]
+set window_east $chroma_lane_x
+set channel_bottom [expr {2 * $lane_height + $lane_gap}]
+set channel_top [expr {$die_height - 2 * $lane_height - $lane_gap}]
+puts [format "lane blocks %.2f x %.2f um, window region x %.2f to %.2f um (%.2f um wide)" \
+    $lane_width $lane_height $window_west $window_east [expr {$window_east - $window_west}]]
+puts [format "band between memory rows y %.2f to %.2f um, channel between luma lane pairs y %.2f to %.2f um" \
+    $macro_height [expr {$die_height - $macro_height}] $channel_bottom $channel_top]
+if {$window_east - $window_west < 20.0 || $channel_top - $channel_bottom < 10.0} {
+    error "the lane blocks leave too little room for the window and the band routes"
+}
+foreach inst [concat $luma $chroma [list $dither] $luma_lanes $chroma_lanes] {
+    $inst setPlacementStatus FIRM
+}
+
+# Limit the cell density in the band between the luma memory rows
+# Every horizontal route across the luma field runs in this band or on M6 over the memories, and a
+# full band left a few tracks of overflow at global routing on the 8K60 part.
+create_blockage -region [list 0 $macro_height $luma_east [expr {$die_height - $macro_height}]] -max_density 50
+
+# Cut rows around the memories and blocks and place taps
+# A halo of one micron keeps cells clear of the pins on M4 at the memory and block edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# Report utilization, by the outline rule and as the sign-off counts it with whole block outlines
+set lane_outlines [expr {6 * $lane_width * $lane_height}]
+set taps 0.0
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        set taps [expr {$taps + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $unit / $unit}]
+    }
+}
+set die_area [expr {$die_width * $die_height}]
+puts [format "utilization %.1f%% of both levels' cells and memories, %.1f%% of the top's cells, taps, memories and blocks" \
+    [expr {100 * ($standard_area + $memory_area) / $die_area}] \
+    [expr {100 * ($cell_area + $taps + $memory_area + $lane_outlines) / $die_area}]]
+
+write_db $build/1_floorplan.odb
