@@ -21,7 +21,8 @@
   "inc": [],
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dbf_lane_block"
   ],
   "clocks": [
     {

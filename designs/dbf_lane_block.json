@@ -31,6 +31,7 @@
       "rtl/dbf_dither.sv",
       "build/dbf_top/eco_src/rtl/dbf_output.sv",
       "rtl/dbf8k/dbf8k_top.sv",
+      "tb/dbf8k_memory_models.sv",
       "tb/dbf8k_tb.sv"
     ],
     "inc": [],

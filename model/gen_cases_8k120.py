@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+# 8K120 testbench case generator
+# The files in tests/cases/8k120/ are written by this script: python3 model/gen_cases_8k120.py [RUN ...]
+
+import argparse
+import importlib
+import sys
+import time
+from pathlib import Path
+from types import SimpleNamespace
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+MODEL = ROOT / "build" / "dbf_top" / "eco_src" / "model"
+CASES = ROOT / "tests" / "cases" / "8k120"
+
+# Four lanes take a beat in every cycle, so the beat after a taken beat is never too soon
+LATENCY = 14
+BEAT_SPACING = 1
+
+RELEASE_RUNS = ["workload", "frames", "errors", "reset", "gaps", "noconfig", "classes", "start_config"]
+RUNS = RELEASE_RUNS + ["workload_8k120", "short_line_c10"]
+
+WORKLOAD_LINES = 80
+WORKLOAD_LINE_GAP = 54
+
+dbf = None
+gen = None
+
+
+def load_model(folder):
+    """Import the release model and generator, then set the four-lane rate in the shared model module."""
+    global dbf, gen
+    if not (folder / "dbf_model.py").is_file() or not (folder / "gen_cases.py").is_file():
+        raise SystemExit(f"gen_cases_8k120: no dbf_model.py and gen_cases.py in {folder}")
+    sys.path.insert(0, str(folder))
+    dbf = importlib.import_module("dbf_model")
+    gen = importlib.import_module("gen_cases")
+    assert gen.dbf is dbf
+    assert hasattr(dbf, "FLAG_START_IN_CONFIG"), f"{folder} holds a model without start_in_config"
+    dbf.LATENCY = LATENCY
+    dbf.BEAT_SPACING = BEAT_SPACING
+
+
+# Runs of the release bench
+def release_run(name):
+    return gen.GENERATORS[name]()
+
+
+def frames():
+    stimulus = gen.frames()
+    rng = np.random.RandomState(112)
+    small = gen.scene(rng, 2)
+
+    # Start frames with idle cycles behind the start beat
+    # Beats no longer keep the configuration clock running here, so the frame start alone must copy the
+    # new thresholds and count. The class counts of each frame show which settings it used.
+    previous = ((6, 14, 45), 2)
+    for gap, thresholds, count in ((12, (2, 9, 33), 4), (3, (7, 15, 60), 1)):
+        old = gen.class_histogram(small, 2, *previous)
+        assert (old != gen.class_histogram(small, 2, thresholds, count)).any(), thresholds
+        stimulus.packet(gen.settings(rng, thresholds=thresholds, count=count, lines=2))
+        stimulus.idle(5)
+        stimulus.line(small, 0, beats=1, last=False)
+        stimulus.idle(gap)
+        stimulus.line(small, 0, first=1)
+        stimulus.line(small, 1)
+        stimulus.idle(25)
+        previous = (thresholds, count)
+    return stimulus
+
+
+def errors():
+    stimulus = gen.errors()
+
+    # Add short line pairs in consecutive cycles, which only four lanes allow
+    # Line 1 classifies against words 0 and 1 of line 0 while their early writes still wait.
+    stimulus.packet(gen.settings(thresholds=(4, 16, 40), count=4, lines=2))
+    stimulus.idle(5)
+    for beats in (6, 12):
+        for level in (900, 100):
+            flat_lines = gen.Picture(np.full((2, dbf.COLUMNS), level),
+                                     np.full((1, dbf.COLUMNS // 2), 300),
+                                     np.full((1, dbf.COLUMNS // 2), 700))
+            end = stimulus.line(flat_lines, 0, beats=beats)
+            assert stimulus.line(flat_lines, 1, beats=beats) == end + beats
+            stimulus.idle(30)
+    return stimulus
+
+
+# 8K120 workload
+def workload_8k120():
+    stimulus = gen.Stimulus(11, junk=False)
+    rng = np.random.RandomState(111)
+    picture = gen.scene(rng, WORKLOAD_LINES)
+    pattern = gen.blue_noise(rng)
+
+    stimulus.reset(6)
+    stimulus.idle(2)
+    stimulus.packet(gen.settings(luma=gen.LUMA_SMOOTH, chroma=gen.CHROMA_SMOOTH, thresholds=(3, 6, 16),
+                                 count=2, strength=5, lines=WORKLOAD_LINES))
+    stimulus.packet(gen.pattern_writes(pattern, range(256)))
+
+    # Send 192 beats a line and 54 idle cycles between lines, 78% of the cycles
+    for y in range(WORKLOAD_LINES):
+        if y:
+            stimulus.idle(WORKLOAD_LINE_GAP)
+        stimulus.line(picture, y)
+    stimulus.idle(30)
+    return stimulus
+
+
+# Short line followed at once by the next line
+# Every line listed has 6k+1 beats, and the next line starts in the cycle after its last beat. The status
+# frame gives k for its lines 1 to 14, and each chain of the output frame gives its first line and k for
+# it and the five lines after it. A line with k below 4 is kept off the tap rows of a later pair with the
+# same index mod 8, so that every pair's row -32 word reaches checked output beats.
+C10_STATUS_FRAME = [31, 26, 21, 16, 11, 7, 5, 4, 3, 2, 1, 1, 0, 0]
+C10_OUTPUT_CHAINS = [(65, [31, 24, 18, 12, 8, 5]),
+                     (73, [0, 31, 4, 26, 4, 20]),
+                     (81, [30, 0, 25, 1, 21, 2])]
+C10_OUTPUT_LINES = 92
+
+
+def short_line_c10():
+    stimulus = gen.Stimulus(10)
+    rng = np.random.RandomState(110)
+    picture = gen.scene(rng, C10_OUTPUT_LINES)
+    pattern = gen.blue_noise(rng)
+    pairs = []
+
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.packet(gen.pattern_writes(pattern, range(256)))
+
+    # Status frame: line lengths fall, so every counted segment has a defined line above
+    lines = len(C10_STATUS_FRAME) + 2
+    stimulus.packet(gen.settings(rng, luma=gen.LUMA_SMOOTH, chroma=gen.CHROMA_SMOOTH,
+                                 thresholds=(3, 6, 16), count=2, strength=3, lines=lines))
+    stimulus.idle(5)
+    stimulus.line(picture, 0)
+    for y, k in enumerate(C10_STATUS_FRAME, start=1):
+        end = stimulus.line(picture, y, beats=6 * k + 1)
+        pairs.append((y + 1, k, end))
+    stimulus.line(picture, lines - 1, beats=1)
+    stimulus.idle(40)
+
+    # Output frame: chains of short lines after line 64, then full lines to the end of the frame
+    short = {}
+    for first, ks in C10_OUTPUT_CHAINS:
+        for offset, k in enumerate(ks):
+            short[first + offset] = k
+    stimulus.packet(gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
+                                 thresholds=(2, 8, 25), count=3, strength=6, lines=C10_OUTPUT_LINES))
+    stimulus.idle(5)
+    for y in range(C10_OUTPUT_LINES):
+        if y in short:
+            end = stimulus.line(picture, y, beats=6 * short[y] + 1)
+            pairs.append((y + 1, short[y], end))
+        else:
+            stimulus.line(picture, y)
+    stimulus.idle(30)
+    stimulus.c10_pairs = pairs
+    return stimulus
+
+
+GENERATORS = {name: (lambda name=name: release_run(name)) for name in RELEASE_RUNS}
+GENERATORS.update(frames=frames, errors=errors, workload_8k120=workload_8k120, short_line_c10=short_line_c10)
+
+
+# Checks on the generated cases
+def raised_flags(model):
+    flags = 0
+    for status in model.statuses:
+        flags |= status.flags
+    return flags
+
+
+def video_cycles(stimulus):
+    return [cycle for cycle, word in enumerate(stimulus.words) if word[1] and not word[2] & dbf.USER_PACKET]
+
+
+def check_errors(stimulus, outputs, model):
+    # Check the release's conditions, with the beats that two lanes drop now taken into lines
+    assert stimulus.too_soon_cycles and not model.too_soon, model.too_soon
+    gen.check_run("errors", SimpleNamespace(too_soon_cycles=[], words=stimulus.words), outputs, model)
+
+    # Every error but the beat that comes too soon is raised
+    flags = raised_flags(model)
+    for flag in range(dbf.FLAG_BEAT_TOO_SOON):
+        assert flags >> flag & 1, f"errors raises no {dbf.FLAG_NAMES[flag]}"
+
+
+def check_workload_8k120(stimulus, model):
+    histogram = model.statuses[0].histogram
+    assert len(model.statuses) == 1 and model.statuses[0].sent and model.statuses[0].flags == 0
+    assert min(histogram) > 0.1 * sum(histogram), histogram
+
+    # Measure the share of video cycles over the frame
+    video = video_cycles(stimulus)
+    share = len(video) / (video[-1] - video[0] + 1)
+    assert WORKLOAD_LINES > 2 * dbf.APRON and 0.77 < share < 0.79, share
+    return f"    video beats on {100 * share:.1f}% of the frame's cycles"
+
+
+def check_short_line_c10(stimulus, outputs, model):
+    """Check that every pair is there, and list the pairs whose row -32 word 0 reaches checked beats."""
+    words = stimulus.words
+    for next_line, k, end in stimulus.c10_pairs:
+        assert words[end][3] == 1 and words[end + 1][1] == 1 and words[end + 1][2] == 0, end
+
+    # Cover small and large k at every line index mod 8 from 2 to 7
+    for index in range(2, 8):
+        ks = sorted(k for next_line, k, _ in stimulus.c10_pairs if next_line % 8 == index)
+        assert ks and ks[0] <= 1 and ks[-1] >= 20, (index, ks)
+
+    # Output beats 8 to 13 of line n-32 use word 0 of line n-64, the word that row -32 reads with beat 0
+    checked = {beat.source for beat in outputs if not beat.dont_care and not beat.user & dbf.USER_PACKET}
+    seen = {}
+    for next_line, k, end in stimulus.c10_pairs:
+        if next_line >= 2 * dbf.APRON and next_line % 8 >= 2:
+            sources = range(end + 1 + 16, end + 1 + 22)
+            if any(source in checked for source in sources):
+                seen.setdefault(next_line % 8, []).append(k)
+    assert sorted(seen) == list(range(2, 8)), seen
+    assert all(min(ks) <= 4 and max(ks) >= 8 for ks in seen.values()), seen
+    assert len(model.statuses) == 2 and all(status.sent for status in model.statuses)
+    assert model.statuses[0].defined
+    report = ", ".join(f"{index}: k {'/'.join(map(str, seen[index]))}" for index in sorted(seen))
+    return f"    pairs with row -32 word 0 in checked beats, by line index mod 8: {report}"
+
+
+def check_run(name, stimulus, outputs, model):
+    notes = []
+    if name == "errors":
+        check_errors(stimulus, outputs, model)
+    elif name == "workload_8k120":
+        notes.append(check_workload_8k120(stimulus, model))
+    elif name == "short_line_c10":
+        notes.append(check_short_line_c10(stimulus, outputs, model))
+    else:
+        gen.check_run(name, stimulus, outputs, model)
+
+    # Four lanes never raise the flag of a beat that comes too soon
+    assert not model.too_soon and not raised_flags(model) >> dbf.FLAG_BEAT_TOO_SOON & 1, name
+    dues = [beat.source + LATENCY for beat in outputs]
+    assert dues == sorted(dues) and len(set(dues)) == len(dues), name
+    return notes
+
+
+def write_case(folder, name, stimulus, outputs):
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / f"{name}.stim.hex", "w") as stim:
+        for reset_n, valid, user, last, data in stimulus.words:
+            stim.write(f"{reset_n << 68 | valid << 67 | user << 65 | last << 64 | data:018x}\n")
+    with open(folder / f"{name}.expect.hex", "w") as expect:
+        for beat in outputs:
+            word = (beat.source << 72 | int(beat.dont_care) << 68 | beat.user << 65
+                    | beat.last << 64 | beat.data)
+            expect.write(f"{word:026x}\n")
+    with open(folder / f"{name}.count.hex", "w") as count:
+        count.write(f"{len(stimulus.words):08x}\n{len(outputs):08x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the 8K120 testbench cases.")
+    parser.add_argument("runs", nargs="*", metavar="RUN",
+                        help=f"runs to write (default: all of {' '.join(RUNS)})")
+    parser.add_argument("--model", type=Path, default=MODEL,
+                        help="folder of the release model and generator (default: %(default)s)")
+    parser.add_argument("--out", type=Path, default=CASES, help="case folder (default: %(default)s)")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.runs if name not in RUNS]
+    if unknown:
+        parser.error(f"unknown run {' '.join(unknown)}")
+    load_model(arguments.model.resolve())
+
+    start = time.time()
+    total = 0
+    folder = arguments.out.resolve()
+    shown = folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder
+    for name in arguments.runs or RUNS:
+        stimulus = GENERATORS[name]()
+        outputs, model = dbf.simulate(stimulus.words)
+        notes = check_run(name, stimulus, outputs, model)
+        write_case(folder, name, stimulus, outputs)
+        video = sum(1 for beat in outputs if not beat.user & dbf.USER_PACKET)
+        ignored = sum(1 for beat in outputs if beat.dont_care)
+        print(f"{name}: {len(stimulus.words)} cycles, {len(outputs)} beats "
+              f"({video} video, {len(outputs) - video} status, {ignored} without data check) "
+              f"-> {shown}/{name}.*.hex")
+        for status in model.statuses:
+            print(gen.describe(status))
+        for note in notes:
+            print(note)
+        total += len(stimulus.words)
+    print(f"{total} cycles in all, {time.time() - start:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
