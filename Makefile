@@ -28,7 +28,7 @@ export THREADS
 
 .PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco-synth eco final views signoff picture \
     early check-floorplan equivalence test-equivalence check-route test-eco-base case-changes test-case-changes function \
-    eco-function ci clean FORCE
+    eco-function ci ci-8k60 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -107,7 +107,7 @@ ECO_COPIED = rtl tb model tests/cases
 
 eco-source: $(ECO_SOURCE)/applied
 
-$(STAMPS)/eco_src.sum: $(ECO)/rtl.diff $(ECO)/tests.diff $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
+$(STAMPS)/eco_src.sum: $(ECO)/rtl.diff $(ECO)/tests.diff $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.hex) FORCE
 	$(record_inputs)
 
 $(ECO_SOURCE)/applied: $(STAMPS)/eco_src.sum
@@ -270,9 +270,26 @@ function:
 eco-function: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION)
 
-# What CI runs
+# What CI runs: the two parts side by side, each in its own make, with its log printed when both are done
+# Each part runs its steps in order, so that its thread count stays as pinned. Both read the release 1.3
+# sources, which are made first so that the two never write them at once.
+CI_LOGS = build/ci
+
+ci: eco-source
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: the 8K60 and 8K120 parts side by side, logs in $(CI_LOGS)"
+	@($(MAKE) --no-print-directory -j1 ci-8k60 > $(CI_LOGS)/8k60.log 2>&1; echo $$? > $(CI_LOGS)/8k60.status) & \
+	($(MAKE) --no-print-directory -j1 ci-8k120 > $(CI_LOGS)/8k120.log 2>&1; echo $$? > $(CI_LOGS)/8k120.status) & \
+	wait
+	@for part in 8k60 8k120; do \
+	    echo "ci: ---- $$part ----"; cat $(CI_LOGS)/$$part.log; \
+	    echo "ci: $$part exit status $$(cat $(CI_LOGS)/$$part.status)"; \
+	done
+	@test "$$(cat $(CI_LOGS)/8k60.status)" = 0 && test "$$(cat $(CI_LOGS)/8k120.status)" = 0
+
+# What CI runs for the 8K60 part
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
-ci: function eco-function case-changes test-case-changes gate-check test-gate-check early-write test-early-write \
+ci-8k60: function eco-function case-changes test-case-changes gate-check test-gate-check early-write test-early-write \
     reset-write test-reset-write synth floorplan place early check-floorplan route test-eco-base eco check-route \
     equivalence test-equivalence
 
@@ -686,3 +703,6 @@ test-reset-write:
 	    tests/reset_write/write_lost.sed,pattern write before the reset lost)
 	$(call expect_failure,$@-landed,tests/reset_write/run_reset_write.sh $(BAD)/reset_write_landed rtl/dbf_config.sv \
 	    tests/reset_write/write_landed.sed,pattern write in the reset landed)
+
+# The 8K120 part
+include dbf8k.mk

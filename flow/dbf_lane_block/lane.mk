@@ -1,7 +1,5 @@
 # Lane block build
 
-include tools/dbf8k.mk
-
 LANE = dbf_lane_block
 DBF8K_LANE_THREADS = 4
 LANE_BUILD = build/$(LANE)
