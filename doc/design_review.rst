@@ -309,11 +309,13 @@ has not been made on this design.
      - minor (risk)
      - None in the RTL. The wrong word reaches only a beat whose segment is
        never completed, so no class or count changes, and the line buffer's
-       read assertion leaves out beat 0 for this case. The specification
-       states that four lanes do not meet the schedule here.
-     - not covered: a test needs a four-lane build and a line of 6k+1 beats
-       followed in the next cycle by a line whose index mod 8 is 2 or more
-     - open, the four-lane build is not tested
+       read assertion leaves out beat 0 for this case. The 8K120
+       specification states the conflict and that its run found it harmless.
+     - 8K120 testbench run ``short_line_c10`` (30 pairs of a 6k+1-beat line
+       and a next line whose index mod 8 is 2 to 7, k from 0 to 31, every
+       output beat against the model); a copy of the line buffer that gives
+       the classifier's read priority fails it
+     - passed on the 8K120 RTL: harmless
    * - F1
      - runs/mutants.rst argued that two surviving mutants change no output,
        but the proofs behind it were run outside the project and could not
@@ -569,3 +571,97 @@ has not been made on this design.
        a driving cell on the clock port.
      - flat clock report over every sink of both levels, and the view check
      - not yet run
+   * - V1
+     - The lane's constraints split each crossing by plain input and output
+       delays. With the lane's flops about 100 ps behind its clock pin, a
+       600 ps stage-6 path would pass the lane's own run by 53 ps and fail
+       flat by 52 ps, and the result path would read 37 ps short alone while
+       it has slack flat.
+     - serious
+     - The lane's budgets count from the mean clock arrival at its own
+       registers (the sign-off helper ``at_mean_arrival``), so neither share
+       holds the block's insertion. The specification says so.
+     - flat timing report of both levels, with the lane-level slack beside
+       the flat slack at each crossing
+     - not yet run
+   * - V2
+     - The specification's 62.9% counted the lanes by their cells, while a
+       tool counts each block by its outline and reads 68.1%, so a floorplan
+       check written the usual way fails.
+     - serious
+     - Utilization is defined as the standard cells of every level, each
+       lane copy by its own cells, plus the memories, over the die. The
+       floorplan check computes that figure and prints the outline-based one
+       beside it.
+     - ``make dbf8k-top-check-floorplan`` and the utilization report
+     - fixed
+   * - V3
+     - Lane blocks 45.90 um tall stacked at y = 45.90 um, or flush with the
+       north edge, put their M4 pins 12 nm off the top's M4 tracks and off
+       the row grid.
+     - minor
+     - Every block origin is snapped to a 2.16 um grid (the least common
+       multiple of the 0.27 um rows and the 0.048 um M4 pitch) and to the
+       site grid in x, and the floorplan check holds it.
+     - floorplan check with a bad input; detailed routing of the top at the
+       lane pins
+     - not yet run
+   * - V4
+     - In ``short_line_c10`` a 1-beat line followed by a 192-beat line leaves
+       the classifier reading words that were never stored, so the frame's
+       class counts are undefined and cannot be checked against the model.
+     - minor
+     - The class-count frames use short lines whose next line is shorter
+       still, so that every count is defined. For k = 0 the run checks only
+       the outputs, the flags and the frame count.
+     - testbench run ``short_line_c10``
+     - not yet run
+   * - V5
+     - The same read conflict happens when a short line is followed at once
+       by the next frame's start, and port 3 takes selects of two channels
+       in one cycle when (n+1) mod 8 is 0 or 1, cases that the stated
+       exception left out.
+     - minor
+     - The specification states both cases and the run covers them.
+     - testbench run ``short_line_c10``
+     - not yet run
+   * - V6
+     - A workload with 54 idle cycles between lines reads 246 cycles from one
+       line start to the next, and a figure taken from a line's first to last
+       beat only shows the bench's own pacing.
+     - minor
+     - ``line_cycles`` is the interval between consecutive output line
+       starts of a frame, measured in ``workload`` (lines back to back) and
+       in ``workload_8k120``, whose lines also run back to back with the idle
+       cycles in the vertical blanking.
+     - testbench runs ``workload`` and ``workload_8k120``
+     - not yet run
+   * - V7
+     - The result budget took about 200 um of wire from the luma blocks to the
+       output registers, counting x only. With the output registers in the
+       band the farthest block is about 283 um away, about 170 ps.
+     - minor
+     - The figure is taken from the placed top, where the result crossing
+       has +60.9 ps at SS.
+     - top's placed timing of the result crossing; flat timing report
+     - passed at placement
+   * - V8
+     - The lane view is written with an ideal transition at its clock pin,
+       while an ICGx1 gate drives it, so the lane's real insertion is about
+       5 to 10 ps above the view's and the clock budgets have no margin for
+       it.
+     - minor
+     - The views are written with the input transition of the lane gate's
+       output on the clock pin, still with no driving cell.
+     - flat clock report, with each lane's view insertion beside its flat
+       insertion
+     - not yet run
+   * - V9
+     - Arithmetic: the die's area and the area left outside the memories and
+       blocks were each 2 um2 high, and the lanes' trees were left out of the
+       utilization sum.
+     - none
+     - Corrected in the specification, whose figures now come from the
+       first synthesis and placement.
+     - none needed
+     - fixed
