@@ -191,10 +191,13 @@ Boundary budgets
 ~~~~~~~~~~~~~~~~
 
 Each path is split between the levels by the input and output delays of the
-lane's constraints. The values below are first values. They must be replaced
-from the top's placed timing once the six blocks are placed, with the
-reason written in the constraints, and the project's flat timing of both
-levels confirms them.
+lane's constraints. Both levels count their budgets from the mean clock
+arrival at their own registers, as the sign-off command takes port budgets,
+so the block's internal insertion belongs to neither share: the top
+delivers the lane's clock pin early by that insertion, and the lane's own
+run moves its port budgets by it. The values below are first values. They
+are replaced from the top's placed timing, with the reason written in the
+constraints, and the project's flat timing of both levels confirms them.
 
 ================================================  ========  ===========  =========
 Path                                              Top (ps)  Uncertainty  Lane (ps)
@@ -245,23 +248,22 @@ never completes, and a class is formed only on a segment's second beat, so
 no class or count should change. The line buffer's read assertion leaves
 out beat 0 of a line for this case.
 
-Until ``short_line_c10`` passes on the derivative, the statement of the 8K60
-specification stands: four lanes do not meet the access schedule in this
-case. The run checks the following, and its results go here.
+The run ``short_line_c10`` holds 30 such pairs and passes on the
+derivative's RTL, so four lanes meet the schedule in every case that changes
+an output: the conflict occurs once in each pair, and every output beat and
+status packet equals the model's. A copy of the line buffer that gives the
+classifier's read the priority fails the run at once, so the run does reach
+the conflict.
 
-=========================================================  ===============
+=========================================================  =====================
 Check in ``short_line_c10``                                Result
-=========================================================  ===============
-pairs of a short line and the next line for every          not yet run
-(n+1) mod 8 from 2 to 7, with small and large k
-output beats that use row -32's word 0 of line n-63        not yet run
-(beats 8 to 13 of output line n-31), against the model
-status packet and class counts of a frame of such pairs,   not yet run
-against the model
-=========================================================  ===============
-
-If the run passes, the case is harmless and this section records it. If it
-fails, the RTL must change before the derivative is frozen.
+=========================================================  =====================
+pairs of a short line and the next line for every          30 pairs, k from 0 to
+(n+1) mod 8 from 2 to 7, with small and large k            31, one conflict each
+output beats that use row -32's word 0 of line n-63        equal to the model
+(beats 8 to 13 of output line n-31)
+status packet and class counts of a frame of such pairs    equal to the model
+=========================================================  =====================
 
 Clocking
 --------
