@@ -24,25 +24,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, so the RTL ties scan_out low"
 
-# Port budgets at the lane's edge, first values from the 8K60 part's placed timing
-# The constraints give each its reason. They follow the top's placed timing once the six lanes are placed.
+# Port budgets at the lane's edge, from the top's placed timing
+# The constraints give each its reason. The taps have a budget for each bit, of which bit 0 has the least.
 [[timing.port]]
 name = "taps*"
-input_ns = [0.0, 0.14]
+input_ns = [0.0, 0.181]
 
 [[timing.port]]
 name = "centre_copies*"
-input_ns = [0.0, 0.14]
+input_ns = [0.0, 0.096]
 
 [[timing.port]]
 name = "centre_table*"
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.483]
 
 [[timing.port]]
 name = "result*"
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.502]
 
-# Scan chain ends in functional mode, budgeted as the taps beside them
+# Scan chain ends in functional mode, where the chains stay idle
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]

@@ -3,10 +3,25 @@
 source flow/dbf_lane_block/setup.tcl
 open_stage 8_repair
 
-# Legalize and tidy
+# Insert the spare-cell pool, after placement and repair and ahead of the clock tree
+source flow/dbf_lane_block/spares.tcl
+
+# Legalize and tidy, then hold the spares where they stand
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+set moved 0.0
+set plan [open $build/spare_clusters.txt]
+foreach line [lrange [split [string trim [read $plan]] \n] 1 end] {
+    lassign $line tag anchor_x anchor_y name
+    set cell [$block findInst $name]
+    $cell setPlacementStatus FIRM
+    set box [$cell getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 / $unit - $anchor_x, ([$box yMin] + [$box yMax]) / 2 / $unit - $anchor_y)}]
+    set moved [expr {max($moved, $distance)}]
+}
+close $plan
+puts [format "spare cells: legalized within %.1f um of their anchors" $moved]
 
 # Report timing at the slow corner with ideal clocks, hold at the fast one
 estimate_parasitics -placement

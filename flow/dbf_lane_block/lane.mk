@@ -17,7 +17,17 @@ LANE_PLACED_VIEWS = $(LANE_BUILD)/views_placed
 LANE_VIEWS = $(LANE_BUILD)/views
 LANE_EARLY = build/signoff/$(LANE).early
 
-.PHONY: lane-synth lane-place lane-placed-views lane-route lane-final lane-views lane-early lane-picture
+.PHONY: lane-synth lane-place lane-placed-views lane-route lane-final lane-views lane-early lane-picture \
+    lane-budgets test-lane-budgets lane-equivalence test-lane-equivalence
+
+# lane_expect_failure NAME, COMMAND, TEXT: the command must fail with the text in its log
+define lane_expect_failure
+	@mkdir -p $(LANE_LOGS)
+	@echo "$(1): a bad input must fail"
+	@if $(2) > $(LANE_LOGS)/$(1).log 2>&1; then echo "$(1): the bad input passed"; exit 1; fi
+	@grep -q "$(3)" $(LANE_LOGS)/$(1).log || (tail -5 $(LANE_LOGS)/$(1).log; echo "$(1): failed, but not with '$(3)'"; exit 1)
+	@grep -m 3 "$(3)" $(LANE_LOGS)/$(1).log; echo "$(1): the bad input failed as it must"
+endef
 
 # Synthesis
 lane-synth: $(LANE_NETLIST)
@@ -55,7 +65,7 @@ $(eval $(call lane_stage,5_global_place,global_place,$(LANE_BUILD)/4_scan_swap.o
 $(eval $(call lane_stage,6_register_copies,register_copies,$(LANE_BUILD)/5_global_place.odb))
 $(eval $(call lane_stage,7_scan_stitch,scan_stitch,$(LANE_BUILD)/6_register_copies.odb))
 $(eval $(call lane_stage,8_repair,repair,$(LANE_BUILD)/7_scan_stitch.odb))
-$(eval $(call lane_stage,9_detail_place,detail_place,$(LANE_BUILD)/8_repair.odb))
+$(eval $(call lane_stage,9_detail_place,detail_place,$(LANE_BUILD)/8_repair.odb $(LANE_FLOW)/spares.tcl))
 $(eval $(call lane_stage,10_clock_tree,clock_tree,$(LANE_BUILD)/9_detail_place.odb))
 $(eval $(call lane_stage,11_global_route,global_route,$(LANE_BUILD)/10_clock_tree.odb))
 $(eval $(call lane_stage,12_detail_route,detail_route,$(LANE_BUILD)/11_global_route.odb))
@@ -111,13 +121,14 @@ LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/$(LANE),.lef .v .gds _ss.lib _tt.lib
 lane-views: $(LANE_VIEW_FILES)
 	@cat $(LANE_VIEWS)/clock_insertion_*.txt
 
+# Copy the netlist and GDS under a new name first, because the top reads this folder
 $(LANE_VIEWS)/$(LANE).v: $(LANE_FINAL).v
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.new && mv -f $@.new $@
 
 $(LANE_VIEWS)/$(LANE).gds: $(LANE_FINAL).gds
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $< $@.new && mv -f $@.new $@
 
 $(LANE_VIEWS)/$(LANE)_ss.lib $(LANE_VIEWS)/$(LANE).lef &: $(LANE_FINAL).odb $(LANE_BUILD)/model.sdc \
         $(LANE_FLOW)/views.tcl $(LANE_FLOW)/abstract.tcl
@@ -162,4 +173,39 @@ LANE_BAD = $(LANE_BUILD)/bad
 test-lane-stream: $(LANE_FINAL).def
 	@mkdir -p $(LANE_BAD)
 	@awk '!done && /NEW M5 \(/ {sub(/NEW M5 \(/, "NEW M6 ("); done = 1} {print}' $< > $(LANE_BAD)/m6_wire.def
-	$(call expect_failure,$@,$(PYTHON_EXE) $(LANE_FLOW)/stream_gds.py $(LANE_BAD)/m6_wire.def $(LANE_BAD)/m6_wire.gds,ERROR shapes on layer 60)
+	$(call lane_expect_failure,$@,$(PYTHON_EXE) $(LANE_FLOW)/stream_gds.py $(LANE_BAD)/m6_wire.def $(LANE_BAD)/m6_wire.gds,ERROR shapes on layer 60)
+
+# Port budgets and clock transition from the top's placed layout, read with this block's views
+# The top's database is read only, and is no prerequisite, so that this target never builds the top.
+LANE_TOP_BUILD = build/dbf8k_top
+LANE_TOP_STAGE = 9_detail_place
+LANE_BUDGETS = CORNERS="ss ff tt" MODE=func TOP_STAGE=$(LANE_TOP_STAGE) LANE_VIEWS=$(LANE_VIEWS) \
+    $(DBF8K_LANE_PNR_RUN) scripts/lane_budgets.tcl
+
+lane-budgets:
+	@test -f $(LANE_TOP_BUILD)/$(LANE_TOP_STAGE).odb || (echo "no placed top in $(LANE_TOP_BUILD)"; exit 1)
+	@mkdir -p $(LANE_LOGS)
+	@BUILD_DIR=$(LANE_TOP_BUILD) $(LANE_BUDGETS) > $(LANE_LOGS)/budgets.log 2>&1 || (tail -20 $(LANE_LOGS)/budgets.log; exit 1)
+	@grep "^lane " $(LANE_LOGS)/budgets.log
+
+# A top database with one lane copy taken out
+test-lane-budgets:
+	@mkdir -p $(LANE_BAD)/top
+	@TOP_DB=$(LANE_TOP_BUILD)/$(LANE_TOP_STAGE).odb BAD_DB=$(LANE_BAD)/top/$(LANE_TOP_STAGE).odb \
+	    $(DBF8K_LANE_PNR_RUN) tests/lane_budgets/drop_lane.tcl > $(LANE_LOGS)/drop_lane.log 2>&1 || \
+	    (tail -20 $(LANE_LOGS)/drop_lane.log; exit 1)
+	$(call lane_expect_failure,$@,env BUILD_DIR=$(LANE_BAD)/top $(LANE_BUDGETS),no lane block u_chroma_lane\[1\].u_lane)
+
+# Equivalence of the final netlist with the RTL
+LANE_EQUIV_RUN = THREADS=$(DBF8K_LANE_THREADS) tools/eqcheck_level.sh
+
+lane-equivalence: $(LANE_FINAL).v $(LANE_NETLIST)
+	@$(LANE_EQUIV_RUN) $(LANE_BUILD)/equivalence $(LANE) $(LANE_FINAL).v $(dir $(LANE_NETLIST)) $(LANE_RTL)
+
+# The final netlist with one XOR turned into an XNOR
+test-lane-equivalence: $(LANE_FINAL).v $(LANE_NETLIST)
+	@mkdir -p $(LANE_BAD)
+	@awk '!done && /^ *XOR2x2_ASAP7_75t_[A-Z]+ / {sub(/XOR2x2/, "XNOR2x2"); done = 1} {print}' $(LANE_FINAL).v > $(LANE_BAD)/xnor.v
+	@grep -c "XNOR2x2" $(LANE_BAD)/xnor.v > /dev/null
+	$(call lane_expect_failure,$@,$(LANE_EQUIV_RUN) $(LANE_BAD)/equivalence $(LANE) $(LANE_BAD)/xnor.v \
+	    $(dir $(LANE_NETLIST)) $(LANE_RTL),not proved equal)
