@@ -10,9 +10,10 @@ LANE_FUNCTION = build/signoff/dbf_lane_block.function
 dbf8k-cases: eco-source
 	@python3 model/gen_cases_8k120.py --model $(ECO_SOURCE)/model
 
-# Lock, design and bench checks of both levels
+# Lock, design and bench checks of both levels, with coverage and mutants of the top's bench
+# The lane is tested where it stands, so its bench is the top's and its mutants are drawn at the top.
 dbf8k-function: eco-source
-	signoff run signoff/dbf8k_top.toml --only lock,design,bench --out $(DBF8K_FUNCTION)
+	signoff run signoff/dbf8k_top.toml --only lock,design,bench,coverage,mutants --out $(DBF8K_FUNCTION)
 	signoff run signoff/dbf_lane_block.toml --only lock,design,bench --out $(LANE_FUNCTION)
 
 # Flows of the lane block and the top
@@ -22,5 +23,24 @@ include flow/dbf8k_top/top.mk
 
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them.
-ci-8k120: dbf8k-function lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
+ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
     dbf8k-top-check-floorplan
+
+# Early write of a short line held by one-beat lines in consecutive cycles
+DBF8K_TB_BUILD = build/dbf8k_tb
+DBF8K_EARLY_WRITE = tests/dbf8k/run_early_write.sh
+
+.PHONY: dbf8k-early-write test-dbf8k-early-write
+
+dbf8k-early-write: eco-source
+	@$(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/early_write
+
+# The early write of macro 6 never dropped
+test-dbf8k-early-write: eco-source
+	@echo "$@: a bad input must fail"
+	@mkdir -p $(DBF8K_TB_BUILD)/bad
+	@if $(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/bad/early_write rtl/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed \
+	    > $(DBF8K_TB_BUILD)/bad/early_write.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
+	@grep -m 3 "early write lands over its full word" $(DBF8K_TB_BUILD)/bad/early_write.log || \
+	    (tail -5 $(DBF8K_TB_BUILD)/bad/early_write.log; echo "$@: failed, but not with the early write"; exit 1)
+	@echo "$@: the bad input failed as it must"

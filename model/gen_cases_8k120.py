@@ -23,7 +23,7 @@ RELEASE_RUNS = ["workload", "frames", "errors", "reset", "gaps", "noconfig", "cl
 RUNS = RELEASE_RUNS + ["workload_8k120", "short_line_c10"]
 
 WORKLOAD_LINES = 80
-WORKLOAD_LINE_GAP = 54
+WORKLOAD_SHARE = 0.78
 
 dbf = None
 gen = None
@@ -102,25 +102,33 @@ def workload_8k120():
                                  count=2, strength=5, lines=WORKLOAD_LINES))
     stimulus.packet(gen.pattern_writes(pattern, range(256)))
 
-    # Send 192 beats a line and 54 idle cycles between lines, 78% of the cycles
-    for y in range(WORKLOAD_LINES):
-        if y:
-            stimulus.idle(WORKLOAD_LINE_GAP)
-        stimulus.line(picture, y)
-    stimulus.idle(30)
+    # Send the lines back to back
+    stimulus.frame(picture, WORKLOAD_LINES)
+
+    # Fill the vertical blanking, so that video beats take 78% of the run
+    video = WORKLOAD_LINES * dbf.LINE_BEATS
+    stimulus.idle(round(video / WORKLOAD_SHARE) - stimulus.cycle)
     return stimulus
 
 
 # Short line followed at once by the next line
-# Every line listed has 6k+1 beats, and the next line starts in the cycle after its last beat. The status
-# frame gives k for its lines 1 to 14, and each chain of the output frame gives its first line and k for
-# it and the five lines after it. A line with k below 4 is kept off the tap rows of a later pair with the
-# same index mod 8, so that every pair's row -32 word reaches checked output beats.
-C10_STATUS_FRAME = [31, 26, 21, 16, 11, 7, 5, 4, 3, 2, 1, 1, 0, 0]
-C10_OUTPUT_CHAINS = [(65, [31, 24, 18, 12, 8, 5]),
+# Every line listed has 6k+1 beats, and the next line or start of frame follows in the cycle after its last
+# beat. A line never reads words of the line above that were not stored, except in the output frame, so the
+# class counts of every other frame are defined. In the count frame k falls from line 1 on, and its last line
+# has one beat. Each chain of the output frame gives its first line and k for it and the lines after it. A
+# line with k below 4 is kept off the tap rows of a later pair with the same index mod 8, so that every
+# pair's row -32 word reaches checked output beats. The first chain runs to line 72, where the classifier's
+# macro and the macro of row +8 lie on different channels and no read meets another.
+C10_COUNT_FRAME = [31, 29, 26, 23, 20, 17, 14, 11, 8, 6, 4, 3, 2, 1]
+C10_OUTPUT_CHAINS = [(65, [31, 24, 18, 12, 8, 6, 5, 4]),
                      (73, [0, 31, 4, 26, 4, 20]),
                      (81, [30, 0, 25, 1, 21, 2])]
 C10_OUTPUT_LINES = 92
+C10_CHANNEL_PAIRS = (72, 73)
+
+# Frames that end on a short line with the next start of frame at once. The line above that short line
+# lies in macro 0, which row -32 of the next frame's line 0 reads.
+C10_FRAME_ENDS = [(66, 23), (2, 1)]
 
 
 def short_line_c10():
@@ -134,26 +142,42 @@ def short_line_c10():
     stimulus.idle(2)
     stimulus.packet(gen.pattern_writes(pattern, range(256)))
 
-    # Status frame: line lengths fall, so every counted segment has a defined line above
-    lines = len(C10_STATUS_FRAME) + 2
+    # Count frame: line lengths fall, so every counted segment has a defined line above
+    lines = len(C10_COUNT_FRAME) + 2
     stimulus.packet(gen.settings(rng, luma=gen.LUMA_SMOOTH, chroma=gen.CHROMA_SMOOTH,
                                  thresholds=(3, 6, 16), count=2, strength=3, lines=lines))
     stimulus.idle(5)
     stimulus.line(picture, 0)
-    for y, k in enumerate(C10_STATUS_FRAME, start=1):
+    for y, k in enumerate(C10_COUNT_FRAME, start=1):
         end = stimulus.line(picture, y, beats=6 * k + 1)
         pairs.append((y + 1, k, end))
     stimulus.line(picture, lines - 1, beats=1)
     stimulus.idle(40)
+
+    # Frame ends: full lines, then the short last line and the next frame's start
+    # The settings of the next frame are written between the first two lines.
+    following = [gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
+                              thresholds=(4, 9, 20), count=3, strength=4, lines=lines)
+                 for lines, _ in C10_FRAME_ENDS[1:]]
+    following.append(gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
+                                  thresholds=(2, 8, 25), count=3, strength=6, lines=C10_OUTPUT_LINES))
+    stimulus.packet(gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
+                                 thresholds=(3, 7, 18), count=2, strength=5, lines=C10_FRAME_ENDS[0][0]))
+    stimulus.idle(5)
+    frame_ends = []
+    for (lines, k), writes in zip(C10_FRAME_ENDS, following):
+        for y in range(lines - 1):
+            stimulus.line(picture, y)
+            if y == 0:
+                stimulus.packet(writes)
+        end = stimulus.line(picture, lines - 1, beats=6 * k + 1)
+        frame_ends.append((lines, k, end))
 
     # Output frame: chains of short lines after line 64, then full lines to the end of the frame
     short = {}
     for first, ks in C10_OUTPUT_CHAINS:
         for offset, k in enumerate(ks):
             short[first + offset] = k
-    stimulus.packet(gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
-                                 thresholds=(2, 8, 25), count=3, strength=6, lines=C10_OUTPUT_LINES))
-    stimulus.idle(5)
     for y in range(C10_OUTPUT_LINES):
         if y in short:
             end = stimulus.line(picture, y, beats=6 * short[y] + 1)
@@ -162,6 +186,7 @@ def short_line_c10():
             stimulus.line(picture, y)
     stimulus.idle(30)
     stimulus.c10_pairs = pairs
+    stimulus.c10_frame_ends = frame_ends
     return stimulus
 
 
@@ -199,9 +224,10 @@ def check_workload_8k120(stimulus, model):
 
     # Measure the share of video cycles over the frame
     video = video_cycles(stimulus)
-    share = len(video) / (video[-1] - video[0] + 1)
-    assert WORKLOAD_LINES > 2 * dbf.APRON and 0.77 < share < 0.79, share
-    return f"    video beats on {100 * share:.1f}% of the frame's cycles"
+    assert np.all(np.diff(video) == 1), "workload lines not back to back"
+    share = len(video) / len(stimulus.words)
+    assert WORKLOAD_LINES > 2 * dbf.APRON and 0.775 < share < 0.785, share
+    return f"    video beats on {100 * share:.1f}% of the run's cycles"
 
 
 def check_short_line_c10(stimulus, outputs, model):
@@ -209,11 +235,13 @@ def check_short_line_c10(stimulus, outputs, model):
     words = stimulus.words
     for next_line, k, end in stimulus.c10_pairs:
         assert words[end][3] == 1 and words[end + 1][1] == 1 and words[end + 1][2] == 0, end
+    for lines, k, end in stimulus.c10_frame_ends:
+        assert words[end][3] == 1 and words[end + 1][1] == 1 and words[end + 1][2] == dbf.USER_START, end
 
-    # Cover small and large k at every line index mod 8 from 2 to 7
-    for index in range(2, 8):
+    # Cover small and large k at every line index mod 8
+    for index in range(8):
         ks = sorted(k for next_line, k, _ in stimulus.c10_pairs if next_line % 8 == index)
-        assert ks and ks[0] <= 1 and ks[-1] >= 20, (index, ks)
+        assert ks and ks[0] <= 5 and ks[-1] >= 11, (index, ks)
 
     # Output beats 8 to 13 of line n-32 use word 0 of line n-64, the word that row -32 reads with beat 0
     checked = {beat.source for beat in outputs if not beat.dont_care and not beat.user & dbf.USER_PACKET}
@@ -225,10 +253,17 @@ def check_short_line_c10(stimulus, outputs, model):
                 seen.setdefault(next_line % 8, []).append(k)
     assert sorted(seen) == list(range(2, 8)), seen
     assert all(min(ks) <= 4 and max(ks) >= 8 for ks in seen.values()), seen
-    assert len(model.statuses) == 2 and all(status.sent for status in model.statuses)
-    assert model.statuses[0].defined
+
+    # Pairs whose classifier and row +8 macros lie on different channels, after line 64
+    assert set(C10_CHANNEL_PAIRS) <= {next_line for next_line, _, _ in stimulus.c10_pairs}
+
+    # Every frame but the output frame has defined class counts, and every packet leaves
+    assert len(model.statuses) == 4 and all(status.sent for status in model.statuses)
+    assert [status.defined for status in model.statuses] == [True, True, True, False]
     report = ", ".join(f"{index}: k {'/'.join(map(str, seen[index]))}" for index in sorted(seen))
-    return f"    pairs with row -32 word 0 in checked beats, by line index mod 8: {report}"
+    ends = ", ".join(f"{lines} lines with k {k}" for lines, k, _ in stimulus.c10_frame_ends)
+    return (f"    pairs with row -32 word 0 in checked beats, by line index mod 8: {report}\n"
+            f"    frames ending on a short line before the next start: {ends}")
 
 
 def check_run(name, stimulus, outputs, model):

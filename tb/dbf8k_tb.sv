@@ -64,7 +64,7 @@ module dbf8k_tb;
   int failures = 0;
   int latency = -1;
   int line_cycles = -1;
-  int line_start = -1;
+  int last_line_start = -1;
   int lines_measured = 0;
   logic line_open = 1'b0;
   logic packet_open = 1'b0;
@@ -240,29 +240,32 @@ module dbf8k_tb;
     beats_checked++;
   endtask
 
-  // Output line length
-  // A line runs from its first video beat to its TLAST beat, and every line of the run must take as many cycles.
+  // Output line rate
+  // A line starts at a video beat after an end of line, a status packet or a start of frame. The interval
+  // is not taken across a start of frame, because the blanking before it can have any length.
   task automatic measure_line();
-    int length;
+    int interval;
 
     if (m_axis_tuser[1]) begin
+      line_open = 1'b0;
       return;
     end
-    if (!line_open) begin
-      line_start = cycle;
-      line_open = 1'b1;
-    end
-    if (m_axis_tlast) begin
-      length = cycle - line_start + 1;
-      if (line_cycles < 0) begin
-        line_cycles = length;
-      end else if (length != line_cycles) begin
-        fail($sformatf("output line from cycle %0d took %0d cycles, earlier lines %0d",
-                       line_start, length, line_cycles));
+    if (m_axis_tuser[0]) begin
+      last_line_start = cycle;
+    end else if (!line_open) begin
+      if (last_line_start >= 0) begin
+        interval = cycle - last_line_start;
+        if (line_cycles < 0) begin
+          line_cycles = interval;
+        end else if (interval != line_cycles) begin
+          fail($sformatf("output line started %0d cycles after the one before, earlier lines %0d",
+                         interval, line_cycles));
+        end
+        lines_measured++;
       end
-      lines_measured++;
-      line_open = 1'b0;
+      last_line_start = cycle;
     end
+    line_open = !m_axis_tlast;
   endtask
 
   // Status flags
@@ -329,7 +332,7 @@ module dbf8k_tb;
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
-    workload_run = test_name == "workload_8k120";
+    workload_run = test_name inside {"workload", "workload_8k120"};
     load_case();
     total_cycles = stimulus_cycles + IDLE_CYCLES;
     $display("dbf8k_tb: %s: %0d stimulus cycles, %0d expected beats, clock %0d ps, %0d luma lanes",
@@ -381,9 +384,9 @@ module dbf8k_tb;
     end
     if (workload_run) begin
       if (lines_measured < 2) begin
-        fail($sformatf("%0d output lines measured, at least 2 needed", lines_measured));
-      end else if (line_cycles > LINE_CYCLES) begin
-        fail($sformatf("output lines take %0d cycles, more than %0d", line_cycles, LINE_CYCLES));
+        fail($sformatf("%0d output line intervals measured, at least 2 needed", lines_measured));
+      end else if (line_cycles != LINE_CYCLES) begin
+        fail($sformatf("output lines %0d cycles apart, not %0d", line_cycles, LINE_CYCLES));
       end
     end
     finish_run();
