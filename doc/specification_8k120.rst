@@ -69,6 +69,9 @@ Module                     Source and difference from the 8K60 part
 ``dbf_frame_ctrl``         release 1.3, with ``start_in_config`` (flag 8)
 ``dbf_output``             release 1.3, with flag 8 in status beat 0, and one lane pass,
                            so no holding register
+``dbf_linebuf``            rtl/dbf8k/dbf_linebuf.sv, with a spare word behind the luma write
+                           buffer and no classifier read for a line's last beat once the
+                           next line has begun (see Access schedule at four lanes)
 ``dbf_recip``              shared, the only file that the lane block reads besides its own
 others                     shared, unchanged
 =========================  ==================================================================
@@ -232,38 +235,131 @@ Access schedule at four lanes
 -----------------------------
 
 The access schedule of the line buffer (Access schedule) holds for every
-pattern of beats and gaps at a beat in every cycle, with the one exception
-below. It is stated precisely so that the run ``short_line_c10`` can decide
-it.
+pattern of beats, gaps and line lengths at a beat in every cycle. Two
+patterns break it in the 8K60 part's line buffer at this rate, so the part
+has its own copy, rtl/dbf8k/dbf_linebuf.sv, which differs in two points:
+
+* the classifier's read for the last beat of a line is not issued when beat 0
+  of the next line is at stage 2 in the same cycle (``above_issue``)
+* a luma word that completes while the write buffer still waits goes into a
+  spare word (``spare_data``), which moves into the write buffer as soon as
+  that is empty
+
+Cycles below are counted as in Pipeline: a read is issued by the beat at
+stage 2, the classifier's read by the phase-0 beat at stage 3, and a word
+completes in the cycle in which its phase-5 beat is at stage 9, so it waits
+from the next cycle on.
+
+Short line before the next line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Input line n is cut short after 6k+1 beats (k = 0 to 31), so its last beat,
 beat 6k, has phase 0 and carries TLAST. Beat 0 of line n+1 of the same frame
-is on the pins in the next cycle, and (n+1) mod 8 is 2 or more. The
-classifier's read of line n-1 for that last beat is then issued in the same
-cycle as the row -32 read of line n-63 for beat 0 of line n+1, and both
-lines lie in one macro. The macro takes the stream's address, and port 3
-carries row +8's word in the classifier's cycle, so the classifier takes
-that word as the line above for beat 6k. Beat 6k opens a segment that line n
-never completes, and a class is formed only on a segment's second beat, so
-no class or count should change. The line buffer's read assertion leaves
-out beat 0 of a line for this case.
+is on the pins in the next cycle. The classifier's read of line n-1 for beat
+6k would be issued in the same cycle as the stream reads of beat 0 of line
+n+1, and when (n+1) mod 8 is 2 or more, both address the macro that holds
+lines n-1 and n-63. The 8K60 line buffer serves the stream and loses the
+classifier's read. The copy does not issue it, because its word could not be
+used: port 3 carries row +8's word in the next cycle, and beat 6k opens a
+segment that line n never completes, while a class is formed only on a
+segment's second beat. No class or count changes, and the assertion that no
+stream read meets a classifier read has no exception.
 
-The run ``short_line_c10`` holds 30 such pairs and passes on the
-derivative's RTL, so four lanes meet the schedule in every case that changes
-an output: the conflict occurs once in each pair, and every output beat and
-status packet equals the model's. A copy of the line buffer that gives the
-classifier's read the priority fails the run at once, so the run does reach
-the conflict.
+The run ``short_line_c10`` holds 30 such pairs. Every output beat and status
+packet equals the model's.
 
 =========================================================  =====================
 Check in ``short_line_c10``                                Result
 =========================================================  =====================
 pairs of a short line and the next line for every          30 pairs, k from 0 to
-(n+1) mod 8 from 2 to 7, with small and large k            31, one conflict each
+(n+1) mod 8 from 2 to 7, with small and large k            31, one each
 output beats that use row -32's word 0 of line n-63        equal to the model
 (beats 8 to 13 of output line n-31)
 status packet and class counts of a frame of such pairs    equal to the model
 =========================================================  =====================
+
+Write starvation
+~~~~~~~~~~~~~~~~
+
+A line of one or two beats reads the macro of its own group of eight lines
+in every cycle it spans: the row -32 stream at beat 0, and the classifier's
+read of the line above in the next cycle, which is beat 0 of the next line's
+cycle for a line of one beat. Back to back, such lines keep that macro busy
+without a break. When they follow a whole line of the same group, the last
+words of that line cannot be written. In an 80-line frame with line 40 whole
+and lines 41 to 46 of one beat, the last beat of word 30 of line 40 is at
+stage 2 in cycle c. The word waits from c+8 and finds the macro read in every
+cycle up to c+13, when word 31 completes. The 8K60 line buffer then
+loads word 31 over word 30, and word 30 is never written. Output line 32
+differs from beat 178 on, and five lines of one beat or five of two beats
+fail the same way. At two lanes beats are two cycles apart, so this cannot
+happen.
+
+Adding cycles to the schedule was not an option, because the rate is fixed by
+the source. Letting a write take the slot of a classifier read whose word is
+never used frees no cycle here, because a one-beat line's classifier read
+already meets the next line's stream read, and the stream reads of beat 0
+must be served. A second word of write buffering is therefore added (258
+registers). To keep the read decode off the 246-bit load enables, the choice
+between the write buffer and the spare depends only on registers: a word that
+completes while the buffer is busy goes to the spare even if the buffer's
+word is written in that cycle, and it then reaches the buffer one cycle
+later.
+
+The spare is never needed for more than one word, by the following argument.
+Let words C1, C2, ... complete in cycles b1 < b2 < ..., with at least six
+cycles between them, and let the phase-3 and phase-5 beats of word Ck be at
+stage 2 in cycles f3(k) and f5(k) = b(k) - 7.
+
+1. In f3(k) and f5(k) no luma macro is read. The beat at stage 2 has phase 3
+   or 5 and issues no stream read. The beat at stage 3, if any, is the one
+   before it in the same word, with phase 2 or 4, so no classifier read is
+   issued either. A waiting word in the write buffer is therefore written in
+   both cycles.
+2. f3(k+2) comes at least three cycles after b(k) + 1, because the beats of
+   word C(k+2) follow the phase-5 beat of C(k+1), which is at stage 2 in
+   b(k+1) - 7 >= b(k) - 1.
+3. By induction, every word before Ck has been written by f5(k+1), which lies
+   before f3(k+2). In f3(k+2), Ck is therefore in the write buffer and is
+   written, or it is in the spare with the buffer empty, moves into the buffer
+   and is written in f5(k+2), at least two cycles later. Ck cannot be in the
+   spare behind a busy buffer, because the buffer would hold an older word.
+4. So Ck has been written by f5(k+2) < b(k+2), and when C(k+2) completes only
+   C(k+1) can still wait. C(k+2) goes into a free spare, or into the spare
+   while C(k+1) leaves it for the buffer.
+
+The full word's data and the early word still share the register at the
+macro data pins. Early writes wait while the buffer or the spare holds a
+word, as they waited for the buffer alone in the 8K60 part.
+
+A word can now wait for many cycles, so the reads that could meet it are
+covered as follows. The classifier reads word w >= 2 of the line above at
+beat 6w of the next line, and word w of a line is read first by the row +24
+stream of the line eight lines later, at beat 6w+2. An output that uses row
++24's word 0 also uses word 2 of the same line, because that row's taps lie
+24 columns apart and start at column 8, so the line has at least 18 beats.
+In every case two of the free cycles of step 1 lie between the cycle after
+the word completes and the read, at least two cycles apart: beats 9 and 11 of
+the next line for the classifier, beats 15 and 17 of the line itself for
+word 0 on row +24, and beats 3 and 5 of the reading line for the other words.
+Only the word before it can still wait then (step 3), so the word is written
+before it is read. Words 0 and 1 reach the classifier through the early
+write, as in the 8K60 part.
+
+Assertions in the copy check the schedule in every run: no stream read meets
+a classifier read, no word completes while both the buffer and the spare
+wait, and the checks of Access schedule. The table gives the cases run on the
+copy and on the 8K60 line buffer.
+
+=============================================  ===================  ===================
+Case (80-line frame, 192 beats unless named)   8K60 line buffer     Copy
+=============================================  ===================  ===================
+line 40 whole, lines 41 to 44 of one beat      pass                 pass
+lines 41 to 45 of one beat                     write lost, fails    pass
+lines 41 to 46 of one beat                     write lost, fails    pass
+lines 41 to 45 of two beats                    write lost, fails    pass
+lines 41 to 46 of three beats                  pass                 pass
+=============================================  ===================  ===================
 
 Clocking
 --------

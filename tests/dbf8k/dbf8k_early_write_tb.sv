@@ -4,9 +4,9 @@
 
 module dbf8k_early_write_tb;
 
-  localparam int SHORT_LINE = 50;
+  localparam int SHORT_LINE = 49;
   localparam int SHORT_BEATS = 12;
-  localparam int LAST_LINE = 56;
+  localparam int LAST_LINE = 55;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -68,8 +68,10 @@ module dbf8k_early_write_tb;
     end
 
     // End a line right after word 1, then hold its macro with one-beat lines in consecutive cycles
-    // Every one-beat line reads the macro at stage 2 and its classifier read of the line above follows at
-    // stage 3, so the early write of word 1 waits until its full word is complete. The short line's own
+    // Every one-beat line reads the macro at stage 2, and the last one's classifier read of the line above
+    // follows at stage 3, so the early write of word 1 waits until its full word is complete. The one-beat
+    // lines stay in the short line's group of eight, because a line's classifier read is not issued once the
+    // next line has begun, and a next line in another group would leave the macro free. The short line's own
     // beats keep an idle cycle between them, so that the full write of word 0 finds a free cycle before the
     // macro is held.
     $display("dbf8k_early_write_tb: line %0d with %0d beats, lines %0d to %0d with one beat in consecutive cycles",

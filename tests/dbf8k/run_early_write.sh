@@ -18,7 +18,7 @@ scripts/cell_models.sh "$work/models"
 
 # Apply the edits to a copy of one source
 python3 -c 'import json; print("\n".join(json.load(open("designs/dbf8k_top.json"))["files"]))' > "$work/sources.f"
-if ! grep -qx "rtl/dbf8k/dbf_pkg.sv" "$work/sources.f" || ! grep -qx "rtl/dbf_linebuf.sv" "$work/sources.f"; then
+if ! grep -qx "rtl/dbf8k/dbf_pkg.sv" "$work/sources.f" || ! grep -qx "rtl/dbf8k/dbf_linebuf.sv" "$work/sources.f"; then
     echo "run_early_write: FAIL, the 8K120 file list lacks its package or the line buffer"
     exit 1
 fi
