@@ -39,8 +39,17 @@ dbf8k-early-write: eco-source
 test-dbf8k-early-write: eco-source
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
-	@if $(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/bad/early_write rtl/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed \
+	@if $(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/bad/early_write rtl/dbf8k/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed \
 	    > $(DBF8K_TB_BUILD)/bad/early_write.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
 	@grep -m 3 "early write lands over its full word" $(DBF8K_TB_BUILD)/bad/early_write.log || \
 	    (tail -5 $(DBF8K_TB_BUILD)/bad/early_write.log; echo "$@: failed, but not with the early write"; exit 1)
 	@echo "$@: the bad input failed as it must"
+
+# Random short-line stress over many seeds, outside the sign-off bench
+DBF8K_STRESS = tests/dbf8k/run_stress.sh
+SEEDS ?= 50
+
+.PHONY: dbf8k-stress
+
+dbf8k-stress: eco-source
+	@$(DBF8K_STRESS) $(DBF8K_TB_BUILD)/stress $(SEEDS)

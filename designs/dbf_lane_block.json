@@ -26,7 +26,7 @@
       "rtl/dbf_config.sv",
       "build/dbf_top/eco_src/rtl/dbf_frame_ctrl.sv",
       "rtl/dbf_classify.sv",
-      "rtl/dbf_linebuf.sv",
+      "rtl/dbf8k/dbf_linebuf.sv",
       "rtl/dbf_window.sv",
       "rtl/dbf_dither.sv",
       "build/dbf_top/eco_src/rtl/dbf_output.sv",
@@ -50,7 +50,9 @@
       "+test=classes",
       "+test=start_config",
       "+test=workload_8k120",
-      "+test=short_line_c10"
+      "+test=short_line_c10",
+      "+test=short_lines_write",
+      "+test=short_lines_random"
     ]
   },
   "spec": "doc/specification_8k120.rst",

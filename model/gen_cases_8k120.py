@@ -20,10 +20,14 @@ LATENCY = 14
 BEAT_SPACING = 1
 
 RELEASE_RUNS = ["workload", "frames", "errors", "reset", "gaps", "noconfig", "classes", "start_config"]
-RUNS = RELEASE_RUNS + ["workload_8k120", "short_line_c10"]
+RUNS = RELEASE_RUNS + ["workload_8k120", "short_line_c10", "short_lines_write", "short_lines_random"]
 
 WORKLOAD_LINES = 80
 WORKLOAD_SHARE = 0.78
+
+# Sizes of the bench's case memories
+MAX_CYCLES = 1 << 17
+MAX_BEATS = 1 << 15
 
 dbf = None
 gen = None
@@ -190,8 +194,182 @@ def short_line_c10():
     return stimulus
 
 
+def rolled_scene(rng, lines):
+    """Scene turned by a random number of beats, so that no two frames store the same words."""
+    picture = gen.scene(rng, lines)
+    shift = int(rng.randint(1, dbf.LINE_BEATS))
+    picture.luma = np.roll(picture.luma, 4 * shift, axis=1)
+    picture.chroma = np.roll(picture.chroma, shift, axis=2)
+    return picture
+
+
+# Full lines followed at once by runs of one- to three-beat lines
+# Each frame keeps its full lines at one position of the groups of eight lines. A run of up to seven short
+# lines leaves the lines at that position and the one before it full, so output lines centred there are
+# defined and read every stored word of the full line. A run of eight covers the line eight below the full
+# line, which every window that reads it holds, so the model leaves those words undefined. Such runs close
+# each frame as a staircase at the frame's position and the two after it.
+WRITE_RUNS = [(count, beats) for count in (4, 5, 6, 7) for beats in (1, 2, 3)]
+WRITE_STAIRCASE = [(8, 1), (8, 2), (8, 3)]
+
+
+def write_frame_lines(position, runs):
+    """Line lengths of one frame, and the full line, run length and short line beats of each run."""
+    lengths = [dbf.LINE_BEATS] * position
+    runs_at = []
+    for count, beats in runs + WRITE_STAIRCASE:
+        runs_at.append((len(lengths), count, beats))
+        lengths += [dbf.LINE_BEATS] + [beats] * count + [dbf.LINE_BEATS] * max(0, 7 - count)
+    lengths.append(dbf.LINE_BEATS)
+    return lengths, runs_at
+
+
+def write_order(rng):
+    """Shuffle the runs until every full line has an output line that reads it with a full line above.
+
+    A run of seven short lines covers the line above the next group's centre, so the output line centred
+    there has no defined class. The full line of group g is read by the output lines centred in groups
+    g-3 to g+4 that still lie inside the frame's part before the staircase. Rows -8 and +8 miss the first
+    and last word, so one of those output lines must read the full line as another row.
+    """
+    while True:
+        runs = [WRITE_RUNS[index] for index in rng.permutation(len(WRITE_RUNS))]
+        counts = [count for count, _ in runs]
+        if all(any(counts[group + k - 5] < 7 for k in range(max(1, 8 - group), min(8, len(runs) - group) + 1)
+                   if k not in (3, 5))
+               for group in range(len(runs))):
+            return runs
+
+
+def short_lines_write():
+    stimulus = gen.Stimulus(13)
+    rng = np.random.RandomState(113)
+    pattern = gen.blue_noise(rng)
+    stimulus.frames_sent = []
+
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.packet(gen.pattern_writes(pattern, range(256)))
+
+    # Send one frame for each position of the full line
+    # Random tables give weight to taps far from the centre, so a stale word changes the output.
+    for position in range(8):
+        runs = write_order(rng)
+        lengths, runs_at = write_frame_lines(position, runs)
+        picture = rolled_scene(rng, len(lengths))
+        stimulus.packet(gen.settings(rng, luma=gen.random_tables(rng), chroma=gen.random_tables(rng),
+                                     thresholds=(3, 7, 18), count=2, strength=4, lines=len(lengths)))
+        stimulus.idle(5)
+        starts = []
+        for y, beats in enumerate(lengths):
+            starts.append(stimulus.line(picture, y, beats=beats) - beats + 1)
+        stimulus.frames_sent.append((lengths, starts, runs_at))
+        stimulus.idle(30)
+    return stimulus
+
+
+# Random mix of full and short lines at a beat every cycle
+RANDOM_SEED = 56
+RANDOM_CYCLES = 50000
+
+
+def random_length(rng):
+    """Short line length, mostly 1 to 12 beats."""
+    draw = rng.rand()
+    if draw < 0.45:
+        return int(rng.randint(1, 4))
+    if draw < 0.8:
+        return int(rng.randint(4, 13))
+    return int(rng.randint(13, dbf.LINE_BEATS))
+
+
+def random_settings(rng, lines=None):
+    def tables():
+        return gen.random_tables(rng) if rng.rand() < 0.7 else gen.LUMA_SMOOTH
+    thresholds = tuple(int(value) for value in np.sort(rng.randint(1, 40, 3)))
+    return gen.settings(rng, luma=tables(), chroma=tables(), thresholds=thresholds,
+                        count=int(rng.randint(1, 9)), strength=int(rng.randint(0, 8)), lines=lines)
+
+
+def random_writes(rng):
+    """One to three writes of single registers, taken at the next frame start."""
+    writes = random_settings(rng)
+    picks = rng.choice(len(writes), int(rng.randint(1, 4)), replace=False)
+    return [writes[index] for index in sorted(picks)]
+
+
+def short_lines_random(seed=RANDOM_SEED, cycles=RANDOM_CYCLES):
+    stimulus = gen.Stimulus(seed + 1000)
+    rng = np.random.RandomState(seed)
+    pattern = gen.blue_noise(rng)
+    stimulus.frames_sent = []
+
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.packet(gen.pattern_writes(pattern, range(256)))
+
+    # Plan each frame's length ahead, so that the packet sent during the frame before can set it
+    lines = int(rng.randint(66, 121))
+    stimulus.packet(random_settings(rng, lines))
+    stimulus.idle(int(rng.randint(0, 2)))
+    while stimulus.cycle < cycles:
+        following = int(rng.randint(66, 121))
+        # A frame ends by its line count, or at the next start when the count is 0 or too large
+        lines_register = int(rng.choice([following, following, 0, following + 5]))
+        settings_line = int(rng.randint(1, lines))
+
+        # Keep some positions of the groups of eight lines and the positions before them mostly full,
+        # so that output lines centred there are defined often enough to be checked
+        kept = set()
+        for position in rng.choice(8, int(rng.choice([1, 1, 2])), replace=False):
+            kept |= {int(position), int(position - 1) % 8}
+
+        # Half the frames keep position 0, 1 or 2, after which five or more lines stay in the group
+        if rng.rand() < 0.5:
+            position = int(rng.randint(0, 3))
+            kept = {position, (position - 1) % 8}
+        other = float(rng.choice([0.05, 0.2, 0.4]))
+        gap = float(rng.choice([0.0, 0.1, 0.3]))
+
+        # Follow some full lines at once by a burst of one- to three-beat lines. Most bursts end early at a
+        # kept line.
+        picture = rolled_scene(rng, lines)
+        lengths = []
+        starts = []
+        burst = 0
+        through = False
+        for y in range(lines):
+            if y:
+                stimulus.idle(int(rng.rand() < gap))
+            if y == settings_line:
+                stimulus.packet(random_settings(rng, lines_register))
+                stimulus.idle(int(rng.rand() < gap))
+            elif y and rng.rand() < 0.03:
+                stimulus.packet(random_writes(rng))
+                stimulus.idle(int(rng.rand() < gap))
+            if burst and y % 8 in kept and not through:
+                burst = 0
+            if burst:
+                beats = int(rng.choice([1, 1, 1, 2, 2, 3]))
+                burst -= 1
+            elif rng.rand() < (0.97 if y % 8 in kept else other):
+                beats = dbf.LINE_BEATS
+                burst = int(rng.randint(2, 9)) if rng.rand() < 0.5 else 0
+                through = rng.rand() < 0.1
+            else:
+                beats = random_length(rng)
+            starts.append(stimulus.line(picture, y, beats=beats) - beats + 1)
+            lengths.append(beats)
+        stimulus.frames_sent.append((lengths, starts, []))
+        stimulus.idle(int(rng.rand() < 0.3))
+        lines = following
+    stimulus.idle(30)
+    return stimulus
+
+
 GENERATORS = {name: (lambda name=name: release_run(name)) for name in RELEASE_RUNS}
-GENERATORS.update(frames=frames, errors=errors, workload_8k120=workload_8k120, short_line_c10=short_line_c10)
+GENERATORS.update(frames=frames, errors=errors, workload_8k120=workload_8k120, short_line_c10=short_line_c10,
+                  short_lines_write=short_lines_write, short_lines_random=short_lines_random)
 
 
 # Checks on the generated cases
@@ -266,6 +444,90 @@ def check_short_line_c10(stimulus, outputs, model):
             f"    frames ending on a short line before the next start: {ends}")
 
 
+def checked_words(stimulus, outputs):
+    """Stored words that checked output beats read, by frame and line."""
+    checked = {beat.source for beat in outputs if not beat.dont_care and not beat.user & dbf.USER_PACKET}
+    words = {}
+    for frame, (lengths, starts, _) in enumerate(stimulus.frames_sent):
+        for arriving in range(2 * dbf.APRON, len(lengths)):
+            beats = np.arange(dbf.FIRST_OUTPUT_BEAT, min(dbf.LAST_OUTPUT_BEAT + 1, lengths[arriving] - 8))
+            beats = np.array([beat for beat in beats if starts[arriving] + beat + 8 in checked], np.int64)
+            if not len(beats):
+                continue
+            columns = (4 * beats[:, np.newaxis] + np.arange(4)).ravel()
+            y = arriving - dbf.APRON
+
+            # Row +32 is the arriving line itself, which is not read back
+            for dy, dx in dbf.TAPS:
+                if dy < dbf.APRON:
+                    words.setdefault((frame, y + dy), set()).update(np.unique((columns + dx) // 24).tolist())
+    return words
+
+
+def short_runs(lengths, starts):
+    """Full lines followed at once by lines of one to three beats, with the beats of each."""
+    runs = []
+    for line, beats in enumerate(lengths):
+        if beats != dbf.LINE_BEATS:
+            continue
+        end = line + 1
+        while end < len(lengths) and lengths[end] <= 3 and starts[end] == starts[end - 1] + lengths[end - 1]:
+            end += 1
+        if end > line + 1:
+            runs.append((line, lengths[line + 1:end]))
+    return runs
+
+
+def check_short_lines_write(stimulus, outputs, model):
+    words = checked_words(stimulus, outputs)
+    patterns = set()
+    read = {count: [0, 0] for count in range(4, 9)}
+    for frame, (lengths, starts, runs_at) in enumerate(stimulus.frames_sent):
+        found = {line: beats for line, beats in short_runs(lengths, starts)}
+        for line, count, beats in runs_at:
+            # Check that the run follows its full line at once, and that a full line ends it
+            assert found[line] == [beats] * count and lengths[line + count + 1] == dbf.LINE_BEATS, (frame, line)
+            patterns.add((line % 8, count, beats))
+
+            # Every full line before seven short lines or fewer is read whole by checked beats
+            whole = words.get((frame, line), set()) == set(range(32))
+            assert whole or count == 8, (frame, line, sorted(words.get((frame, line), ())))
+            read[count][0] += whole
+            read[count][1] += 1
+    expected = {(position, count, beats) for position in range(8) for count, beats in WRITE_RUNS + WRITE_STAIRCASE}
+    assert patterns == expected, sorted(expected - patterns)
+    assert len(model.statuses) == 8 and all(status.sent for status in model.statuses)
+    report = ", ".join(f"{count}: {whole} of {total}" for count, (whole, total) in read.items())
+    return f"    full lines read whole by checked beats, by short lines after them: {report}"
+
+
+def check_short_lines_random(stimulus, outputs, model):
+    """Count the full lines that one- and two-beat lines follow at once in their own group of eight."""
+    words = checked_words(stimulus, outputs)
+    starving = 0
+    starving_read = 0
+    longest = 0
+    lines = 0
+    full = 0
+    for frame, (lengths, starts, _) in enumerate(stimulus.frames_sent):
+        lines += len(lengths)
+        full += lengths.count(dbf.LINE_BEATS)
+        for line, beats in short_runs(lengths, starts):
+            in_group = beats[:7 - line % 8]
+            longest = max(longest, len(beats))
+            if len(in_group) >= 5 and max(in_group) <= 2:
+                starving += 1
+                starving_read += words.get((frame, line), set()) == set(range(32))
+    checked = sum(1 for beat in outputs if not beat.dont_care and not beat.user & dbf.USER_PACKET)
+    assert checked > 0, "no video beat is checked"
+    gaps = sum(1 for cycle in range(1, len(stimulus.words))
+               if not stimulus.words[cycle - 1][1] and stimulus.words[cycle][1])
+    return (f"    {len(stimulus.frames_sent)} frames, {lines} lines ({full} full), {checked} video beats checked, "
+            f"{gaps} lines or packets after an idle cycle\n"
+            f"    full lines that five or more one- or two-beat lines follow in their group: {starving} "
+            f"({starving_read} read whole by checked beats), longest run of short lines {longest}")
+
+
 def check_run(name, stimulus, outputs, model):
     notes = []
     if name == "errors":
@@ -274,6 +536,10 @@ def check_run(name, stimulus, outputs, model):
         notes.append(check_workload_8k120(stimulus, model))
     elif name == "short_line_c10":
         notes.append(check_short_line_c10(stimulus, outputs, model))
+    elif name == "short_lines_write":
+        notes.append(check_short_lines_write(stimulus, outputs, model))
+    elif name == "short_lines_random":
+        notes.append(check_short_lines_random(stimulus, outputs, model))
     else:
         gen.check_run(name, stimulus, outputs, model)
 
@@ -281,6 +547,9 @@ def check_run(name, stimulus, outputs, model):
     assert not model.too_soon and not raised_flags(model) >> dbf.FLAG_BEAT_TOO_SOON & 1, name
     dues = [beat.source + LATENCY for beat in outputs]
     assert dues == sorted(dues) and len(set(dues)) == len(dues), name
+
+    # Fit the bench's case memories
+    assert len(stimulus.words) < MAX_CYCLES and len(outputs) < MAX_BEATS, (name, len(stimulus.words), len(outputs))
     return notes
 
 
@@ -305,6 +574,8 @@ def main():
     parser.add_argument("--model", type=Path, default=MODEL,
                         help="folder of the release model and generator (default: %(default)s)")
     parser.add_argument("--out", type=Path, default=CASES, help="case folder (default: %(default)s)")
+    parser.add_argument("--seed", type=int, default=RANDOM_SEED,
+                        help="seed of short_lines_random (default: %(default)s)")
     arguments = parser.parse_args()
     unknown = [name for name in arguments.runs if name not in RUNS]
     if unknown:
@@ -316,7 +587,10 @@ def main():
     folder = arguments.out.resolve()
     shown = folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder
     for name in arguments.runs or RUNS:
-        stimulus = GENERATORS[name]()
+        if name == "short_lines_random":
+            stimulus = short_lines_random(arguments.seed)
+        else:
+            stimulus = GENERATORS[name]()
         outputs, model = dbf.simulate(stimulus.words)
         notes = check_run(name, stimulus, outputs, model)
         write_case(folder, name, stimulus, outputs)

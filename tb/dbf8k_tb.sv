@@ -328,7 +328,8 @@ module dbf8k_tb;
       finish_run();
     end
     if (!(test_name inside {"workload", "frames", "errors", "reset", "gaps", "noconfig", "classes",
-                            "start_config", "workload_8k120", "short_line_c10"})) begin
+                            "start_config", "workload_8k120", "short_line_c10", "short_lines_write",
+                            "short_lines_random"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
