@@ -21,6 +21,9 @@ include tools/dbf8k.mk
 include flow/dbf_lane_block/lane.mk
 include flow/dbf8k_top/top.mk
 
+# Checks across both levels, which the sign-off command does not make
+include scripts/dbf8k_reports.mk
+
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them.
 ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
