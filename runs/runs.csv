@@ -12,3 +12,8 @@ spare_first_pool,spare_cells.rst,2,74090,408.78 x 204.39,sign-off,13.7,0,7.7,0,0
 release_1_2,release_1_2.rst,2,74090,408.78 x 204.39,sign-off,33.6,0,6.4,0,0,50088,59.9
 eco_start_in_config,eco_start_in_config.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
 release_1_3,release_1_3.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
+lane_first_signoff,dbf_lane_block_first_route.rst,4,9985,54.00 x 45.90,sign-off,-112.7,-22620,9.6,0,0,1761,71.6
+lane_signoff,dbf_lane_block_first_route.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
+dbf8k_top_first_route,dbf8k_top_first_route.rst,4,40283,412.56 x 206.28,route ECO,21.7,0,5.6,0,0,not measured,not measured
+dbf8k_top_shared_linebuf,dbf8k_top_first_route.rst,4,40283,412.56 x 206.28,sign-off,16.8,0,2.4,0,0,59650,70.1
+dbf8k_top_signoff,dbf8k_top_first_route.rst,4,41995,413.64 x 206.82,sign-off,25.1,0,0.4,0,0,59928,70.1

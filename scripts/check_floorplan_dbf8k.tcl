@@ -215,6 +215,43 @@ foreach inst $lanes {
 result [expr {[llength $luma_lanes] == 4 && [llength $chroma_lanes] == 2 && [llength $wrong] == 0}] \
     "lane blocks: [llength $luma_lanes] luma in R0 and [llength $chroma_lanes] chroma in MY in the central region $wrong"
 
+# Every lane block origin lies on the 2.16 um grid of rows and M4 tracks in y and on the sites in x,
+# and its M4 and M5 pins on the top's tracks of those layers
+set row_grid 2.16
+set site_width 0.054
+set track_grids {}
+foreach {layer_name axis} {M4 y M5 x} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    lappend track_grids $layer $axis [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+set off_grid {}
+foreach inst $lanes {
+    lassign [outline $inst] x0 y0
+    set ok [expr {[near [expr {$y0 / $row_grid}] [expr {round($y0 / $row_grid)}] 1e-6]
+        && [near [expr {$x0 / $site_width}] [expr {round($x0 / $site_width)}] 1e-6]}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        if {$mpin eq ""} continue
+        set pin_layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        set box [$iterm getBBox]
+        foreach {layer axis first pitch} $track_grids {
+            if {$pin_layer ne $layer} continue
+            set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            if {($centre - $first) % $pitch} {
+                set ok 0
+            }
+        }
+    }
+    if {!$ok} {
+        lappend off_grid [format "%s at (%.3f, %.3f)" [string map {\\ {}} [$inst getName]] $x0 $y0]
+    }
+}
+result [expr {[llength $off_grid] == 0}] \
+    "lane block origins on the $row_grid um grid in y and the $site_width um sites in x, pins on the M4 and M5 tracks $off_grid"
+
 # The luma blocks face the chroma blocks across the window region
 set luma_east 0
 set chroma_west $die_width
@@ -409,11 +446,16 @@ foreach net [$block getNets] {
 result [expr {$crossings == 0}] "no M5 grid shape over a lane block ($crossings found)"
 
 # Check the scan swap: every flop of the top is a scan flop, and scan_en reaches every scan enable
+# The spare flops of the pool have their scan enable tied low with their other inputs, until a change
+# takes one.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[string match SDFH* [$master getName]]} {
+    if {[string match SDFH* [$master getName]] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* [$master getName]]} {
         incr scan_flops
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr plain_flops
@@ -428,7 +470,8 @@ while {[llength $nets]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted} {
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SE" && !$inverted
+                && ![string match spare_* [$inst getName]]} {
             incr enables
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             foreach output [$inst getITerms] {
@@ -439,8 +482,71 @@ while {[llength $nets]} {
         }
     }
 }
-result [expr {$plain_flops == 0 && $scan_flops > 0}] "every flop of the top is a scan flop ($scan_flops scan flops, $plain_flops plain flops)"
+result [expr {$plain_flops == 0 && $scan_flops > 0}] \
+    "every flop of the top is a scan flop ($scan_flops scan flops and $spare_flops spare flops, $plain_flops plain flops)"
 result [expr {$enables == $scan_flops}] "scan_en reaches $enables of $scan_flops scan enables through buffers"
+
+# Check the chains: 16 from scan_in to scan_out, each lane segment counted by its flops, within one flop
+# Each step searches the buffers and inverters behind a net for the one scan input, lane scan input or
+# scan output that it feeds, since a flop output also feeds logic through them.
+source flow/dbf8k_top/lane_chains.tcl
+set segment_lengths [lane_chain_lengths $lane_views/dbf_lane_block.v]
+set chain_count 16
+set lengths {}
+set broken {}
+set chained 0
+set chained_segments 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set count 0
+    set done 0
+    while {!$done} {
+        set next {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending found]
+            if {$found eq "NULL"} continue
+            foreach bterm [$found getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    lappend next [list end ""]
+                }
+            }
+            foreach iterm [$found getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin eq "SI"} {
+                    lappend next [list flop [[$inst findITerm QN] getNet]]
+                } elseif {$master eq "dbf_lane_block" && [regexp {^scan_in\[([01])\]$} $pin -> segment]} {
+                    lappend next [list segment [[$inst findITerm "scan_out\[$segment\]"] getNet] [lindex $segment_lengths $segment]]
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $next] != 1 || $count > 100000} {
+            lappend broken "scan_in\[$chain\] after $count flops"
+            break
+        }
+        lassign [lindex $next 0] kind net weight
+        if {$kind eq "flop"} {
+            incr count
+            incr chained
+        } elseif {$kind eq "segment"} {
+            incr count $weight
+            incr chained_segments
+        } else {
+            set done 1
+        }
+    }
+    lappend lengths $count
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result [expr {[llength $broken] == 0 && $spread <= 1 && $chained == $scan_flops && $chained_segments == 2 * [llength $lanes]}] \
+    [format "%d chains of %d to %d flops, %d top flops of %d and %d lane segments of %s flops on them %s" \
+        $chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $chained $scan_flops \
+        $chained_segments [join $segment_lengths " and "] $broken]
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

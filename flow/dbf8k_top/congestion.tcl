@@ -1,7 +1,7 @@
 # Congestion estimate of the placed layout
 
 source flow/dbf8k_top/setup.tcl
-open_stage 8_detail_place
+open_stage 9_detail_place
 
 # Keep a share of each layer free for the detailed router
 # M2 and M3 keep the most, because the cell pins are reached from them.

@@ -1,9 +1,13 @@
 # Detailed placement
 
 source flow/dbf8k_top/setup.tcl
-open_stage 7_repair
+open_stage 8_repair
 
 set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Insert the spare-cell pool, after placement and repair and ahead of the clock tree
+source flow/dbf8k_top/spares.tcl
 
 # Legalize and tidy
 detailed_placement
@@ -17,6 +21,20 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 5 -setup_marg
 detailed_placement
 check_placement -verbose
 
+# Hold the spares where they stand
+set moved 0.0
+set plan [open $build/spare_clusters.txt]
+foreach line [lrange [split [string trim [read $plan]] \n] 1 end] {
+    lassign $line tag anchor_x anchor_y name
+    set cell [$block findInst $name]
+    $cell setPlacementStatus FIRM
+    set box [$cell getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 / $unit - $anchor_x, ([$box yMin] + [$box yMax]) / 2 / $unit - $anchor_y)}]
+    set moved [expr {max($moved, $distance)}]
+}
+close $plan
+puts [format "spare cells: legalized within %.1f um of their anchors" $moved]
+
 # Hold the clock gates beside their blocks and memories
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -26,6 +44,10 @@ foreach inst [$block getInsts] {
 
 # Report timing at the slow corner with ideal clocks
 estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner ss > $reports/placed_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -83,6 +105,6 @@ dict for {vt count} $counts {
     puts [format "cells %-2s %6d  %4.1f %%" $vt $count [expr {100.0 * $count / $total}]]
 }
 
-write_db $build/8_detail_place.odb
-write_def $build/8_detail_place.def
-write_verilog $build/8_detail_place.v
+write_db $build/9_detail_place.odb
+write_def $build/9_detail_place.def
+write_verilog $build/9_detail_place.v

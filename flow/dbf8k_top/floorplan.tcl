@@ -125,33 +125,100 @@ set dither_x [expr {$chroma_x - $dither_width}]
 place_macro -macro_name [$dither getName] \
     -location [list $dither_x [expr {$die_height - $dither_height}]] -orientation R0
 
+# Return the block's signal pin centres on one layer, across the routing direction, in database units
+proc pin_offsets {master layer axis} {
+    set offsets {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq $layer} {
+                    lappend offsets [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    lsort -integer -unique $offsets
+}
+
+# Return the nearest lane block origin at or past a place, searching up or down
+# The block's M4 pins must land on the top's M4 tracks and its rows on the top's rows, so y is a
+# multiple of both pitches (2.16 um). x is on the sites, and its M5 scan pins on the M5 tracks, which a
+# mirror moves by half a track.
+proc lane_origin {axis wanted direction orient} {
+    global block lane_master unit
+    set layer [expr {$axis eq "x" ? "M5" : "M4"}]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [lrange [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] 0 1]
+    set track [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $track}]
+    set step [expr {$axis eq "x" ? round(0.054 * $unit) : round(0.27 * $unit)}]
+    set size [expr {$axis eq "x" ? [$lane_master getWidth] : [$lane_master getHeight]}]
+    set offsets [pin_offsets $lane_master $layer $axis]
+    set origin [expr {$direction eq "up" ? int(ceil(double($wanted) / $step)) * $step : ($wanted / $step) * $step}]
+    for {set tries 0} {$tries < 64} {incr tries} {
+        set aligned 1
+        foreach offset $offsets {
+            set at [expr {$orient eq "MY" && $axis eq "x" ? $origin + $size - $offset : $origin + $offset}]
+            if {($at - $track) % $pitch} {
+                set aligned 0
+                break
+            }
+        }
+        if {$aligned} {
+            return $origin
+        }
+        set origin [expr {$direction eq "up" ? $origin + $step : $origin - $step}]
+    }
+    error "no $axis origin for the lane block near $wanted"
+}
+
+# Place one lane block at an origin in database units and check that it landed there
+proc place_lane {inst x y orient} {
+    global unit
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -orientation $orient
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+        error "[$inst getName] landed at [$box xMin] [$box yMin], not at $x $y"
+    }
+}
+
 # Place the luma lane blocks in a column against the luma memories, pins east toward the window
-# Two blocks stand flush with the south edge and two with the north edge, 2 um apart, so that the
-# channel between the pairs lies in the band between the memory rows.
+# Two blocks stand at the south edge and two flush with the north edge, so that the channel between
+# the pairs lies in the band between the memory rows. The south pair stands one grid step above the
+# edge, because the scan and scan enable pins lie on M5 at each block's south edge and the router
+# must reach them from below. The blocks of a pair stand as close as the grid allows with at least
+# 1 um between them, so that the gap holds no rows and only the routes to those pins.
 set lane_master [[lindex $luma_lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / $unit}]
 set lane_height [expr {[$lane_master getHeight] / $unit}]
-set lane_gap 2.0
+set lane_size [$lane_master getHeight]
+set lane_gap [expr {round(1.0 * $unit)}]
+set die_top [[$block getDieArea] yMax]
 set luma_east [expr {2 * $pair_width}]
-set luma_lane_x [expr {$luma_east + $lane_gap}]
-set stack_y [list 0 [expr {$lane_height + $lane_gap}] \
-    [expr {$die_height - 2 * $lane_height - $lane_gap}] [expr {$die_height - $lane_height}]]
+set luma_lane_x [lane_origin x [expr {round(($luma_east + 2.0) * $unit)}] up R0]
+set south [lane_origin y 1 up R0]
+set north [lane_origin y [expr {$die_top - $lane_size}] down R0]
+set stack_y [list $south [lane_origin y [expr {$south + $lane_size + $lane_gap}] up R0] \
+    [lane_origin y [expr {$north - $lane_size - $lane_gap}] down R0] $north]
 foreach inst $luma_lanes y $stack_y {
-    place_macro -macro_name [$inst getName] -location [list $luma_lane_x $y] -orientation R0
+    place_lane $inst $luma_lane_x $y R0
 }
 
 # Place the chroma lane blocks against the dither memory, pins west toward the window
-set chroma_lane_x [expr {$dither_x - $lane_gap - $lane_width}]
-set chroma_y [list 0 [expr {$die_height - $lane_height}]]
-foreach inst $chroma_lanes y $chroma_y {
-    place_macro -macro_name [$inst getName] -location [list $chroma_lane_x $y] -orientation MY
+set chroma_lane_x [lane_origin x [expr {round(($dither_x - 2.0 - $lane_width) * $unit)}] down MY]
+foreach inst $chroma_lanes y [list $south $north] {
+    place_lane $inst $chroma_lane_x $y MY
 }
+puts [format "lane block origins: luma x %.3f um, chroma x %.3f um, y %s um" [expr {$luma_lane_x / $unit}] \
+    [expr {$chroma_lane_x / $unit}] [join [lmap y $stack_y {format %.2f [expr {$y / $unit}]}] ", "]]
 
 # Report the window region between the lane columns and the channel at the band
-set window_west [expr {$luma_lane_x + $lane_width}]
-set window_east $chroma_lane_x
-set channel_bottom [expr {2 * $lane_height + $lane_gap}]
-set channel_top [expr {$die_height - 2 * $lane_height - $lane_gap}]
+set window_west [expr {$luma_lane_x / $unit + $lane_width}]
+set window_east [expr {$chroma_lane_x / $unit}]
+set channel_bottom [expr {[lindex $stack_y 1] / $unit + $lane_height}]
+set channel_top [expr {[lindex $stack_y 2] / $unit}]
 puts [format "lane blocks %.2f x %.2f um, window region x %.2f to %.2f um (%.2f um wide)" \
     $lane_width $lane_height $window_west $window_east [expr {$window_east - $window_west}]]
 puts [format "band between memory rows y %.2f to %.2f um, channel between luma lane pairs y %.2f to %.2f um" \

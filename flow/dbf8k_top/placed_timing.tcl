@@ -1,7 +1,7 @@
 # Placed timing of one mode
 
 source flow/dbf8k_top/setup.tcl
-open_stage 8_detail_place
+open_stage 9_detail_place
 estimate_parasitics -placement
 
 set reports $build/reports

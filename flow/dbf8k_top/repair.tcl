@@ -1,7 +1,7 @@
 # Repair after placement
 
 source flow/dbf8k_top/setup.tcl
-open_stage 6_register_copies
+open_stage 7_scan_stitch
 estimate_parasitics -placement
 
 # Build the scan enable tree
@@ -181,7 +181,7 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "input pins: $port_buffers buffers held at the pins, [expr {[llength [get_cells *]] - $before}] added, [llength $moved] moved ($moved)"
 
-# The scan inputs read nothing until the chains are stitched
+# Report inputs that nothing reads
 puts "input pins without loads: [llength $unloaded] ($unloaded)"
 
 # Buffer long and heavy nets
@@ -193,4 +193,4 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10 -setup_mar
 
 report_worst_slack -max
 report_tns
-write_db $build/7_repair.odb
+write_db $build/8_repair.odb

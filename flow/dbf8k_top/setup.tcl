@@ -107,3 +107,128 @@ proc loads_behind {net inverted passed} {
     }
     return $loads
 }
+
+# Return the lane block's own clock insertion at a corner, from its timing view
+# The view gives the shortest and longest path from its clock pin to its flops against the slew at the
+# pin. The mean of the two, at the slew that the top delivers, stands for the block's flops.
+proc lane_insertion {corner slew} {
+    global lane_views
+    set file [open $lane_views/dbf_lane_block_$corner.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index]} {
+        error "no clock tree path template in the lane view of $corner"
+    }
+    set index [split $index ,]
+    set tables {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"\)} $kind]
+        if {![regexp $pattern $text -> values]} {
+            error "no ${kind}_clock_tree_path in the lane view of $corner"
+        }
+        lappend tables [split $values ,]
+    }
+    set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+    for {set i 0} {$i < [llength $index] - 2 && $slew > [lindex $index $i+1]} {incr i} {}
+    set share [expr {($slew - [lindex $index $i]) / ([lindex $index $i+1] - [lindex $index $i])}]
+    set sum 0.0
+    foreach table $tables {
+        set sum [expr {$sum + [lindex $table $i] + $share * ([lindex $table $i+1] - [lindex $table $i])}]
+    }
+    expr {$sum / 2}
+}
+
+# Return the clock arrival at a pin, midway between its early and late latency
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    list [expr {($early + $late) / 2}] $late
+}
+
+# Return the clock pins of the top's registers and memories and of the lane blocks
+proc clock_sinks {} {
+    set registers {}
+    set memories {}
+    set lanes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "dbf_lane_block"} {
+            lappend lanes [get_pins [$inst getName]/core_clk]
+        } elseif {[$master isBlock]} {
+            lappend memories [get_pins [$inst getName]/clk]
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers [get_pins [$inst getName]/CLK]
+        }
+    }
+    list $registers $memories $lanes
+}
+
+# Return the output pin of the gate that drives a lane clock pin
+proc lane_gate_output {pin} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        return $driver
+    }
+    error "no driver on [get_full_name $pin]"
+}
+
+# Report the clock arrival at every register and memory clock pin and at the lane blocks' flops
+# A lane block's flops are taken at the arrival at its clock pin plus the block's own insertion. The
+# timer reports a pin that has an insertion in its model shifted by that insertion, so the pin's arrival
+# is read at the output of its gate, about 1.5 um away.
+proc report_clock_arrival {} {
+    lassign [clock_sinks] registers memories lanes
+    foreach corner $::corners {
+        set low 1e9
+        set high -1e9
+        set late -1e9
+        set sum 0.0
+        set count 0
+        set register_low 1e9
+        set register_high -1e9
+        foreach pin [concat $registers $memories $lanes] {
+            set found [clock_arrival $pin $corner]
+            if {$found eq ""} {
+                puts "no clock arrival at [get_full_name $pin]"
+                continue
+            }
+            lassign $found arrival latest
+            if {$pin in $lanes} {
+                set found [clock_arrival [lane_gate_output $pin] $corner]
+                if {$found eq ""} {
+                    puts "no clock arrival at the gate of [get_full_name $pin]"
+                    continue
+                }
+                lassign $found arrival latest
+                set inside [lane_insertion $corner [get_property $pin actual_rise_transition_max]]
+                puts [format "clock %s: lane pin %s at %.1f ps, its flops at %.1f ps (block insertion %.1f)" \
+                    $corner [get_full_name $pin] $arrival [expr {$arrival + $inside}] $inside]
+                set arrival [expr {$arrival + $inside}]
+                set latest [expr {$latest + $inside}]
+            } elseif {$pin in $memories} {
+                puts [format "clock %s: memory %s at %.1f ps" $corner [get_full_name $pin] $arrival]
+            } else {
+                set sum [expr {$sum + $arrival}]
+                incr count
+                set register_low [expr {min($register_low, $arrival)}]
+                set register_high [expr {max($register_high, $arrival)}]
+            }
+            if {$arrival < $low} {
+                set low $arrival
+                set first [get_full_name $pin]
+            }
+            if {$arrival > $high} {
+                set high $arrival
+                set last [get_full_name $pin]
+            }
+            set late [expr {max($late, $latest)}]
+        }
+        puts [format "clock %s: registers at %.1f ps on average, %.1f to %.1f ps" $corner [expr {$sum / max($count, 1)}] \
+            $register_low $register_high]
+        puts [format "clock %s: insertion %.1f to %.1f ps (%.1f late), skew %.1f ps, from %s to %s" \
+            $corner $low $high $late [expr {$high - $low}] $first $last]
+    }
+}

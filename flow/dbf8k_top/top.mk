@@ -9,7 +9,9 @@ DBF8K_TOP_LOGS = $(DBF8K_TOP_BUILD)/logs
 DBF8K_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dbf8k_top.json"))["files"]))')
 DBF8K_TOP_SDC = constraints/$(DBF8K_TOP)_func.sdc
 DBF8K_TOP_SHIFT_SDC = constraints/$(DBF8K_TOP)_shift.sdc
-DBF8K_TOP_PLACED = $(DBF8K_TOP_BUILD)/8_detail_place
+DBF8K_TOP_PLACED = $(DBF8K_TOP_BUILD)/9_detail_place
+DBF8K_TOP_ROUTED = $(DBF8K_TOP_BUILD)/13_route_eco
+DBF8K_TOP_FINAL = $(DBF8K_TOP_BUILD)/final/$(DBF8K_TOP)
 DBF8K_TOP_EARLY = build/signoff/$(DBF8K_TOP).early
 
 # Views of the hardened lane
@@ -17,7 +19,9 @@ DBF8K_TOP_EARLY = build/signoff/$(DBF8K_TOP).early
 DBF8K_LANE_VIEWS = build/dbf_lane_block/views
 DBF8K_LANE_LEF = $(DBF8K_LANE_VIEWS)/dbf_lane_block.lef
 DBF8K_LANE_LIB = $(DBF8K_LANE_VIEWS)/dbf_lane_block_ss.lib
-DBF8K_LANE_FILES = $(DBF8K_LANE_LEF) $(DBF8K_LANE_LIB) $(wildcard $(DBF8K_LANE_VIEWS)/dbf_lane_block_ff.lib)
+DBF8K_LANE_FILES = $(DBF8K_LANE_LEF) $(DBF8K_LANE_LIB) $(wildcard $(DBF8K_LANE_VIEWS)/dbf_lane_block_ff.lib) \
+    $(wildcard $(DBF8K_LANE_VIEWS)/dbf_lane_block_tt.lib $(DBF8K_LANE_VIEWS)/dbf_lane_block.v \
+    $(DBF8K_LANE_VIEWS)/clock_insertion_*.txt)
 
 # Record the hash of a target's inputs and of the lane views, rewriting the file only when they change
 # The lane views are hashed as they stand and are no prerequisite, so that this build never starts the
@@ -29,10 +33,11 @@ define dbf8k_top_record
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-DBF8K_TOP_SESSION = BUILD_DIR=$(DBF8K_TOP_BUILD) LANE_VIEWS=$(DBF8K_LANE_VIEWS) $(DBF8K_TOP_PNR_RUN)
+DBF8K_TOP_SESSION = BUILD_DIR=$(DBF8K_TOP_BUILD) LANE_VIEWS=$(DBF8K_LANE_VIEWS) ROUTE_REPAIR=$(DBF8K_TOP_ROUTE_REPAIR) \
+    $(DBF8K_TOP_PNR_RUN)
 
 .PHONY: dbf8k-top-synth dbf8k-top-count dbf8k-top-floorplan dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
-    dbf8k-top-congestion \
+    dbf8k-top-congestion dbf8k-top-clock-tree dbf8k-top-global-route dbf8k-top-route dbf8k-top-final \
     dbf8k-top-picture dbf8k-top-check-floorplan
 
 # Synthesis with the lane as its RTL, for the cell count of every level
@@ -89,11 +94,59 @@ $(eval $(call dbf8k_top_stage,3_pdn,pdn,$(DBF8K_TOP_BUILD)/2_pins.odb))
 $(eval $(call dbf8k_top_stage,4_scan_swap,scan_swap,$(DBF8K_TOP_BUILD)/3_pdn.odb))
 $(eval $(call dbf8k_top_stage,5_global_place,global_place,$(DBF8K_TOP_BUILD)/4_scan_swap.odb))
 $(eval $(call dbf8k_top_stage,6_register_copies,register_copies,$(DBF8K_TOP_BUILD)/5_global_place.odb))
-$(eval $(call dbf8k_top_stage,7_repair,repair,$(DBF8K_TOP_BUILD)/6_register_copies.odb))
-$(eval $(call dbf8k_top_stage,8_detail_place,detail_place,$(DBF8K_TOP_BUILD)/7_repair.odb))
+$(eval $(call dbf8k_top_stage,7_scan_stitch,scan_stitch,$(DBF8K_TOP_BUILD)/6_register_copies.odb \
+    $(DBF8K_TOP_FLOW)/lane_chains.tcl))
+$(eval $(call dbf8k_top_stage,8_repair,repair,$(DBF8K_TOP_BUILD)/7_scan_stitch.odb))
+$(eval $(call dbf8k_top_stage,9_detail_place,detail_place,$(DBF8K_TOP_BUILD)/8_repair.odb $(DBF8K_TOP_FLOW)/spares.tcl))
+$(eval $(call dbf8k_top_stage,10_clock_tree,clock_tree,$(DBF8K_TOP_PLACED).odb))
+$(eval $(call dbf8k_top_stage,11_global_route,global_route,$(DBF8K_TOP_BUILD)/10_clock_tree.odb))
+$(eval $(call dbf8k_top_stage,12_detail_route,detail_route,$(DBF8K_TOP_BUILD)/11_global_route.odb))
+$(eval $(call dbf8k_top_stage,13_route_eco,route_eco,$(DBF8K_TOP_BUILD)/12_detail_route.odb $(DBF8K_TOP_ROUTE_REPAIR)))
 
-# The stage script writes the DEF, netlist and clone list beside the database
+# The stage scripts write the DEF, netlist, clone list, chain list and spare plan beside the database
 $(DBF8K_TOP_PLACED).def $(DBF8K_TOP_PLACED).v $(DBF8K_TOP_BUILD)/clones.txt: $(DBF8K_TOP_PLACED).odb ;
+
+$(DBF8K_TOP_BUILD)/scan_chains.txt: $(DBF8K_TOP_BUILD)/7_scan_stitch.odb ;
+
+$(DBF8K_TOP_ROUTED).def $(DBF8K_TOP_ROUTED).v: $(DBF8K_TOP_ROUTED).odb ;
+
+# Fill, on the routed top
+$(DBF8K_TOP_STAMPS)/final.sum: $(DBF8K_TOP_FLOW)/setup.tcl $(DBF8K_TOP_FLOW)/final.tcl $(DBF8K_TOP_ROUTED).odb FORCE
+	$(dbf8k_top_record)
+
+$(DBF8K_TOP_FINAL).odb: $(DBF8K_TOP_STAMPS)/final.sum
+	@mkdir -p $(@D) $(DBF8K_TOP_LOGS)
+	@echo "layout: $(DBF8K_TOP) final"
+	@start=$$(date +%s); \
+	$(DBF8K_TOP_SESSION) $(DBF8K_TOP_FLOW)/final.tcl > $(DBF8K_TOP_LOGS)/final.log 2>&1 || \
+	    (tail -20 $(DBF8K_TOP_LOGS)/final.log; exit 1) || exit 1; \
+	echo "layout: $(DBF8K_TOP) final took $$(( $$(date +%s) - start )) s"
+
+$(DBF8K_TOP_FINAL).def $(DBF8K_TOP_FINAL).v: $(DBF8K_TOP_FINAL).odb ;
+
+# GDS with the lane blocks' own layout merged in
+# The lane GDS is hashed with the DEF and is no prerequisite, for the reason given at the record.
+$(DBF8K_TOP_STAMPS)/gds.sum: $(DBF8K_TOP_FINAL).def $(DBF8K_TOP_FLOW)/stream_gds.py FORCE
+	@mkdir -p $(@D)
+	@test -f $(DBF8K_LANE_VIEWS)/dbf_lane_block.gds || (echo "no lane GDS in $(DBF8K_LANE_VIEWS)"; exit 1)
+	@sha256sum $(filter-out FORCE,$^) $(DBF8K_LANE_VIEWS)/dbf_lane_block.gds $(DBF8K_LANE_LEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DBF8K_TOP_FINAL).gds: $(DBF8K_TOP_STAMPS)/gds.sum
+	@echo "stream: $@"
+	@$(PYTHON_EXE) $(DBF8K_TOP_FLOW)/stream_gds.py $(DBF8K_TOP_FINAL).def $(DBF8K_LANE_VIEWS)/dbf_lane_block.gds $@ \
+	    > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+	@grep "vias in the GDS" $(@D)/stream.log
+
+# Stage targets: the route ECO for CI, then fill and GDS
+dbf8k-top-clock-tree: $(DBF8K_TOP_BUILD)/10_clock_tree.odb
+
+dbf8k-top-global-route: $(DBF8K_TOP_BUILD)/11_global_route.odb
+
+dbf8k-top-route: $(DBF8K_TOP_ROUTED).odb
+	@cat $(DBF8K_TOP_BUILD)/reports/route_summary.txt
+
+dbf8k-top-final: $(DBF8K_TOP_FINAL).gds $(DBF8K_TOP_FINAL).v
 
 dbf8k-top-floorplan: $(DBF8K_TOP_BUILD)/4_scan_swap.odb
 
@@ -112,8 +165,14 @@ dbf8k-top-timing: $(DBF8K_TOP_PLACED).odb $(DBF8K_TOP_FLOW)/placed_timing.tcl $(
 dbf8k-top-early: $(DBF8K_TOP_PLACED).def
 	signoff run signoff/$(DBF8K_TOP).toml --early $(DBF8K_TOP_PLACED).def --out $(DBF8K_TOP_EARLY)
 
-# Picture of the placed layout
-dbf8k-top-picture: doc/dbf8k_top_placed.png
+# Pictures of the placed and the routed layout
+dbf8k-top-picture: doc/dbf8k_top_placed.png doc/dbf8k_top.png
+
+doc/dbf8k_top.png: $(DBF8K_TOP_FINAL).def $(DBF8K_TOP_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen DEF=$(DBF8K_TOP_FINAL).def LANE_VIEWS=$(DBF8K_LANE_VIEWS) \
+	    IMAGE=$(DBF8K_TOP_BUILD)/routed_full.png openroad -exit $(DBF8K_TOP_FLOW)/picture.tcl > $(DBF8K_TOP_LOGS)/picture_routed.log 2>&1
+	@convert $(DBF8K_TOP_BUILD)/routed_full.png -resize 840x -colors 64 $@
 
 doc/dbf8k_top_placed.png: $(DBF8K_TOP_PLACED).def $(DBF8K_TOP_FLOW)/picture.tcl
 	@echo "picture: $@"
@@ -134,6 +193,25 @@ dbf8k-top-check-floorplan: $(DBF8K_TOP_PLACED).def
 	    echo "check-floorplan: the broken layout passed"; exit 1; \
 	else \
 	    grep FAIL $(DBF8K_TOP_LOGS)/check_bad.log | head -3; echo "check-floorplan: the broken layout failed as it must"; \
+	fi
+	@echo "check-floorplan: a luma lane block moved up one row, off the M4 tracks, must fail"
+	@awk '!done && /^ *- u_luma_lane.*dbf_lane_block/ {$$8 = $$8 + 270; done = 1} {print}' \
+	    $(DBF8K_TOP_PLACED).def > $(DBF8K_TOP_BUILD)/bad/lane_off_grid.def
+	@DEF=$(DBF8K_TOP_BUILD)/bad/lane_off_grid.def $(DBF8K_TOP_CHECK) > $(DBF8K_TOP_LOGS)/check_off_grid.log 2>&1 || true
+	@if grep -q "^FAIL  lane block origins" $(DBF8K_TOP_LOGS)/check_off_grid.log; then \
+	    grep "^FAIL  lane block origins" $(DBF8K_TOP_LOGS)/check_off_grid.log; \
+	    echo "check-floorplan: the block off the grid failed as it must"; \
+	else \
+	    echo "check-floorplan: the block off the grid passed the grid check"; exit 1; \
+	fi
+	@echo "check-floorplan: a chain cut at the scan input of one flop must fail"
+	@sed '0,/ ( [^ ]* SI )/s/ ( [^ ]* SI )//' $(DBF8K_TOP_PLACED).def > $(DBF8K_TOP_BUILD)/bad/chain_cut.def
+	@DEF=$(DBF8K_TOP_BUILD)/bad/chain_cut.def $(DBF8K_TOP_CHECK) > $(DBF8K_TOP_LOGS)/check_chain_cut.log 2>&1 || true
+	@if grep -q "^FAIL  16 chains" $(DBF8K_TOP_LOGS)/check_chain_cut.log; then \
+	    grep "^FAIL  16 chains" $(DBF8K_TOP_LOGS)/check_chain_cut.log; \
+	    echo "check-floorplan: the cut chain failed as it must"; \
+	else \
+	    echo "check-floorplan: the cut chain passed the chain check"; exit 1; \
 	fi
 
 # Global-route congestion of the placed layout, before the clock tree

@@ -197,8 +197,6 @@ test-lane-budgets:
 	$(call lane_expect_failure,$@,env BUILD_DIR=$(LANE_BAD)/top $(LANE_BUDGETS),no lane block u_chroma_lane\[1\].u_lane)
 
 # Equivalence of the final netlist with the RTL
-LANE_EQUIV_RUN = THREADS=$(DBF8K_LANE_THREADS) tools/eqcheck_level.sh
-
 lane-equivalence: $(LANE_FINAL).v $(LANE_NETLIST)
 	@$(LANE_EQUIV_RUN) $(LANE_BUILD)/equivalence $(LANE) $(LANE_FINAL).v $(dir $(LANE_NETLIST)) $(LANE_RTL)
 
