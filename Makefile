@@ -28,7 +28,7 @@ export THREADS
 
 .PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco-synth eco final views signoff picture \
     early check-floorplan equivalence test-equivalence check-route test-eco-base case-changes test-case-changes function \
-    eco-function ci ci-8k60 clean FORCE
+    eco-function ci ci-8k60 signoff-8k60 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -179,7 +179,9 @@ $(BASE_LAYOUT).gds $(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
 # The reports and views are those of the changed layout, which is the release.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
-signoff:
+signoff: signoff-8k60 dbf8k-signoff
+
+signoff-8k60:
 	$(MAKE) clean
 	$(MAKE) base final eco-synth resynth
 	@status=0; \

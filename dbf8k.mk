@@ -24,9 +24,27 @@ include flow/dbf8k_top/top.mk
 # Checks across both levels, which the sign-off command does not make
 include scripts/dbf8k_reports.mk
 
+# Clean rebuild of both levels to GDS, the whole sign-off of each and the checks across them
+# The lane is signed off first, because the top's levels check reads its run. SIGNOFF_ARGS passes on as
+# for the 8K60 part (--release, --record).
+DBF8K_LANE_SIGNOFF_OUT = build/signoff/dbf_lane_block.full
+DBF8K_TOP_SIGNOFF_OUT = build/signoff/dbf8k_top.full
+
+.PHONY: dbf8k-signoff
+
+dbf8k-signoff: eco-source
+	rm -rf build/dbf_lane_block build/dbf8k_top build/dbf8k_reports
+	$(MAKE) lane-final lane-views
+	$(MAKE) dbf8k-top-final
+	@status=0; \
+	signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) dbf8k-reports || status=1; \
+	exit $$status
+
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them.
-ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
+ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write dbf8k-reset-spare test-dbf8k-reset-spare lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
     dbf8k-top-check-floorplan
 
 # Early write of a short line held by one-beat lines in consecutive cycles
@@ -56,3 +74,40 @@ SEEDS ?= 50
 
 dbf8k-stress: eco-source
 	@$(DBF8K_STRESS) $(DBF8K_TB_BUILD)/stress $(SEEDS)
+
+# Reset while the spare word holds a luma word
+DBF8K_RESET_SPARE = tests/dbf8k/run_reset_spare.sh
+
+.PHONY: dbf8k-reset-spare test-dbf8k-reset-spare
+
+dbf8k-reset-spare: eco-source
+	@$(DBF8K_RESET_SPARE) $(DBF8K_TB_BUILD)/reset_spare
+
+# The spare word kept through reset
+test-dbf8k-reset-spare: eco-source
+	@echo "$@: a bad input must fail"
+	@mkdir -p $(DBF8K_TB_BUILD)/bad
+	@if $(DBF8K_RESET_SPARE) $(DBF8K_TB_BUILD)/bad/reset_spare rtl/dbf8k/dbf_linebuf.sv tests/dbf8k/spare_reset.sed \
+	    > $(DBF8K_TB_BUILD)/bad/reset_spare.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
+	@grep -m 3 "held word written after reset" $(DBF8K_TB_BUILD)/bad/reset_spare.log || \
+	    (tail -5 $(DBF8K_TB_BUILD)/bad/reset_spare.log; echo "$@: failed, but not with the held word"; exit 1)
+	@echo "$@: the bad input failed as it must"
+
+# Dither mutant proof at four lanes, outside CI
+DBF8K_PROOFS = $(DBF8K_TB_BUILD)/proofs
+DBF8K_PROVE = proofs/prove_mutant_dbf8k.sh
+
+.PHONY: dbf8k-mutant-proofs test-dbf8k-mutant-proofs
+
+dbf8k-mutant-proofs: eco-source
+	@$(DBF8K_PROVE) loaded_group rtl/dbf_dither.sv proofs/loaded_group.sed $(DBF8K_PROOFS)
+
+# A mutant of the same line that does change the outputs
+test-dbf8k-mutant-proofs: eco-source
+	@echo "$@: a bad input must fail"
+	@mkdir -p $(DBF8K_TB_BUILD)/bad
+	@if $(DBF8K_PROVE) loaded_group rtl/dbf_dither.sv proofs/loaded_group_bad.sed $(DBF8K_TB_BUILD)/bad/proofs \
+	    > $(DBF8K_TB_BUILD)/bad/mutant_proofs.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
+	@grep -m 3 "failed assertion" $(DBF8K_TB_BUILD)/bad/mutant_proofs.log || \
+	    (tail -5 $(DBF8K_TB_BUILD)/bad/mutant_proofs.log; echo "$@: failed, but not with a failed assertion"; exit 1)
+	@echo "$@: the bad input failed as it must"
