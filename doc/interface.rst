@@ -426,9 +426,14 @@ status packet                  beats in cycles E+L+1 to E+L+3, with L = 14
 Idle cycles may still fall anywhere between beats and between lines, and
 configuration beats may arrive in any cycle.
 
-At four lanes the classifier's read and a tap row's read can meet on one
-line-buffer memory in one case: a line cut short after 6k+1 beats and
-followed in the next cycle by the next line of the frame, whose index mod 8 is
-2 or more. The row's read is served. The outputs and the class counts must
-be those of the reference model, which the testbench run ``short_line_c10``
-checks (doc/specification_8k120.rst, Access schedule at four lanes).
+Runs of short lines in consecutive cycles keep the line buffer's memories
+busy in every cycle at four lanes. The part still stores every whole memory
+word of every line, as Error cases states, whatever lines and gaps follow
+it, so a full line's output stays defined. The outputs, the status flags and
+the frame count are those of the reference model. The class counts are
+defined, and equal the model's, as Error cases gives them: they are
+undefined for a frame whose classifier used a line above with a column that
+was not stored, for example a line of one beat followed by a longer line.
+The testbench runs ``short_line_c10``, ``short_lines_write`` and
+``short_lines_random`` check this (doc/specification_8k120.rst, Access
+schedule at four lanes).

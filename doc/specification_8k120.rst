@@ -198,38 +198,37 @@ lane's constraints. Both levels count their budgets from the mean clock
 arrival at their own registers, as the sign-off command takes port budgets,
 so the block's internal insertion belongs to neither share: the top
 delivers the lane's clock pin early by that insertion, and the lane's own
-run moves its port budgets by it. The values below are first values. They
-are replaced from the top's placed timing, with the reason written in the
-constraints, and the project's flat timing of both levels confirms them.
+run moves its port budgets by it. The budgets below come from the top's first detailed placement with the
+lane's routed views, read at SS by scripts/lane_budgets.tcl (``make
+lane-budgets``): each is the top's latest arrival at the pins, or the output
+path's need, plus 10 ps for the skew of the top's tree and its wire detours.
+The project's flat timing of both levels confirms them (runs/dbf8k_hierarchy.rst).
 
-================================================  ========  ===========  =========
-Path                                              Top (ps)  Uncertainty  Lane (ps)
-================================================  ========  ===========  =========
-window register to ``taps``, ``centre_copies``    140       21           548
-class register to ``centre_table``                330       21           358
-``result`` to the output registers                520       21           168
-================================================  ========  ===========  =========
+================================================  ============  ===========  ============
+Path                                              Top (ps)      Uncertainty  Lane (ps)
+================================================  ============  ===========  ============
+window register to ``taps``, bits 0 to 9          181 to 300    21           507 to 388
+centre copy register to ``centre_copies``         96            21           592
+class register to ``centre_table``                483           21           205
+``result`` to the output registers                502           21           186
+================================================  ============  ===========  ============
 
 The lane's share is the period less the top's share and the setup
 uncertainty.
 
-* Taps. The window register's clock to output is about 60 ps at SS, and its
-  wire to the lane pin, up to about 80 um, about 50 ps buffered. With 30 ps
-  of margin the top takes 140 ps. Inside, the port buffer, the 11-bit
-  subtractor, the absolute value, the compare with 60 and the index
-  multiplexer fit the 548 ps with room, because the lane-pass select of the
-  8K60 lane is gone. This is the critical crossing, because the top's wire
-  depends on where the centre copies and tap registers are placed.
+* Taps. The ring subtractors ripple from bit 0, so the lane needs the low
+  bits first, and the top's repair left the high bits later (171 ps at bit 0,
+  290 ps at bit 9 on the placed top). Each bit therefore has its own budget.
+  A single budget would give bit 0 the 300 ps of bit 9.
+* Centre copies. Each copy register stands beside its lane (the top's
+  register copy stage places it there), so the top needs only its clock to
+  output and a short wire.
 * Table. Only ``table_6`` reads the port inside, so the top takes the larger
-  share: the class register's clock to output (about 60 ps), its copies to
-  the 64 select bits (about 50 ps), the four-way select (about 50 ps) and a
-  net that spans the four luma blocks, about 165 um from end to end, with
-  the select at its middle (about 90 ps), and 80 ps of margin.
+  share: the class register and its copies, the four-way select and a net to
+  the farthest lane (473 ps at the farthest chroma lane).
 * Result. The result register stands at its pin, so the block needs only its
-  clock to output and the pin's load (about 100 ps of the 168 ps). The top
-  takes the wire of up to about 200 um from the luma blocks to the output
-  registers at the east pins (about 120 ps), the dither term, add and clip
-  (about 250 ps) and setup, with the rest as margin.
+  clock to output and the port buffer. The top takes the wire to the output
+  registers at the east pins, the dither term, add and clip, and setup.
 
 Access schedule at four lanes
 -----------------------------
@@ -451,132 +450,99 @@ drop and hold the sum to 3%. The memories count 2.5 mW per 256x256 and
 Lane block floorplan
 --------------------
 
-The outline is sized from the trial synthesis of the lane (10,378 cells and
-1,479 um2, with 1,466 registers, 248 of them register copies) with the 8K60
-part's factor of 1.16 for scan flops, taps and repair. It is a first
-estimate.
-
-=============================================  =========
-Item                                           um2
-=============================================  =========
-synthesized cell area                          1,479
-times 1.16 for scan flops, taps and repair     1,716
-clock tree, about 50 buffers                   about 15
-cells                                          about 1,731
-outline at 70%                                 2,473
-54.00 x 45.90 um (1,000 sites by 170 rows)     2,479
-=============================================  =========
-
-The tree is counted at one buffer for about 29 flops, as in the 8K60 part's
-placed tree (774 buffers). The outline of 54.00 x 45.90 um gives 69.8%. The 63% of the requirements is a
-rule for the top's outline, and the lane's density is set by its own global
-route on M2 to M5.
+The outline was sized before the first placement from the trial synthesis
+(1,479 um2 of cells) times the 8K60 part's factor of 1.16 for scan flops,
+taps and repair, plus about 15 um2 of clock tree, at 70%, and it held: the
+routed block carries 1,761 um2 of cells (12,212 cells, the spare pool
+included), 71.0% of its outline. The 63% of the requirements is a rule for
+the top's outline, and the lane's density is set by its own global route on
+M2 to M5, which closes without overflow.
 
 =================  ==============================================================
 Item               Setting
 =================  ==============================================================
+outline            54.00 x 45.90 um (1,000 sites by 170 rows)
 signal layers      M2 to M5, so that the top can route over the block on M6 and M7
-pins               442 signal pins on M4 at the east edge (in R0)
-supply             M1 and M2 rails, M5 straps as the VDD and VSS pins
-clock              its own tree from ``core_clk``, in SLVT as at the top
-scan               two chains, stitched after global placement
-spare cells        its own pool, by the rule of Spare cells and fill (later)
+pins               437 signal pins on M4 at the east edge, on every second track
+                   (0.096 um) from y = 2.03 to 43.88 um; ``scan_en``, ``scan_in``
+                   and ``scan_out`` on M5 at the south edge, between the straps
+pin order          from south to north: ``result``, tap rows 8 to 5, the centre
+                   row with ``core_clk`` and ``centre_copies``, rows 3 to 0,
+                   ``centre_table``
+supply             M1 and M2 rails, M5 straps (0.12 um wide, 5.4 um pitch) as the
+                   VDD and VSS pins
+clock              its own tree from ``core_clk``
+scan               two chains of 742 flops, stitched by location
+spare cells        nine clusters, 1.1% of the cell area, every cell within 15 um
 =================  ==============================================================
 
-The east edge of 45.90 um has 956 M4 tracks at 0.048 um. With a pin on every
-other track the 442 pins take 42.4 um of it.
+The east edge of 45.90 um has 956 M4 tracks at 0.048 um, so the 437 pins on
+every other track take 42 um of it.
 
 Top floorplan
 -------------
 
-The outline is a 2:1 rectangle, long side east-west, sized so that the
-standard cells of every level plus the 13 memories fill 63% of it, and fixed
-at RTL freeze. The first estimate below uses the method of Floorplan. The
-top's own logic is taken as that of the 8K60 part without its lanes and the
-top level's lane-half multiplexers, from the 8K60 Cells table.
-
-=============================================  ==========  =========
-Item                                           Cells       um2
-=============================================  ==========  =========
-top's own logic                                57,491      9,454
-six lane blocks                                62,268      8,874
-standard cells, synthesized                    119,759     18,328
-times 1.16                                                 21,260
-13 memories                                                34,218
-total                                                      55,478
-core at 63%                                                88,061
-outline 420.12 x 210.06 um (778 rows)                      88,252
-=============================================  ==========  =========
-
-The top's own logic is the 8K60 part's 89,857 cells less its luma lanes
-(20,859), its chroma lane (10,676) and the lane-half multiplexers of its top
-level (831). Its area is 47,643 um2 less the same units (2,914, 1,483 and
-54 um2) and the row of memories and gates (33,738 um2). The synthesized total agrees with the 120,753 cells of the 8K60 part's
-first synthesis at four lanes. The outline gives 62.9%. The 8K60 part's die, sized the same way, grew from
-400.14 x 200.07 um to 408.78 x 204.39 um once its first routed layout was
-known, so the derivative's outline is fixed from its own first routed layout
-in the same way.
+The outline is 419.04 x 209.52 um, 2:1 with the long side east-west, fixed at
+the RTL freeze. Utilization is the area of the standard cells of every
+level, each lane copy counted by its own cells, plus the 13 memories, over
+the die. The routed layout at the freeze held 10,839 um2 of the top's own
+cells (taps and spares included), six lane copies of 1,761 um2 and the
+memories' 34,218 um2, 55,623 um2 in all, which needs 88,290 um2 at 63%, a
+height of 210.1 um. The height is rounded to 209.52 um, 776 rows of 0.27 um
+and 97 steps of the 2.16 um grid on which the blocks stand (review finding
+V3), which gives 63.4%. Tools that count each block by its outline read
+about 68%. The floorplan check holds both the numbers of the outline and the
+project's utilization.
 
 The memories keep the 8K60 arrangement: two mirrored pairs of luma memories
-in each row of the west field (161 um), one mirrored pair of chroma memories
-in each row at the east edge (80.5 um) and the dither memory at the north
-edge against the chroma field. Each field holds one memory flush with the
-south edge and one flush with the north edge, so the band between the rows is
-210.06 - 2 x 84 = 42.06 um high. The central region between the fields is
-420.12 - 161 - 80.5 = 178.62 um wide.
+in each row of the west field, one mirrored pair of chroma memories in each
+row at the east edge and the dither memory at the north edge against the
+chroma field. Each field holds one memory flush with the south edge and one
+flush with the north edge, so the band between the rows is
+209.52 - 2 x 84 = 41.52 um high (y = 84.00 to 125.52 um).
 
 ===============  ==================  ==================================================
 Column           x (um)              Contents
 ===============  ==================  ==================================================
-luma field       0 to 161            luma memories
-channel          161 to 166          the top's routes along the luma field
-luma blocks      166 to 220          four luma lanes in R0, pins east
-middle           220 to 266.90       window tap registers, centre copies, class and
+luma field       0 to 161            luma memories and their channels
+luma blocks      163.30 to 217.30    four luma lanes in R0, pins east
+window           217.30 to 265.46    window tap registers, centre copies, class and
                                      table registers and the table select, classifier,
-                                     configuration, frame control, tree root and lane
-                                     gates
-chroma blocks    266.90 to 320.90    two chroma lanes in MY, pins west
-chroma channel   320.90 to 339.62    dither memory at the north edge, output stage
-chroma field     339.62 to 420.12    chroma memories
+                                     configuration, frame control, lane gates
+chroma blocks    265.46 to 319.46    two chroma lanes in MY, pins west
+dither           321.82 to 338.54    dither memory at the north edge, output stage
+                                     below it
+chroma field     338.54 to 419.04    chroma memories
 ===============  ==================  ==================================================
 
-The luma blocks stand in two pairs, one flush with the south edge and one
-with the north edge. Four blocks take 4 x 45.90 = 183.60 um of the
-210.06 um, which leaves a passage of 26.46 um at mid-height, inside the band.
-The chroma blocks stand one below and one above the band, so the band runs
-through the chroma column at its full height, and the column keeps 2 um from
-the dither memory (16.72 um wide). The window's tap registers stand between
-the two block columns, beside the pins of the lanes they feed, because each
-lane's delay lines are its own registers. The configuration's table
-registers and the table select stand central to the six blocks.
+Two luma blocks stand at the south edge (y = 2.16 and 49.68 um) and two at
+the north edge (y = 114.48 and 162.00 um), which leaves a channel of 18.90 um
+between the pairs inside the band. The chroma blocks stand at y = 2.16 and
+162.00 um, clear of the band. Every origin lies on the 2.16 um grid in y, so
+that the blocks' M4 pins meet the top's M4 tracks, and on the sites in x. The
+south blocks stand one grid step above the edge, because their scan pins on
+M5 at the south edge must be reached from below. A halo of 1.2 x 2.2 um round
+the memories and blocks keeps cells off their pins and closes the slivers of
+rows beside them, where no spare cluster fits.
 
-The input path runs east from the west pins in the band and through the luma
-passage, and the output path runs from the middle through the band to the
-output registers at the east pins. The top routes over the blocks on M6 and
-M7. Every net between the luma field and the middle crosses the luma column,
-on M6 over the blocks (about 2,870 tracks at 0.064 um, less the grid's
-straps) or through the passage. The fewest nets cross when the luma stream
-words stand on the luma side, since only the leading samples of the nine
-rows (360 bits) go on to the window. The global route of the top with the
-six blocks decides the arrangement, and its congestion goes into the run
-record.
-
-The top's own cells, 1.16 x 9,454 = about 10,970 um2, fill about 28% of the
-88,252 - 34,218 - 6 x 2,479 = 39,160 um2 left outside the memories and the
-blocks.
+The input path runs east from the west pins in the band and through the
+luma channel, and the output path from the window region through the band to
+the output registers at the east pins. The top routes over the blocks on M6
+and M7, where its straps also meet the blocks' M5 straps. The two block
+columns, 48 um apart, hold the window between them, so the tap registers
+stand beside the pins of the lanes they feed. The table select stands
+central to the lanes that read it.
 
 Scan
 ----
 
 Every flop is a scan flop. The top keeps 16 chains at 100 MHz in the
-``shift`` mode. Each lane copy's two chains are segments of the top's chains,
-stitched at the top after its global placement, and every chain must be
-within one flop of the others. As a first estimate the part has about 26,800
-flops (the 8K60 part's about 22,400 at release 1.3 with three lanes, and three
-more lanes of 1,466), so a chain holds about 1,670 flops and a lane segment
-about 733. Twelve chains take one lane segment each and fill up with top
-flops, and four chains hold top flops only. The scan shift simulation runs
-through every chain on the flat netlist of both levels.
+``shift`` mode. Each lane copy's two chains of 742 flops are segments of the
+top's chains, stitched by location after the top's global placement, so 12
+chains take one lane segment each and fill up with top flops, and four hold
+top flops only. The 18,351 top flops and 8,904 lane flops make chains of
+1,703 and 1,704 flops. Every chain starts and ends at a top flop. The scan
+shift simulation runs through every chain on the flat netlist of both levels.
 
 Verification
 ------------
@@ -596,17 +562,26 @@ release runs        ``workload``, ``frames``, ``errors``, ``reset``, ``gaps``,
                     at most every other cycle may come in consecutive cycles, and in
                     ``errors`` the beats that two lanes drop as too soon are taken
                     into lines, with pairs of short lines in consecutive cycles
-workload_8k120      lines of 192 beats with 54 idle cycles between them, so that
-                    video beats fill 192/246 = 78.0% of the cycles, with the
-                    throughput and latency figures (``line_cycles``, ``luma_lanes``)
-                    and the activity for power at both levels
-short_line_c10      the case of Access schedule at four lanes
+workload_8k120      a frame of 80 lines of 192 beats back to back, then vertical
+                    blanking, so that video beats fill 78.0% of the cycles; the
+                    activity for power at both levels
+short_line_c10      the cases of Access schedule at four lanes
+short_lines_write   full lines followed at once by runs of 4 to 8 lines of 1, 2 and
+                    3 beats, at every position in a group of eight lines
+short_lines_random  a seeded random mix of full and short lines, idle cycles,
+                    frame starts and packets at a beat a cycle
 ==================  =================================================================
 
+``line_cycles`` is the interval between the first beats of consecutive
+output lines of a frame, measured in ``workload`` and ``workload_8k120``,
+where lines run back to back. Every interval must be the same and equal 192.
 No run may raise ``beat_too_soon``. The lane block has no bench of its own. It
 is tested where it stands, by the top's bench on the RTL and on the netlists
 of both levels, and the top's sign-off checks the lane with its ``levels``
-check. The four-state simulation runs on the top as in the 8K60 part.
+check. Directed tests outside the bench cover the early write of a short
+line (``make dbf8k-early-write``) and a reset while the spare write word is
+full (``make dbf8k-reset-spare``), each with a bad input that must fail, and
+``make dbf8k-stress`` runs the random mix over many seeds.
 
 Targets
 -------

@@ -1,0 +1,84 @@
+8K120 RTL freeze
+================
+
+The 8K120 part's RTL is frozen at commit c45c9f6, the last commit that
+changed its sources. Later RTL changes need a reason from a report, a review
+finding or a failing test. The part reads its own files in rtl/dbf8k/, the
+shared files of rtl/ as the 8K60 part has them, and ``dbf_frame_ctrl`` and
+``dbf_output`` of release 1.3, which the build makes by applying
+eco/start_in_config/rtl.diff to a copy.
+
+=============================  ==================================================
+File                           Content
+=============================  ==================================================
+rtl/dbf8k/dbf_pkg.sv           package values: four luma lanes, nine flags
+rtl/dbf8k/dbf8k_top.sv         top with six lane blocks and the class-table
+                               select
+rtl/dbf8k/dbf_lane_block.sv    hardened lane, centre sample on four ports, scan
+                               ports declared
+rtl/dbf8k/dbf_linebuf.sv       line buffer with the spare write word
+=============================  ==================================================
+
+Changes before the freeze
+-------------------------
+
+The first RTL (commit b7d00fa) instantiated the 8K60 part's units at four
+lanes, with the lane as ``dbf_lane_block``. One change followed, at commit
+c45c9f6, for a failing test. A full line followed at once by five or more
+lines of one or two beats in one group of eight lines lost word 30 of the
+full line at four lanes: every cycle read the macro, so the word never had a
+write slot, and word 31 loaded the write buffer while it was still full. The
+derivative's line buffer keeps a spare write word, and no longer issues a
+classifier read whose word the next line's beat 0 makes useless (which also
+removes the conflict of review finding C10). The specification gives the
+argument (doc/specification_8k120.rst, Write starvation). The shared
+rtl/dbf_linebuf.sv is unchanged, so the 8K60 part still rebuilds from it.
+
+===========================  ======================  ======================
+Figure                       Shared line buffer      c45c9f6
+===========================  ======================  ======================
+``short_lines_write``        fails (beat 164)        passes
+``short_lines_random``       fails (beat 3,091)      passes
+50 stress seeds              50 fail                 50 pass
+line buffer cells            21,003                  22,390
+all levels, lane as RTL      104,780 cells           106,062 cells
+===========================  ======================  ======================
+
+Function at the freeze
+----------------------
+
+The sign-off command's function checks of ``dbf8k_top`` on c45c9f6 with the
+bench of commit acffa2a (twelve runs) gave:
+
+===========================  ====================================================
+Check                        Result
+===========================  ====================================================
+bench                        12 runs pass, latency 14 on every beat,
+                             ``line_cycles`` 192, ``luma_lanes`` 4
+coverage, lines              99.4% (1,271 of 1,279)
+coverage, branches           98.9% (751 of 759)
+mutants                      29 of 30, and 18 of 20 in control logic
+===========================  ====================================================
+
+The three survivors each have a test or proof of their own. Survivor 28 (the
+early-write cancel of macro 6) fails ``make dbf8k-early-write``. Survivor 98
+(the reset of the spare word's valid bit stuck off) cannot be seen from the
+pins after a reset of two cycles or more, because the spare empties into a
+row that the next frame writes before it reads it. ``make dbf8k-reset-spare``
+catches it from a power-up state with the spare full and the buffer clock
+stopped, with a monitor on the memory ports. Survivor 107 (the dither
+group load) is proved to change no output by ``make dbf8k-mutant-proofs``,
+as on the 8K60 part. The lines and branches left uncovered are entries of
+the reciprocal table and the early-cancel branch of the line buffer.
+
+Outline
+-------
+
+The top's outline is fixed at the freeze as 419.04 x 209.52 um (776 rows of
+0.27 um and 7,760 sites of 0.054 um), written as numbers in
+flow/dbf8k_top/floorplan.tcl and in the specification. It holds the content
+of the routed layout of c45c9f6 at 63%: the standard cells of the top, six
+copies of the lane block's cells and the 13 memories. The height is 97 steps
+of the 2.16 um grid on which the lane blocks stand (review finding V3). The
+sign-off configuration holds the die area as a goal, since the locked limits
+of the part have no outline entry yet.
