@@ -291,3 +291,61 @@ memory legalized 47 um from its anchor, in the narrow column between the
 north chroma block and the memory, and the pool was not checked further. The
 route summary that CI reads is printed but not yet held to zero violations
 and positive slack by a script.
+
+Freeze outline and hold margin
+------------------------------
+
+At RTL freeze the outline was fixed in ``flow/dbf8k_top/floorplan.tcl`` at
+419.04 x 209.52 um (776 rows, 7,760 sites), from the 55,623 um2 of cells and
+memories of the third layout at 63%. The height is 97 steps of the 2.16 um
+lane block grid. The floorplan no longer reads the netlists for its size, and
+the floorplan check holds the die and core to these numbers. It fails the
+die of the third layout.
+
+The route ECO now repairs hold to 14 ps with the scan inputs timed 10 ps
+early. The sign-off's extraction had put the advance and channel branches of
+the line buffer 7 to 8 ps further apart at FF than the flow's, so a scan link
+with +8.5 ps in the flow read +0.4 ps at sign-off. The ECO inserted 2,928 hold
+buffers.
+
+Two spare clusters of the third layout had anchors past the north edge and
+legalized 47 um away. Anchors now keep 3 um from the die edges as well as the
+macros, and also step out diagonally. The halo that cuts the rows is now
+1.2 um wide and 2.2 um high, so that no cell stands in the slivers between
+the lane blocks and the die edges or in the column beside the dither memory,
+where no cluster fits. A tile without a clear place gets no cluster.
+
+=================================  ================  ================
+Figure                             Third layout      Frozen outline
+=================================  ================  ================
+die (um)                           413.64 x 206.82   419.04 x 209.52
+utilization by the outline rule    65.0%             63.6%
+setup SS, flow / sign-off          +21.1 / +25.1     +9.5 / +15.3
+hold FF, flow / sign-off           +8.5 / +0.4       +15.0 / +15.7
+sign-off hold FF, shift            +0.4              +15.7
+insertion, all sinks, SS           332 to 369        323 to 365
+skew, all sinks, SS                36.6 ps           42.1 ps
+sign-off latency / skew            352 / 39.1 ps     345 / 46.9 ps
+spares legalized from anchors      47.4 um           4.3 um
+farthest cell from a cluster       28.2 um           32.1 um
+unused spare area                  2.29%             2.32%
+router violations                  0                 0
+overflow (tracks into reserve)     0 (90)            0 (16)
+=================================  ================  ================
+
+The sign-off figures come from ``--only slack,clocks,electrical,placement,routing``
+and not from a whole run. The spare figures come from
+``make dbf8k-spare-report``, which fails on two counts:
+
+.. code-block:: text
+
+   FAIL  every cell within 30 um of a cluster (farthest 32.1 um, clkbuf_leaf_29_clock_centre)
+   FAIL  unused spare area 246.5 um2 in 115 clusters, 2.32% of 10609 um2 in 57012 cells (target 1.0% to 2.0%)
+
+The pool holds 115 clusters against the top's own 10,609 um2 of cells.
+Counted over the cells of both levels with the lanes' own pools, it would be
+1.7%. It needs fewer clusters with the same reach, and the leaf buffer needs
+a cluster within 30 um, so the pool is not settled. The lane's own pool
+passes (1.11%, farthest cell 14.8 um). Setup at SS fell from +21.1 to
++9.5 ps in the flow, with the worst path now from ``u_config.dither_strength``
+to ``u_output.m_axis_tdata``. The cause was not analysed in this run.

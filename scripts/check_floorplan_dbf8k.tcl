@@ -42,6 +42,8 @@ proc outline {inst} {
 
 # Targets of the floorplan
 set aspect_target 2.0
+set outline_width 419.04
+set outline_height 209.52
 set utilization_target 63.0
 set utilization_tolerance 5.0
 set channel 14.0
@@ -52,13 +54,17 @@ set corner_reach 20.0
 set top_signal_layer 7
 set lane_top_layer 5
 
-# Check the outline
+# Check the outline, fixed at RTL freeze, and the core that fills it
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-result [near [expr {$die_width / $die_height}] $aspect_target 0.01] \
-    [format "outline %.2f x %.2f um, aspect %.3f (target %.1f)" $die_width $die_height [expr {$die_width / $die_height}] $aspect_target]
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round($outline_width * $unit)
+    && [$die dy] == round($outline_height * $unit)}]
+set core_ok [expr {[$core xMin] == [$die xMin] && [$core yMin] == [$die yMin] && [$core dx] == [$die dx] && [$core dy] == [$die dy]}]
+result [expr {$outline_ok && $core_ok}] \
+    [format "outline %.3f x %.3f um at the origin, core on the die (fixed at %.2f x %.2f um, aspect %.1f)" \
+        $die_width $die_height $outline_width $outline_height $aspect_target]
 
 # Sort instances into memories, lane blocks and standard cells
 set memories {}

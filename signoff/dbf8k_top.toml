@@ -8,6 +8,12 @@ patience = 3
 figure = "ir_drop_pct"
 max = 2.0
 
+# Outline fixed at RTL freeze, 419.04 x 209.52 um at 63% utilization and 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 87797
+max = 87798
+
 # Functional mode at 1.41 GHz
 [[mode]]
 name = "func"

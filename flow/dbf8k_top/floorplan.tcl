@@ -36,46 +36,18 @@ if {[llength $luma_lanes] != 4 || [llength $chroma_lanes] != 2} {
     error "expected 4 luma and 2 chroma lane blocks, found [llength $luma_lanes] and [llength $chroma_lanes]"
 }
 
-# Sum the areas of the top's own cells and of the memories
-set memory_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
-    if {[string match fakeram* [$master getName]]} {
-        set memory_area [expr {$memory_area + $area}]
-    } elseif {![$master isBlock]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# Read the cell area of one lane from the synthesis with the lane as RTL
-set lane_area ""
-set units [open $build/synth_flat/units.csv]
-foreach line [split [read $units] \n] {
-    if {[regexp {^u_luma_lane\[0\]/u_lane,[0-9]+,([0-9.]+)$} $line -> area]} {
-        set lane_area $area
-    }
-}
-close $units
-if {$lane_area eq ""} {
-    error "no lane cell area in $build/synth_flat/units.csv"
-}
-
-# Size the outline at 63% utilization, 2:1 on the row grid
-# The standard cells of both levels grow by 16% from synthesis (scan flops, taps, repair), as on the 8K60 part.
-# The lane blocks count by their cells, not by their outlines, and the memories by their outlines.
-set growth 1.16
-set utilization 0.63
+# Fix the outline at 63% utilization, 2:1 on the row grid
+# The final layout at RTL freeze held 55,623 um2 of cells and memories: 10,839 um2 of the top's own
+# cells with taps and spares, six lanes of 1,761 um2 of cells each, and 34,218 um2 of memories. At 63%
+# that needs 88,290 um2, so a height of 210.1 um. The height is rounded to 209.52 um (776 rows of
+# 0.27 um), which is 97 steps of the 2.16 um lane block grid, so that the north blocks stand flush with
+# the edge on that grid. The die of 419.04 x 209.52 um (7,760 sites of 0.054 um) then gives 63.4%.
+# The outline is fixed from here on, and the core fills the die so that the memories sit flush with its edges.
 set row_height 0.27
-set standard_area [expr {$growth * ($cell_area + 6 * $lane_area)}]
-set core_area [expr {($standard_area + $memory_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 2) / $row_height))}]
+set rows 776
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {2 * $die_height}]
-puts [format "cells: top %.1f um2, one lane %.1f um2, memories %.1f um2" $cell_area $lane_area $memory_area]
-puts [format "die %.2f x %.2f um, %d rows, for %.0f um2 of cells and memories at %.0f%%" \
-    $die_width $die_height $rows [expr {$standard_area + $memory_area}] [expr {100 * $utilization}]]
+puts [format "die %.2f x %.2f um, %d rows" $die_width $die_height $rows]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -236,21 +208,43 @@ foreach inst [concat $luma $chroma [list $dither] $luma_lanes $chroma_lanes] {
 create_blockage -region [list 0 $macro_height $luma_east [expr {$die_height - $macro_height}]] -max_density 50
 
 # Cut rows around the memories and blocks and place taps
-# A halo of one micron keeps cells clear of the pins on M4 at the memory and block edges.
+# A halo of at least one micron keeps cells clear of the pins on M4 at the memory and block edges. It is
+# 1.2 um wide and 2.2 um high, so that it also closes the slivers of rows between the lane blocks and the
+# north and south edges and the 2.4 um column between the north chroma block and the dither memory. No
+# spare cluster fits in them, and on the first pool their cells lay 47 um from the nearest spares.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 1.0 -halo_width_y 1.0
+    -halo_width_x 1.2 -halo_width_y 2.2
 
-# Report utilization, by the outline rule and as the sign-off counts it with whole block outlines
-set lane_outlines [expr {6 * $lane_width * $lane_height}]
-set taps 0.0
-foreach inst [$block getInsts] {
-    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
-        set taps [expr {$taps + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $unit / $unit}]
+# Report utilization, by the outline rule with the lanes by their cells, and by whole block outlines
+# The lane's cell area is that of its slow timing view, which the floorplan check reads as well.
+set lane_area ""
+set lib [open $lane_views/dbf_lane_block_ss.lib]
+while {[gets $lib line] >= 0} {
+    if {[regexp {^\s*area\s*:\s*([0-9.]+)} $line -> area]} {
+        set lane_area $area
+        break
     }
 }
+close $lib
+if {$lane_area eq ""} {
+    error "no cell area in $lane_views/dbf_lane_block_ss.lib"
+}
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+    if {[string match fakeram* [$master getName]]} {
+        set memory_area [expr {$memory_area + $area}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set lane_outlines [expr {6 * $lane_width * $lane_height}]
 set die_area [expr {$die_width * $die_height}]
-puts [format "utilization %.1f%% of both levels' cells and memories, %.1f%% of the top's cells, taps, memories and blocks" \
-    [expr {100 * ($standard_area + $memory_area) / $die_area}] \
-    [expr {100 * ($cell_area + $taps + $memory_area + $lane_outlines) / $die_area}]]
+puts [format "cells: top %.1f um2 with taps, one lane %.1f um2, memories %.1f um2" $cell_area $lane_area $memory_area]
+puts [format "utilization %.1f%% of both levels' cells and memories, %.1f%% with whole block outlines" \
+    [expr {100 * ($cell_area + 6 * $lane_area + $memory_area) / $die_area}] \
+    [expr {100 * ($cell_area + $memory_area + $lane_outlines) / $die_area}]]
 
 write_db $build/1_floorplan.odb

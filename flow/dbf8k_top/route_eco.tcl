@@ -14,11 +14,19 @@ foreach corner $corners {
     puts [format "before: corner %s setup %.1f hold %.1f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Time the scan inputs 10 ps early for hold while repairing
+# The sign-off's port budgets count from the mean register arrival, which reads earlier at FF there than here.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+
 # Repair the last setup, hold, slew and load misses with scan_en free, routing each change
-# Routing moves the hold slack of the scan links by a few picoseconds, so the ECO keeps a small margin.
+# Hold is repaired to 14 ps. The sign-off's extraction puts the clocks of the line buffer's advance and
+# channel branches 7 to 8 ps further apart at FF than the flow's, and the scan links between them had
+# +8.5 ps here against +0.4 ps there at the first sign-off.
 unset_case_analysis [get_ports scan_en]
-repair_routed_layout $rules M2 M7 3
+repair_routed_layout $rules M2 M7 14
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # Check the routes again
 set reports $build/reports

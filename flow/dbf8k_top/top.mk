@@ -41,6 +41,7 @@ DBF8K_TOP_SESSION = BUILD_DIR=$(DBF8K_TOP_BUILD) LANE_VIEWS=$(DBF8K_LANE_VIEWS) 
     dbf8k-top-picture dbf8k-top-check-floorplan
 
 # Synthesis with the lane as its RTL, for the cell count of every level
+# The count is a report only. The outline is fixed in the floorplan since RTL freeze.
 DBF8K_TOP_COUNT_DIR = $(DBF8K_TOP_BUILD)/synth_flat
 
 dbf8k-top-count: $(DBF8K_TOP_COUNT_DIR)/$(DBF8K_TOP).v
@@ -88,7 +89,7 @@ $(DBF8K_TOP_BUILD)/$(1).odb: $(DBF8K_TOP_STAMPS)/$(1).sum
 	echo "layout: $(DBF8K_TOP) $(2) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call dbf8k_top_stage,1_floorplan,floorplan,$(DBF8K_TOP_NETLIST) $(DBF8K_TOP_COUNT_DIR)/units.csv))
+$(eval $(call dbf8k_top_stage,1_floorplan,floorplan,$(DBF8K_TOP_NETLIST)))
 $(eval $(call dbf8k_top_stage,2_pins,pins,$(DBF8K_TOP_BUILD)/1_floorplan.odb))
 $(eval $(call dbf8k_top_stage,3_pdn,pdn,$(DBF8K_TOP_BUILD)/2_pins.odb))
 $(eval $(call dbf8k_top_stage,4_scan_swap,scan_swap,$(DBF8K_TOP_BUILD)/3_pdn.odb))
@@ -204,6 +205,15 @@ dbf8k-top-check-floorplan: $(DBF8K_TOP_PLACED).def
 	else \
 	    echo "check-floorplan: the block off the grid passed the grid check"; exit 1; \
 	fi
+	@echo "check-floorplan: the die of the last layout before RTL freeze must fail"
+	@sed 's|^DIEAREA .*|DIEAREA ( 0 0 ) ( 413640 206820 ) ;|' $(DBF8K_TOP_PLACED).def > $(DBF8K_TOP_BUILD)/bad/outline.def
+	@DEF=$(DBF8K_TOP_BUILD)/bad/outline.def $(DBF8K_TOP_CHECK) > $(DBF8K_TOP_LOGS)/check_outline.log 2>&1 || true
+	@if grep -q "^FAIL  outline" $(DBF8K_TOP_LOGS)/check_outline.log; then \
+	    grep "^FAIL  outline" $(DBF8K_TOP_LOGS)/check_outline.log; \
+	    echo "check-floorplan: the old outline failed as it must"; \
+	else \
+	    echo "check-floorplan: the old outline passed the outline check"; exit 1; \
+	fi
 	@echo "check-floorplan: a chain cut at the scan input of one flop must fail"
 	@sed '0,/ ( [^ ]* SI )/s/ ( [^ ]* SI )//' $(DBF8K_TOP_PLACED).def > $(DBF8K_TOP_BUILD)/bad/chain_cut.def
 	@DEF=$(DBF8K_TOP_BUILD)/bad/chain_cut.def $(DBF8K_TOP_CHECK) > $(DBF8K_TOP_LOGS)/check_chain_cut.log 2>&1 || true
@@ -220,3 +230,65 @@ dbf8k-top-congestion: $(DBF8K_TOP_PLACED).odb $(DBF8K_TOP_FLOW)/congestion.tcl
 	@$(DBF8K_TOP_SESSION) $(DBF8K_TOP_FLOW)/congestion.tcl > $(DBF8K_TOP_LOGS)/congestion.log 2>&1 || \
 	    (tail -20 $(DBF8K_TOP_LOGS)/congestion.log; exit 1)
 	@grep -A14 "^Layer .*Resource" $(DBF8K_TOP_LOGS)/congestion.log || grep -i overflow $(DBF8K_TOP_LOGS)/congestion.log
+
+# Run a check on a bad input, which must fail with the given text
+# dbf8k_top_expect_failure NAME, COMMAND, TEXT
+define dbf8k_top_expect_failure
+	@mkdir -p $(DBF8K_TOP_LOGS)
+	@echo "$(1): a bad input must fail"
+	@if $(2) > $(DBF8K_TOP_LOGS)/$(1).log 2>&1; then echo "$(1): the bad input passed"; exit 1; fi
+	@grep -q "$(3)" $(DBF8K_TOP_LOGS)/$(1).log || \
+	    (tail -5 $(DBF8K_TOP_LOGS)/$(1).log; echo "$(1): failed, but not with '$(3)'"; exit 1)
+	@grep -m 3 "$(3)" $(DBF8K_TOP_LOGS)/$(1).log; echo "$(1): the bad input failed as it must"
+endef
+
+.PHONY: dbf8k-top-check-route test-dbf8k-top-check-route dbf8k-spare-report test-dbf8k-spare-report
+
+# Route check for CI: slack at every corner after the route ECO, router violations and overflow
+DBF8K_TOP_ROUTE_FIGURES = $(DBF8K_TOP_BUILD)/reports/route_summary.txt $(DBF8K_TOP_BUILD)/reports/global_route.txt
+DBF8K_CHECK_ROUTE = python3 scripts/check_route_dbf8k.py
+
+dbf8k-top-check-route: $(DBF8K_TOP_ROUTED).odb
+	@$(DBF8K_CHECK_ROUTE) $(DBF8K_TOP) signoff/pending $(DBF8K_TOP_ROUTE_FIGURES)
+
+# Summaries with a negative hold slack at FF, and with the router's count cut off
+test-dbf8k-top-check-route: $(DBF8K_TOP_ROUTED).odb
+	@mkdir -p $(DBF8K_TOP_BUILD)/bad
+	@sed 's|^hold/ff .*|hold/ff -2.5|' $(DBF8K_TOP_BUILD)/reports/route_summary.txt > $(DBF8K_TOP_BUILD)/bad/route_summary_hold.txt
+	$(call dbf8k_top_expect_failure,$@-hold,$(DBF8K_CHECK_ROUTE) $(DBF8K_TOP) signoff/pending \
+	    $(DBF8K_TOP_BUILD)/bad/route_summary_hold.txt $(DBF8K_TOP_BUILD)/reports/global_route.txt,FAIL  hold slack -2.5 ps at ff)
+	@grep -v '^router_violations' $(DBF8K_TOP_BUILD)/reports/route_summary.txt > $(DBF8K_TOP_BUILD)/bad/route_summary_cut.txt
+	$(call dbf8k_top_expect_failure,$@-cut,$(DBF8K_CHECK_ROUTE) $(DBF8K_TOP) signoff/pending \
+	    $(DBF8K_TOP_BUILD)/bad/route_summary_cut.txt $(DBF8K_TOP_BUILD)/reports/global_route.txt,cannot run: no router_violations)
+
+# Spare report of the final layout of each level
+# The lane's layout is read as its own flow left it, and this target never rebuilds it.
+DBF8K_SPARE_REPORT = LANE_VIEWS=$(DBF8K_LANE_VIEWS) openroad -exit -no_init scripts/spare_report_dbf8k.tcl
+DBF8K_LANE_FINAL = build/dbf_lane_block/final/dbf_lane_block
+
+dbf8k-spare-report: $(DBF8K_TOP_FINAL).def
+	@echo "spare report: $(DBF8K_TOP)"
+	@rm -f $(DBF8K_TOP_BUILD)/reports/spare_report.rpt
+	@DEF=$(DBF8K_TOP_FINAL).def SPARE_PLAN=$(DBF8K_TOP_BUILD)/spare_clusters.txt \
+	    REPORT=$(DBF8K_TOP_BUILD)/reports/spare_report.rpt $(DBF8K_SPARE_REPORT) 2>&1 | grep -E '^(PASS|FAIL|checking|spare_report)'; \
+	    grep -q "^spare_report: PASS" $(DBF8K_TOP_BUILD)/reports/spare_report.rpt
+	@echo "spare report: dbf_lane_block"
+	@rm -f $(DBF8K_TOP_BUILD)/reports/lane_spare_report.rpt
+	@DEF=$(DBF8K_LANE_FINAL).def SPARE_PLAN=build/dbf_lane_block/spare_clusters.txt \
+	    REPORT=$(DBF8K_TOP_BUILD)/reports/lane_spare_report.rpt $(DBF8K_SPARE_REPORT) 2>&1 | grep -E '^(PASS|FAIL|checking|spare_report)'; \
+	    grep -q "^spare_report: PASS" $(DBF8K_TOP_BUILD)/reports/lane_spare_report.rpt
+
+# Layouts with one spare moved by 20 um and one spare removed, and a plan with its first cluster only
+test-dbf8k-spare-report: $(DBF8K_TOP_FINAL).def
+	@mkdir -p $(DBF8K_TOP_BUILD)/bad
+	@awk '/^ *- spare_05_nand2_0 / {for (i = 1; i <= NF; i++) if ($$i == "(") {$$(i + 1) += 20000; break}} {print}' \
+	    $(DBF8K_TOP_FINAL).def > $(DBF8K_TOP_BUILD)/bad/spare_moved.def
+	$(call dbf8k_top_expect_failure,$@-moved,DEF=$(DBF8K_TOP_BUILD)/bad/spare_moved.def \
+	    SPARE_PLAN=$(DBF8K_TOP_BUILD)/spare_clusters.txt $(DBF8K_SPARE_REPORT),FAIL  every spare within)
+	@awk '/^COMPONENTS [0-9]+ ;/ {print "COMPONENTS " $$2 - 1 " ;"; next} /^ *- spare_05_flop_1 / {next} \
+	    {gsub(/ \( spare_05_flop_1 [A-Z]+ \)/, ""); print}' $(DBF8K_TOP_FINAL).def > $(DBF8K_TOP_BUILD)/bad/spare_missing.def
+	$(call dbf8k_top_expect_failure,$@-missing,DEF=$(DBF8K_TOP_BUILD)/bad/spare_missing.def \
+	    SPARE_PLAN=$(DBF8K_TOP_BUILD)/spare_clusters.txt $(DBF8K_SPARE_REPORT),FAIL  every planned spare)
+	@awk '/^#/ || $$1 == "spare_00"' $(DBF8K_TOP_BUILD)/spare_clusters.txt > $(DBF8K_TOP_BUILD)/bad/spare_one_cluster.txt
+	$(call dbf8k_top_expect_failure,$@-reach,DEF=$(DBF8K_TOP_FINAL).def \
+	    SPARE_PLAN=$(DBF8K_TOP_BUILD)/bad/spare_one_cluster.txt $(DBF8K_SPARE_REPORT),FAIL  every cell within)

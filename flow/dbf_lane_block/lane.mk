@@ -207,3 +207,11 @@ test-lane-equivalence: $(LANE_FINAL).v $(LANE_NETLIST)
 	@grep -c "XNOR2x2" $(LANE_BAD)/xnor.v > /dev/null
 	$(call lane_expect_failure,$@,$(LANE_EQUIV_RUN) $(LANE_BAD)/equivalence $(LANE) $(LANE_BAD)/xnor.v \
 	    $(dir $(LANE_NETLIST)) $(LANE_RTL),not proved equal)
+
+# Route check for CI: slack at every corner after the route ECO, router violations and overflow
+# It reads the reports of the routed layout as they stand and builds nothing, so run lane-route first.
+.PHONY: lane-check-route
+
+lane-check-route:
+	@python3 scripts/check_route_dbf8k.py $(LANE) signoff/pending $(LANE_BUILD)/reports/route_summary.txt \
+	    $(LANE_BUILD)/reports/global_route.txt
