@@ -40,12 +40,21 @@ dbf8k-signoff: eco-source
 	signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) dbf8k-reports || status=1; \
+	$(MAKE) dbf8k-spare-report || status=1; \
 	exit $$status
 
 # What CI runs for the 8K120 part
-# The lane block is routed and its views written before the top, which reads them.
-ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write dbf8k-reset-spare test-dbf8k-reset-spare lane-views lane-early dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
-    dbf8k-top-check-floorplan
+# The lane block is routed and its views written before the top, which reads them. The equivalence runs
+# take the last netlist of each level's flow.
+ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write dbf8k-reset-spare test-dbf8k-reset-spare \
+    lane-views lane-early lane-check-route lane-equivalence \
+    dbf8k-top-place dbf8k-top-timing dbf8k-top-early dbf8k-top-check-floorplan \
+    dbf8k-top-final dbf8k-top-check-route test-dbf8k-top-check-route dbf8k-ci-equivalence
+
+.PHONY: dbf8k-ci-equivalence
+
+dbf8k-ci-equivalence:
+	@$(MAKE) --no-print-directory DBF8K_LAYOUT=routed dbf8k-equivalence
 
 # Early write of a short line held by one-beat lines in consecutive cycles
 DBF8K_TB_BUILD = build/dbf8k_tb

@@ -3,25 +3,21 @@
 # Cluster contents
 # The flops are the design's own scan flop, so that a later register needs no new library cell. The gates
 # are RVT like most of the logic: a spare leaks for the life of the part and is used mostly for slow
-# control fixes, and an RVT gate still makes most stages at SS. One of each gate keeps a cluster near
-# 2.1 um2, so that clusters can stand close together within 2% of the cell area. The two small
-# inverters also form a buffer. The tie cells at the end are spares too, with their outputs open.
+# control fixes, and an RVT gate still makes most stages at SS. The mix leaves out what two spares make
+# together (AND and OR from NAND, NOR and an inverter, a buffer from the two inverters) and the spare
+# tie-low, because the cluster's own tie cell can drive a new low input. This keeps a cluster at 1.6 um2,
+# so that clusters can stand close together within 2% of the cell area.
 set spare_mix {
-    flop     SDFHx1_ASAP7_75t_R  2
-    inv_x2   INVx2_ASAP7_75t_R   2
-    inv_x4   INVx4_ASAP7_75t_R   1
-    buf_x2   BUFx2_ASAP7_75t_R   1
-    buf_x4   BUFx4_ASAP7_75t_R   1
-    nand2    NAND2x1_ASAP7_75t_R 1
-    nor2     NOR2x1_ASAP7_75t_R  1
-    and2     AND2x2_ASAP7_75t_R  1
-    or2      OR2x2_ASAP7_75t_R   1
-    xor2     XOR2x1_ASAP7_75t_R  1
-    aoi22    AOI22x1_ASAP7_75t_R 1
-    oai22    OAI22x1_ASAP7_75t_R 1
-    ao21     AO21x1_ASAP7_75t_R  1
-    tie_high TIEHIx1_ASAP7_75t_R 1
-    tie_low  TIELOx1_ASAP7_75t_R 1
+    flop     SDFHx1_ASAP7_75t_R   2
+    inv_x2   INVx2_ASAP7_75t_R    2
+    buf_x4   BUFx4_ASAP7_75t_R    1
+    nand2    NAND2x1_ASAP7_75t_R  1
+    nor2     NOR2x1_ASAP7_75t_R   1
+    xor2     XOR2xp5_ASAP7_75t_R  1
+    aoi22    AOI22xp5_ASAP7_75t_R 1
+    oai22    OAI22xp5_ASAP7_75t_R 1
+    ao21     AO21x1_ASAP7_75t_R   1
+    tie_high TIEHIx1_ASAP7_75t_R  1
 }
 set spare_tie_master TIELOx1_ASAP7_75t_R
 
@@ -71,7 +67,12 @@ proc spare_tile {x0 y0 x1 y1 items} {
         set sum_x [expr {$sum_x + $w * $x}]
         set sum_y [expr {$sum_y + $w * $y}]
     }
-    lassign [spare_anchor $items [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]] anchor_x anchor_y
+    set anchor [spare_anchor $items [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+    if {$anchor eq ""} {
+        puts [format "spare cells: no cluster for %d cells beside the macros at (%.1f, %.1f)" [llength $items] $x0 $y0]
+        return {}
+    }
+    lassign $anchor anchor_x anchor_y
     set reach 0.0
     foreach item $items {
         set reach [expr {max($reach, hypot([lindex $item 1] - $anchor_x, [lindex $item 2] - $anchor_y))}]
@@ -166,24 +167,34 @@ proc spare_anchor {items centre_x centre_y} {
         return $best
     }
 
-    # Step out up to 40 um from the cell nearest the centre where every cell lies beside a memory or block
-    # The narrow column between the north chroma block and the dither memory needs about 25 um.
+    # Step out up to 40 um, straight and diagonally, from the cell nearest the centre where every cell lies
+    # beside a memory or block
+    # A tile that finds no clear place gets no cluster. Its cells, such as the dither memory's clock gate
+    # in the corner between the north chroma block and the memory, are then left to the clusters around,
+    # and the spare report measures their reach.
     set nearest [lindex [lsort -real -index 0 [lmap item $items {
         list [expr {hypot([lindex $item 1] - $centre_x, [lindex $item 2] - $centre_y)}] [lindex $item 1] [lindex $item 2]
     }]] 0]
     lassign $nearest distance x y
     for {set step 0.5} {$step <= 40.0} {set step [expr {$step + 0.5}]} {
-        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
             if {[spare_clear [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]} {
                 return [list [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]
             }
         }
     }
-    error "spare cells: no clear anchor near ($centre_x, $centre_y)"
+    return ""
 }
 
+# Keep anchors off the die edges as well as the macros
+# On the first pool two anchors stepped out past the north edge from the column beside the dither
+# memory, and their clusters legalized 47 um away.
 proc spare_clear {x y} {
-    global spare_macro_boxes spare_macro_clearance
+    global spare_macro_boxes spare_macro_clearance die_width die_height
+    if {$x < $spare_macro_clearance || $x > $die_width - $spare_macro_clearance
+            || $y < $spare_macro_clearance || $y > $die_height - $spare_macro_clearance} {
+        return 0
+    }
     foreach box $spare_macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $spare_macro_clearance && $x < $x1 + $spare_macro_clearance
@@ -211,6 +222,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set die_width [expr {[[$block getDieArea] xMax] / $unit}]
+set die_height [expr {[[$block getDieArea] yMax] / $unit}]
 set spare_macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -241,7 +253,6 @@ puts "spare cells: [llength $items] placed cells, [llength $spare_macro_boxes] m
 
 # Find the clusters, tile by tile
 lassign $spare_tiles columns rows
-set die_height [expr {[[$block getDieArea] yMax] / $unit}]
 set tile_width [expr {$die_width / $columns}]
 set tile_height [expr {$die_height / $rows}]
 set tiles [dict create]
@@ -283,6 +294,55 @@ for {set i 0} {$i < [llength $found]} {incr i} {
     }
     lappend clusters [lrange $cluster 0 3]
 }
+
+# Add clusters where the clear core is out of reach
+# The clock tree places leaf buffers in channels between the memories that held no cell at placement. In
+# the first route one stood in the middle of the channel between the two north-west luma memories, 32 um
+# from the clusters at its ends. Every clear point farther than the gap limit from every anchor is
+# therefore covered, worst first, by a cluster at the mean of the uncovered points within the radius.
+set spare_gap_limit 24.0
+set spare_gap_step 2.0
+set gaps {}
+for {set y [expr {$spare_gap_step / 2}]} {$y < $die_height} {set y [expr {$y + $spare_gap_step}]} {
+    for {set x [expr {$spare_gap_step / 2}]} {$x < $die_width} {set x [expr {$x + $spare_gap_step}]} {
+        if {![spare_clear $x $y]} {
+            continue
+        }
+        set nearest 1e9
+        foreach cluster $clusters {
+            set nearest [expr {min($nearest, hypot($x - [lindex $cluster 0], $y - [lindex $cluster 1]))}]
+        }
+        if {$nearest > $spare_gap_limit} {
+            lappend gaps [list $x $y $nearest]
+        }
+    }
+}
+while {[llength $gaps]} {
+    lassign [lindex [lsort -real -decreasing -index 2 $gaps] 0] worst_x worst_y distance
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach gap $gaps {
+        if {hypot([lindex $gap 0] - $worst_x, [lindex $gap 1] - $worst_y) <= $spare_radius} {
+            set sum_x [expr {$sum_x + [lindex $gap 0]}]
+            set sum_y [expr {$sum_y + [lindex $gap 1]}]
+            incr count
+        }
+    }
+    set anchor_x [expr {$sum_x / $count}]
+    set anchor_y [expr {$sum_y / $count}]
+    if {![spare_clear $anchor_x $anchor_y]} {
+        lassign [list $worst_x $worst_y] anchor_x anchor_y
+    }
+    puts [format "spare cells: gap cluster at (%.1f, %.1f), %.1f um from the nearest anchor" $anchor_x $anchor_y $distance]
+    lappend clusters [list $anchor_x $anchor_y 0 0.0]
+    set gaps [lmap gap $gaps {
+        if {hypot([lindex $gap 0] - $anchor_x, [lindex $gap 1] - $anchor_y) <= $spare_gap_limit} continue
+        set gap
+    }]
+}
+
+# Order the clusters by row and column
 set clusters [lsort -real -index 0 [lsort -real -index 1 $clusters]]
 set farthest [tcl::mathfunc::max {*}[lmap cluster $clusters {lindex $cluster 3}]]
 puts [format "spare cells: %d clusters, farthest cell %.1f um from its anchor" [llength $clusters] $farthest]
