@@ -17,3 +17,5 @@ lane_signoff,dbf_lane_block_first_route.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,
 dbf8k_top_first_route,dbf8k_top_first_route.rst,4,40283,412.56 x 206.28,route ECO,21.7,0,5.6,0,0,not measured,not measured
 dbf8k_top_shared_linebuf,dbf8k_top_first_route.rst,4,40283,412.56 x 206.28,sign-off,16.8,0,2.4,0,0,59650,70.1
 dbf8k_top_signoff,dbf8k_top_first_route.rst,4,41995,413.64 x 206.82,sign-off,25.1,0,0.4,0,0,59928,70.1
+lane_freeze_signoff,dbf8k_signoff.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
+dbf8k_top_freeze_signoff,dbf8k_signoff.rst,4,41995,419.04 x 209.52,sign-off,21.3,0,15.9,0,0,59861,68.4

@@ -2,19 +2,19 @@ name,figure,value
 dbf8k_top,bench_latency_cycles,14
 dbf8k_top,bench_line_cycles,192
 dbf8k_top,bench_luma_lanes,4
-dbf8k_top,cell_area_um2,10616.8
-dbf8k_top,core_area_um2,85549
-dbf8k_top,die_area_um2,85549
+dbf8k_top,cell_area_um2,10771.2
+dbf8k_top,core_area_um2,87797.3
+dbf8k_top,die_area_um2,87797.3
 dbf8k_top,excepted_endpoints,0
 dbf8k_top,exceptions,2
-dbf8k_top,hold_slack_ns,0.000355
+dbf8k_top,hold_slack_ns,0.015916
 dbf8k_top,latency_spread_cycles,0
 dbf8k_top,period_ns,0.709
-dbf8k_top,power_mw,94.4518
-dbf8k_top,setup_slack_ns,0.025134
+dbf8k_top,power_mw,94.8778
+dbf8k_top,setup_slack_ns,0.021327
 dbf8k_top,synth_cells,41995
 dbf8k_top,timed_endpoints,85051
-dbf8k_top,wire_length_um,943429
+dbf8k_top,wire_length_um,949377
 dbf_lane_block,bench_latency_cycles,14
 dbf_lane_block,bench_line_cycles,192
 dbf_lane_block,bench_luma_lanes,4

@@ -91,8 +91,8 @@ map_registers {^u_output\.m_axis_} {$output_stage}
 # Registers outside the pipeline
 map_registers {^u_reset\.} outside "reset pipeline from the pin"
 map_registers {^u_frame_ctrl\.\w+_enable$} outside "clock-gate enable"
-map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_address|early_pending)(\[\d+\])?$} outside \
-    "write buffer, which waits for a free macro cycle"
+map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_address|early_pending|spare_\w+)(\[\d+\])?$} outside \
+    "write buffer and its spare word, which wait for a free macro cycle"
 
 # Spare flops of both levels, which hold no state of the design until a change takes them
 map_registers {^(u_(?:luma|chroma)_lane\[\d+\]\.u_lane\.)?spare_\d+_flop_\d+$} outside "spare flop, tied off"
