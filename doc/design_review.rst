@@ -538,7 +538,8 @@ has not been made on this design.
        class port exists.
      - fanout report over both levels on the placed and routed part, with
        the clone list
-     - not yet run
+     - passed on the routed part: 0 of 26,043 pipeline registers over 32,
+       2,259 copies listed (runs/dbf8k_signoff.rst)
    * - D2
      - Both levels held to 3% IR drop. The top measures to the lane pins and
        the lane from its pins to its cells, so a lane cell could see 21 + 21
@@ -550,7 +551,8 @@ has not been made on this design.
        and a project script adds the top's drop at each copy's supply pins
        to the lane's own.
      - sign-off ``ir`` and ``goals`` at both levels and the summing script
-     - not yet run
+     - passed: top 1.58% against 2.0%, lane 0.21% against 1.0%, sum 0.70% at
+       the worst lane copy
    * - D3
      - The plan put the class-selected tables by the lanes, but each lane
        selected its table itself from all four: 256 table pins a block beside
@@ -560,7 +562,8 @@ has not been made on this design.
        one for the two chroma lanes, since a beat's four pixels share one
        segment class. A block takes 64 table pins, 384 table nets in all.
      - global route congestion of the top with the six blocks
-     - not yet run
+     - passed: no overflow at global route of the top with the six blocks
+       (runs/dbf8k_top_first_route.rst)
    * - D4
      - A lane view written from an SDC with a driving cell on the clock port
        counts that cell (about 25 ps) into every arc, so the top would clock
@@ -570,7 +573,7 @@ has not been made on this design.
      - The lane views are written one corner a session from an SDC without
        a driving cell on the clock port.
      - flat clock report over every sink of both levels, and the view check
-     - not yet run
+     - passed: each lane pin within 0.6 ps of its view's insertion at SS
    * - V1
      - The lane's constraints split each crossing by plain input and output
        delays. With the lane's flops about 100 ps behind its clock pin, a
@@ -583,7 +586,8 @@ has not been made on this design.
        holds the block's insertion. The specification says so.
      - flat timing report of both levels, with the lane-level slack beside
        the flat slack at each crossing
-     - not yet run
+     - passed: taps +32.8 ps flat against +5.0 ps in the lane's own run,
+       table +74.6 against +48.1, result +65.7 against +18.3
    * - V2
      - The specification's 62.9% counted the lanes by their cells, while a
        tool counts each block by its outline and reads 68.1%, so a floorplan
@@ -605,7 +609,8 @@ has not been made on this design.
        site grid in x, and the floorplan check holds it.
      - floorplan check with a bad input; detailed routing of the top at the
        lane pins
-     - not yet run
+     - passed: floorplan check and its bad input, 0 router violations at the
+       top
    * - V4
      - In ``short_line_c10`` a 1-beat line followed by a 192-beat line leaves
        the classifier reading words that were never stored, so the frame's
@@ -615,7 +620,7 @@ has not been made on this design.
        still, so that every count is defined. For k = 0 the run checks only
        the outputs, the flags and the frame count.
      - testbench run ``short_line_c10``
-     - not yet run
+     - passed on the 8K120 RTL
    * - V5
      - The same read conflict happens when a short line is followed at once
        by the next frame's start, and port 3 takes selects of two channels
@@ -624,7 +629,7 @@ has not been made on this design.
      - minor
      - The specification states both cases and the run covers them.
      - testbench run ``short_line_c10``
-     - not yet run
+     - passed on the 8K120 RTL, every added case equal to the model
    * - V6
      - A workload with 54 idle cycles between lines reads 246 cycles from one
        line start to the next, and a figure taken from a line's first to last
@@ -635,7 +640,7 @@ has not been made on this design.
        in ``workload_8k120``, whose lines also run back to back with the idle
        cycles in the vertical blanking.
      - testbench runs ``workload`` and ``workload_8k120``
-     - not yet run
+     - passed: 192 cycles between output lines in both runs
    * - V7
      - The result budget took about 200 um of wire from the luma blocks to the
        output registers, counting x only. With the output registers in the
@@ -655,7 +660,8 @@ has not been made on this design.
        output on the clock pin, still with no driving cell.
      - flat clock report, with each lane's view insertion beside its flat
        insertion
-     - not yet run
+     - passed: views written with 28.9 ps at SS, flat insertion within 0.6 ps
+       of the views'
    * - V9
      - Arithmetic: the die's area and the area left outside the memories and
        blocks were each 2 um2 high, and the lanes' trees were left out of the

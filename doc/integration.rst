@@ -418,6 +418,41 @@ models had been 3.55 ps optimistic for the setup of one stream input, whose
 first cell lay 83 um from the pin; the buffer at each input pin removed the
 cause (runs/release_1_0.rst).
 
+8K120 part
+----------
+
+``dbf8k_top`` is the 8K120 derivative: the same ports, budgets and function
+as release 1.3 (with ``start_in_config``), four luma lanes and two chroma
+lanes, and a video beat in every cycle, so that you can send lines back to
+back and a stripe line takes 192 cycles. Its latency is 14 cycles, against
+15 for ``dbf_top``, so set the blender's bypass delay line for the part you
+use. The interface specification lists what differs (section 8K120 part).
+
+The part is built in two levels. Its top is 419.04 x 209.52 um, fixed at the
+RTL freeze, with the memories as in ``dbf_top``, the six lane blocks in two
+columns between the memory fields and the same pin sides: streams and scan
+ends in the band on the west and east edges, clock, reset and scan enable at
+the south-west corner. The lane block is 54.00 x 45.90 um, routes on M2 to M5
+and brings its supply up on M5 straps, which the top's grid joins from M6.
+Its clock pin is driven by a clock gate at the top, beside the block, and the
+top's tree delivers each lane pin early by the block's own insertion
+(117 ps at SS), so that the lane's registers line up with the top's.
+
+Its sign-off state at the freeze is in runs/dbf8k_signoff.rst. The lane block
+passes the sign-off. The top passes every check but the random part of the
+``rtl`` check, which signoff/pending lists as a fault of the command, and
+the project's equivalence run proves its final netlist equal to the RTL in
+its place, so the 8K120 part is not signed off. Its flat timing, clock,
+stage, fanout, SLVT, utilization and summed IR drop checks across both
+levels pass (``make dbf8k-reports``). The static IR drop is shared out as
+2.0% for the top and 1.0% for the lane, and the sum at the worst lane copy is
+0.70%.
+
+Only the lane block has hand-off views so far (LEF, Liberty at SS, TT and FF,
+netlist, GDS, in build/dbf_lane_block/views/ after ``make lane-views``). The
+top has its GDS with the lane blocks merged and its final netlist, but no
+abstract, timing or SDC views yet.
+
 Open items and limits
 ---------------------
 
@@ -434,8 +469,8 @@ with its release bars. Keep in mind:
   flat with its netlist and SPEF in your clock's conditions.
 * The memories have typical views only, so paths through them at SS and FF,
   their power and the IR drop are estimates.
-* Only the two-lane build is hardened and tested. The four-lane build of the
-  RTL elaborates but was neither built nor simulated.
+* These items concern ``dbf_top``. The 8K120 part's state is in its own
+  section above.
 * The target of at most 2,000 inverters right behind register outputs was
   not met (4,913). It concerns area and power inside the block only.
 * The unused spare flops are on no scan chain (see Spare cells), and the

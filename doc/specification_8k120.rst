@@ -408,9 +408,17 @@ The skew must be at most 60 ps over every register and macro clock pin of
 both levels, at every corner. The block's tree holds its own flops within
 15 ps, and the top holds its sinks and the lane pins (each taken with the
 block's insertion) within 45 ps, against the 8K60 part's routed 40.5 ps at
-SS. These shares are first estimates. The project's clock report measures
-insertion and skew on the flat timing of both levels and reads the arrival
-at each lane pin.
+SS. The project's clock report measures insertion and skew on the flat
+timing of both levels and reads the arrival at each lane pin.
+
+On the routed layouts at the freeze the block's tree takes 117 ps at SS
+(12 ps over its budget, with the lane gate's output transition at the clock
+pin, review finding V8), and the top delivers the lane pins at 220 to 224 ps,
+so the lanes' flops arrive at 337 to 342 ps on average, 6 to 10 ps ahead of
+the mean of the top's own sinks (348 ps). Over
+every sink of both levels the insertion is 367.0, 296.5 and 259.5 ps and the
+skew 43.6, 36.3 and 34.9 ps at SS, TT and FF (runs/dbf8k_signoff.rst). Each
+lane's flat insertion lies within 0.6 ps of its view's.
 
 Power grid
 ----------
