@@ -38,6 +38,7 @@ dbf8k-signoff: eco-source
 	$(MAKE) dbf8k-top-final
 	@status=0; \
 	signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) lane-spef-views || status=1; \
 	signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) dbf8k-reports || status=1; \
 	$(MAKE) dbf8k-spare-report || status=1; \

@@ -215,3 +215,17 @@ test-lane-equivalence: $(LANE_FINAL).v $(LANE_NETLIST)
 lane-check-route:
 	@python3 scripts/check_route_dbf8k.py $(LANE) signoff/pending $(LANE_BUILD)/reports/route_summary.txt \
 	    $(LANE_BUILD)/reports/global_route.txt
+
+# Parasitic views of the final block, from its sign-off run's extraction
+LANE_SIGNOFF_PARASITICS = build/signoff/$(LANE).full/parasitics
+LANE_SPEF_VIEWS = $(addprefix $(LANE_VIEWS)/$(LANE)_,ss.spef tt.spef ff.spef)
+
+.PHONY: lane-spef-views
+
+lane-spef-views: $(LANE_SPEF_VIEWS)
+
+$(LANE_VIEWS)/$(LANE)_%.spef: FORCE
+	@test -f $(LANE_SIGNOFF_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef || \
+	    (echo "views: no $(LANE_SIGNOFF_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef; run the lane's sign-off first"; exit 1)
+	@mkdir -p $(@D)
+	cp $(LANE_SIGNOFF_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef $@
