@@ -20,6 +20,17 @@ Verdicts
    PASS  levels       1 of 1 items passed, 0 s
    SIGNOFF OPEN dbf8k_top (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
 
+A second whole run of the top on the same layout, without ``--record``,
+passed the ``record`` check against those figures (18 of 18) and gave the
+same verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dbf8k_top (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults
+
+The checks across the levels were run again on it and all passed with the
+same figures.
+
 The top's only open item is the random part of the ``rtl`` check, listed in
 signoff/pending as a fault of the command. The check proves 60,957 of 60,961
 compare points and leaves four registers of the line buffer
