@@ -74,24 +74,23 @@ the same GDS and RTL.
 Across the levels
 -----------------
 
-==========================================  =====================  ==========
-Check (make target)                         Figure                 Limit
-==========================================  =====================  ==========
-flat setup, func, SS (dbf8k-flat-timing)    +15.2 ps               0
-flat hold, FF                               +9.6 ps                0
-taps crossing: flat / top / lane            +32.8 / +31.0 / +5.0   0
-table crossing                              +74.6 / +75.3 / +48.1  0
-result crossing                             +65.7 / +63.0 / +18.3  0
-insertion SS / TT / FF (dbf8k-clock-report) 367.0 / 296.5 /        380 ps
-                                            259.5 ps
-skew SS / TT / FF                           43.6 / 36.3 / 34.9 ps  60 ps
-stage spread at SS (dbf8k-stage-balance)    69.3 ps, stage 7 to 4  106.3 ps
-sinks per pipeline register                 0 of 26,043 over 32    32
-SLVT share of all cells                     15.8% of 132,118       28%
-utilization of the die                      63.3%                  63%
-IR drop summed, worst lane copy             0.53% VDD, 0.70% VSS   3%
-four-state reset, scan shift, equivalence   pass                   
-==========================================  =====================  ==========
+===========================================  ========================  ========
+Check (make target)                          Figure                    Limit
+===========================================  ========================  ========
+flat setup, func, SS (dbf8k-flat-timing)     +15.2 ps                  0
+flat hold, FF                                +9.6 ps                   0
+taps crossing: flat / top / lane             +32.8 / +31.0 / +5.0 ps   0
+table crossing                               +74.6 / +75.3 / +48.1 ps  0
+result crossing                              +65.7 / +63.0 / +18.3 ps  0
+insertion SS / TT / FF (dbf8k-clock-report)  367.0 / 296.5 / 259.5 ps  380 ps
+skew SS / TT / FF                            43.6 / 36.3 / 34.9 ps     60 ps
+stage spread at SS (dbf8k-stage-balance)     69.3 ps, stage 7 to 4     106.3 ps
+sinks per pipeline register                  0 of 26,043 over 32       32
+SLVT share of all cells                      15.8% of 132,118          28%
+utilization of the die                       63.3%                     63%
+IR drop summed, worst lane copy              0.53% VDD, 0.70% VSS      3%
+four-state reset, scan shift, equivalence    pass                      none
+===========================================  ========================  ========
 
 The crossings' columns are the flat slack, the top's own timing with the
 lane's views, and the lane's own run against its budgets. The top reads the
