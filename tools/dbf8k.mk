@@ -8,8 +8,5 @@ DBF8K_TOP_PNR_RUN = THREADS=$(DBF8K_TOP_THREADS) $(PNR) -exit
 DBF8K_LANE_SYNTH_RUN = THREADS=$(DBF8K_LANE_THREADS) $(SYNTH) tools/synth_dbf8k.tcl
 DBF8K_LANE_PNR_RUN = THREADS=$(DBF8K_LANE_THREADS) $(PNR) -exit
 
-# Routed repair of the 8K120 top, a command of the layout tool
-DBF8K_TOP_ROUTE_REPAIR = tools/dbf8k_route_repair.tcl
-
 # Equivalence of the lane block's final netlist with its RTL
 LANE_EQUIV_RUN = THREADS=$(DBF8K_LANE_THREADS) tools/eqcheck_level.sh

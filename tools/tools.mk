@@ -23,3 +23,7 @@ SCAN_RUN = tools/scan_shift.sh
 
 # Workload simulation of a layout netlist, for power
 WORKLOAD_RUN = tools/workload_sim.sh
+
+# Layout hooks: the procedures through which the layout scripts call the layout tool's own commands
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
