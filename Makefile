@@ -72,12 +72,12 @@ $(eval $(call stage,4_scan_swap,scan_swap,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,5_global_place,global_place,$(BUILD)/4_scan_swap.odb))
 $(eval $(call stage,6_register_copies,register_copies,$(BUILD)/5_global_place.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(BUILD)/6_register_copies.odb))
-$(eval $(call stage,8_repair,repair,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,8_repair,repair,$(BUILD)/7_scan_stitch.odb $(LAYOUT_HOOKS)))
 $(eval $(call stage,9_detail_place,detail_place,$(BUILD)/8_repair.odb $(FLOW)/spares.tcl))
-$(eval $(call stage,10_clock_tree,clock_tree,$(BUILD)/9_detail_place.odb))
+$(eval $(call stage,10_clock_tree,clock_tree,$(BUILD)/9_detail_place.odb $(LAYOUT_HOOKS)))
 $(eval $(call stage,11_global_route,global_route,$(BUILD)/10_clock_tree.odb))
 $(eval $(call stage,12_detail_route,detail_route,$(BUILD)/11_global_route.odb))
-$(eval $(call stage,13_route_eco,route_eco,$(BUILD)/12_detail_route.odb))
+$(eval $(call stage,13_route_eco,route_eco,$(BUILD)/12_detail_route.odb $(LAYOUT_HOOKS)))
 
 # The stage scripts write the DEF and netlist beside the database. The empty recipes make make read their
 # dates again after the stage runs; without one, a GDS stayed older than its new DEF and was not streamed.

@@ -1,6 +1,7 @@
 # Clock tree of the 8K120 top
 
 source flow/dbf8k_top/setup.tcl
+source $::env(LAYOUT_HOOKS)
 open_stage 9_detail_place
 
 # Estimate clock wires as M5
@@ -134,7 +135,7 @@ foreach buffer $trunk_buffers {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
-    set_net_routing -layers M6-M7 [get_nets $net]
+    route_nets_on_layers M6-M7 [get_nets $net]
 }
 set_cts_config -skip_nets $trunk_nets
 
@@ -148,7 +149,7 @@ set_cts_config -skip_nets $trunk_nets
 clock_tree_synthesis -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -max_skew 40 -max_slew 55 -no_timing
 assign_ndr -ndr clock_trunk -net clock_centre
-set_net_routing -layers M6-M7 [get_nets clock_centre]
+route_nets_on_layers M6-M7 [get_nets clock_centre]
 
 # Time the tree
 set ::clock_tree_built 1

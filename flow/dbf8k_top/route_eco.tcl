@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/dbf8k_top/setup.tcl
-source $::env(ROUTE_REPAIR)
+source $::env(LAYOUT_HOOKS)
 open_stage 12_detail_route
 set_propagated_clock [all_clocks]
 

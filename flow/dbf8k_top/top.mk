@@ -33,7 +33,7 @@ define dbf8k_top_record
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-DBF8K_TOP_SESSION = BUILD_DIR=$(DBF8K_TOP_BUILD) LANE_VIEWS=$(DBF8K_LANE_VIEWS) ROUTE_REPAIR=$(DBF8K_TOP_ROUTE_REPAIR) \
+DBF8K_TOP_SESSION = BUILD_DIR=$(DBF8K_TOP_BUILD) LANE_VIEWS=$(DBF8K_LANE_VIEWS) \
     $(DBF8K_TOP_PNR_RUN)
 
 .PHONY: dbf8k-top-synth dbf8k-top-count dbf8k-top-floorplan dbf8k-top-place dbf8k-top-timing dbf8k-top-early \
@@ -97,12 +97,12 @@ $(eval $(call dbf8k_top_stage,5_global_place,global_place,$(DBF8K_TOP_BUILD)/4_s
 $(eval $(call dbf8k_top_stage,6_register_copies,register_copies,$(DBF8K_TOP_BUILD)/5_global_place.odb))
 $(eval $(call dbf8k_top_stage,7_scan_stitch,scan_stitch,$(DBF8K_TOP_BUILD)/6_register_copies.odb \
     $(DBF8K_TOP_FLOW)/lane_chains.tcl))
-$(eval $(call dbf8k_top_stage,8_repair,repair,$(DBF8K_TOP_BUILD)/7_scan_stitch.odb))
+$(eval $(call dbf8k_top_stage,8_repair,repair,$(DBF8K_TOP_BUILD)/7_scan_stitch.odb $(LAYOUT_HOOKS)))
 $(eval $(call dbf8k_top_stage,9_detail_place,detail_place,$(DBF8K_TOP_BUILD)/8_repair.odb $(DBF8K_TOP_FLOW)/spares.tcl))
-$(eval $(call dbf8k_top_stage,10_clock_tree,clock_tree,$(DBF8K_TOP_PLACED).odb))
+$(eval $(call dbf8k_top_stage,10_clock_tree,clock_tree,$(DBF8K_TOP_PLACED).odb $(LAYOUT_HOOKS)))
 $(eval $(call dbf8k_top_stage,11_global_route,global_route,$(DBF8K_TOP_BUILD)/10_clock_tree.odb))
 $(eval $(call dbf8k_top_stage,12_detail_route,detail_route,$(DBF8K_TOP_BUILD)/11_global_route.odb))
-$(eval $(call dbf8k_top_stage,13_route_eco,route_eco,$(DBF8K_TOP_BUILD)/12_detail_route.odb $(DBF8K_TOP_ROUTE_REPAIR)))
+$(eval $(call dbf8k_top_stage,13_route_eco,route_eco,$(DBF8K_TOP_BUILD)/12_detail_route.odb $(LAYOUT_HOOKS)))
 
 # The stage scripts write the DEF, netlist, clone list, chain list and spare plan beside the database
 $(DBF8K_TOP_PLACED).def $(DBF8K_TOP_PLACED).v $(DBF8K_TOP_BUILD)/clones.txt: $(DBF8K_TOP_PLACED).odb ;

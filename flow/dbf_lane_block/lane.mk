@@ -69,7 +69,7 @@ $(eval $(call lane_stage,9_detail_place,detail_place,$(LANE_BUILD)/8_repair.odb 
 $(eval $(call lane_stage,10_clock_tree,clock_tree,$(LANE_BUILD)/9_detail_place.odb))
 $(eval $(call lane_stage,11_global_route,global_route,$(LANE_BUILD)/10_clock_tree.odb))
 $(eval $(call lane_stage,12_detail_route,detail_route,$(LANE_BUILD)/11_global_route.odb))
-$(eval $(call lane_stage,13_route_eco,route_eco,$(LANE_BUILD)/12_detail_route.odb))
+$(eval $(call lane_stage,13_route_eco,route_eco,$(LANE_BUILD)/12_detail_route.odb $(LAYOUT_HOOKS)))
 
 # Fill, on the routed block
 $(LANE_STAMPS)/final.sum: $(LANE_FLOW)/setup.tcl $(LANE_FLOW)/final.tcl $(LANE_ROUTED).odb FORCE

@@ -1,6 +1,7 @@
 # Repair after placement
 
 source flow/dbf_top/setup.tcl
+source $::env(LAYOUT_HOOKS)
 open_stage 7_scan_stitch
 estimate_parasitics -placement
 
@@ -134,7 +135,7 @@ set_dont_touch [get_nets scan_enable_*]
 
 # Route the top of the tree on M5 to M7
 # On the lower layers a net from the pin to the far quadrants gave over 1 ns of slew.
-set_net_routing -layers M5-M7 [get_nets {scan_enable_root_0 scan_enable_top_*}]
+route_nets_on_layers M5-M7 [get_nets {scan_enable_root_0 scan_enable_top_*}]
 
 # Hold a buffer at each input pin
 # The hand-off timing model stands for the net behind an input by its pin capacitance. Where the first

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/dbf_top/setup.tcl
+source $::env(LAYOUT_HOOKS)
 open_stage 12_detail_route
 set_propagated_clock [all_clocks]
 set_thread_count 8
@@ -24,8 +25,7 @@ set_input_delay {*}$outside -min -10 [get_ports scan_in*]
 # Repair the last setup, hold, slew and load misses, routing each change
 # Routing moves the hold slack of the scan links by a few picoseconds, so the ECO keeps a small margin.
 set select_nets [hold_guard_select_nets]
-repair_routed_timing -setup_margin 0 -hold_margin 3 -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_pin_swap -skip_gate_cloning} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_routed_layout $rules M2 M7 3
 hold_release_select_nets $select_nets
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
