@@ -545,12 +545,11 @@ has not been made on this design.
        the lane from its pins to its cells, so a lane cell could see 21 + 21
        mV at TT, 6%.
      - serious
-     - The 3% is split as 2.0% for the top and 1.0% for the lane. Each
-       level's sign-off configuration holds its share as a goal on
-       ``ir_drop_pct``, since the locked limit of 3% takes no second value,
-       and a project script adds the top's drop at each copy's supply pins
-       to the lane's own.
-     - sign-off ``ir`` and ``goals`` at both levels and the summing script
+     - The 3% is split as 2.0% for the top and 1.0% for the lane. The
+       locked limits files hold each share as the level's ``ir_drop_pct``
+       limit, and a project script adds the top's drop at each copy's supply
+       pins to the lane's own.
+     - sign-off ``ir`` at both levels and the summing script
      - passed: top 1.58% against 2.0%, lane 0.21% against 1.0%, sum 0.70% at
        the worst lane copy
    * - D3

@@ -448,12 +448,13 @@ short, because no cell lies farther than half a strap pitch from an M5
 strap, and the top feeds six lanes instead of three, at a beat in every cycle,
 through the same chip grid, so the top takes the larger share.
 
-Each level's sign-off configuration holds its share as a goal on the figure
-``ir_drop_pct``, because the locked limit of 3% is set in the included
-limits file and the configuration can take no second value for it. A project
-script will add the top's drop at each copy's supply pins to the lane's own
-drop and hold the sum to 3%. The memories count 2.5 mW per 256x256 and
-0.8 mW per 256x64, and each lane copy its power on the top's workload.
+The shares are limits of the locked limits files: ``ir_drop_pct = 2.0`` for
+``dbf8k_top`` and ``ir_drop_pct = 1.0`` for ``dbf_lane_block``, so each
+level's sign-off fails on its own share. The cross-level report ``make
+dbf8k-ir-sum`` (part of ``make dbf8k-reports``) adds the top's drop at each
+lane copy's supply pins to the lane's own worst drop and holds the sum to 3%.
+The memories count 2.5 mW per 256x256 and 0.8 mW per 256x64, and each lane
+copy its power on the top's workload.
 
 Lane block floorplan
 --------------------

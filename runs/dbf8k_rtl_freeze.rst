@@ -80,5 +80,5 @@ flow/dbf8k_top/floorplan.tcl and in the specification. It holds the content
 of the routed layout of c45c9f6 at 63%: the standard cells of the top, six
 copies of the lane block's cells and the 13 memories. The height is 97 steps
 of the 2.16 um grid on which the lane blocks stand (review finding V3). The
-sign-off configuration holds the die area as a goal, since the locked limits
-of the part have no outline entry yet.
+sign-off configuration held the die area as a goal at this freeze; the locked
+limits of the part now hold it (goal ``die_area_um2``, 87,797 to 87,798 um2).

@@ -3,11 +3,12 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling, twice the top's own estimate of 60,000 synthesized cells
-cells = 120000
+# Planned size ceiling, twice the top's own count of about 42,000 synthesized cells
+cells = 84000
 
+# The top's share of the 3% static IR drop, from the chip's grid to the lane blocks' supply pins
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2.0
 
 # M8 and M9 carry the chip's power grid
 [routing]
@@ -74,3 +75,9 @@ max = 192
 [[goal]]
 figure = "bench_luma_lanes"
 min = 4
+
+# Outline fixed at RTL freeze, 419.04 x 209.52 um, 2:1 at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 87797
+max = 87798

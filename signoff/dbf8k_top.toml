@@ -2,18 +2,6 @@ include = "signoff/dbf8k_top.limits.toml"
 design = "designs/dbf8k_top.json"
 patience = 3
 
-# The top's share of the static IR drop, to the lane blocks' supply pins
-# The locked limit of 3% stays in [limits], which takes no second value, so the share is a goal.
-[[goal]]
-figure = "ir_drop_pct"
-max = 2.0
-
-# Outline fixed at RTL freeze, 419.04 x 209.52 um at 63% utilization and 2:1
-[[goal]]
-figure = "die_area_um2"
-min = 87797
-max = 87798
-
 # Functional mode at 1.41 GHz
 [[mode]]
 name = "func"

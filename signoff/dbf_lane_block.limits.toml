@@ -6,8 +6,9 @@ kit = "asap7"
 # Planned size ceiling, twice the lane's estimate of 12,000 synthesized cells
 cells = 24000
 
+# The lane's share of the 3% static IR drop, from its supply pins to its cells
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.0
 
 # M8 and M9 carry the chip's power grid
 [routing]

@@ -1,12 +1,6 @@
 include = "signoff/dbf_lane_block.limits.toml"
 design = "designs/dbf_lane_block.json"
 
-# The lane's share of the static IR drop, from its supply pins to its cells
-# The locked limit of 3% stays in [limits], which takes no second value, so the share is a goal.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.0
-
 # Functional mode at 1.41 GHz
 [[mode]]
 name = "func"
