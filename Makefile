@@ -179,17 +179,33 @@ $(BASE_LAYOUT).gds $(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
 # The reports and views are those of the changed layout, which is the release.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
+# A line that calls make runs even under make -n, so such lines call make alone. The sign-off runs and
+# every removal stand on lines of their own, and each step that passed is written to a step log.
+SIGNOFF_STEPS_8K60 = build/signoff/steps_8k60.txt
+
 signoff: signoff-8k60 dbf8k-signoff
 
 signoff-8k60:
 	$(MAKE) clean
 	$(MAKE) base final eco-synth resynth
-	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) reports || status=1; \
-	$(MAKE) views check-views || status=1; \
-	exit $$status
+	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS_8K60)
+	-signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-base" >> $(SIGNOFF_STEPS_8K60)
+	-signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-change" >> $(SIGNOFF_STEPS_8K60)
+	-$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views
+	@echo "8K60 sign-off steps:"
+	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff-base signoff-change reports views check-views)
+
+# Record a step that passed in STEP_LOG
+passed-%: %
+	@echo "PASS  $*" >> $(STEP_LOG)
+
+# List each step as passed or failed from a step log, and fail if any failed
+# summarize_steps LOG, STEPS
+define summarize_steps
+	@failed=0; for step in $(2); do \
+	    if grep -qx "PASS  $$step" $(1); then echo "PASS  $$step"; else echo "FAIL  $$step"; failed=1; fi; \
+	done; exit $$failed
+endef
 
 floorplan: $(BUILD)/4_scan_swap.odb
 
@@ -318,12 +334,9 @@ REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 # Run every report, then list the results
 reports:
 	@mkdir -p $(LOGS); : > $(LOGS)/reports.txt
-	@for target in $(REPORT_TARGETS); do \
-	    if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; fi; \
-	    echo "$$result  $$target" >> $(LOGS)/reports.txt; \
-	done
-	@echo "reports on the $(LAYOUT) layout:"; cat $(LOGS)/reports.txt
-	@! grep -q FAIL $(LOGS)/reports.txt
+	-$(MAKE) --no-print-directory -k STEP_LOG=$(LOGS)/reports.txt $(addprefix passed-,$(REPORT_TARGETS))
+	@echo "reports on the $(LAYOUT) layout:"
+	$(call summarize_steps,$(LOGS)/reports.txt,$(REPORT_TARGETS))
 
 report-tests: $(REPORT_TESTS)
 

@@ -32,17 +32,21 @@ DBF8K_TOP_SIGNOFF_OUT = build/signoff/dbf8k_top.full
 
 .PHONY: dbf8k-signoff
 
+DBF8K_SIGNOFF_STEPS = build/signoff/steps_8k120.txt
+
 dbf8k-signoff: eco-source
 	rm -rf build/dbf_lane_block build/dbf8k_top build/dbf8k_reports
 	$(MAKE) lane-final lane-views
 	$(MAKE) dbf8k-top-final
-	@status=0; \
-	signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) lane-spef-views || status=1; \
-	signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) dbf8k-reports || status=1; \
-	$(MAKE) dbf8k-spare-report || status=1; \
-	exit $$status
+	@mkdir -p build/signoff; : > $(DBF8K_SIGNOFF_STEPS)
+	-signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
+	    echo "PASS  signoff-lane" >> $(DBF8K_SIGNOFF_STEPS)
+	-$(MAKE) --no-print-directory STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-lane-spef-views
+	-signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
+	    echo "PASS  signoff-top" >> $(DBF8K_SIGNOFF_STEPS)
+	-$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-dbf8k-reports passed-dbf8k-spare-report
+	@echo "8K120 sign-off steps:"
+	$(call summarize_steps,$(DBF8K_SIGNOFF_STEPS),signoff-lane lane-spef-views signoff-top dbf8k-reports dbf8k-spare-report)
 
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them. The equivalence runs

@@ -46,12 +46,9 @@ DBF8K_REPORT_TESTS = $(addprefix test-,$(DBF8K_REPORT_TARGETS))
 # Run every report, then list the results
 dbf8k-reports:
 	@mkdir -p $(DBF8K_REPORT_LOGS); : > $(DBF8K_REPORT_LOGS)/reports.txt
-	@for target in $(DBF8K_REPORT_TARGETS); do \
-	    if $(MAKE) --no-print-directory $$target; then result=PASS; else result=FAIL; fi; \
-	    echo "$$result  $$target" >> $(DBF8K_REPORT_LOGS)/reports.txt; \
-	done
-	@echo "8K120 reports on the $(DBF8K_LAYOUT) layouts:"; cat $(DBF8K_REPORT_LOGS)/reports.txt
-	@! grep -q FAIL $(DBF8K_REPORT_LOGS)/reports.txt
+	-$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_REPORT_LOGS)/reports.txt $(addprefix passed-,$(DBF8K_REPORT_TARGETS))
+	@echo "8K120 reports on the $(DBF8K_LAYOUT) layouts:"
+	$(call summarize_steps,$(DBF8K_REPORT_LOGS)/reports.txt,$(DBF8K_REPORT_TARGETS))
 
 dbf8k-report-tests: $(DBF8K_REPORT_TESTS)
 
