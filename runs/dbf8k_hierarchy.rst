@@ -191,8 +191,7 @@ one XOR turned into an XNOR failed as it must. The top's file list now names
 ``rtl/dbf8k/dbf_linebuf.sv`` instead, so ``make dbf8k-equivalence`` fails at
 the line buffer's memory enables until the top is synthesized and laid out
 from that RTL. The lane's exported final netlist was proved equal to its RTL
-with the lane's own hook (``tools/eqcheck_level.sh``), as ``make
-lane-equivalence`` does, and ``make test-lane-equivalence`` covers its bad
+by ``make lane-equivalence``, and ``make test-lane-equivalence`` covers its bad
 input.
 
 The flat timing reads the lane's netlist and parasitics from its sign-off

@@ -40,11 +40,9 @@ random state, while the RTL has a single register, and report all 180 bits of
 the lanes' ``centre_copies`` pins as different in cycle 0, before any clock
 edge. The command does not judge power-up state otherwise. ``make
 dbf8k-equivalence`` proves the same final netlist equal to the RTL, from a
-reset, with the memories and lane copies compared at their pins:
-
-.. code-block:: text
-
-   eqcheck: dbf8k_top layout netlist equal to its RTL
+reset, with the memories and lane copies compared at their pins. The
+equivalence checker ended with exit 0 and reported the layout netlist equal
+to its RTL (its own line is in tools/README.rst, under log excerpts).
 
 Figures
 -------
