@@ -11,7 +11,7 @@
     "build/dbf_top/eco_src/rtl/dbf_frame_ctrl.sv",
     "rtl/dbf_classify.sv",
     "rtl/dbf8k/dbf_linebuf.sv",
-    "rtl/dbf_window.sv",
+    "rtl/dbf8k/dbf_window.sv",
     "rtl/dbf_recip.sv",
     "rtl/dbf8k/dbf_lane_block.sv",
     "rtl/dbf_dither.sv",

@@ -91,7 +91,7 @@ map_registers {^u_output\.m_axis_} {$output_stage}
 # Registers outside the pipeline
 map_registers {^u_reset\.} outside "reset pipeline from the pin"
 map_registers {^u_frame_ctrl\.\w+_enable$} outside "clock-gate enable"
-map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_address|early_pending|spare_\w+)(\[\d+\])?$} outside \
+map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_line|early_word|early_pending|spare_\w+)(\[\d+\])?$} outside \
     "write buffer and its spare word, which wait for a free macro cycle"
 
 # Spare flops of both levels, which hold no state of the design until a change takes them

@@ -139,32 +139,36 @@ proc drive_loads {owner loads} {
     }
 }
 
-# Give each centre port of every lane block its own register
-# The RTL ties taps[4] and the three centre copies to one window register, which would then drive 34
-# sinks through the block's edge. The register keeps taps[4] and its loads at the top, and each centre
-# copy port gets a copy of the register placed beside the block at that pin.
+# Place each centre copy register beside its lane block's pin
+# The RTL gives each centre copy port of every lane block a register of its own, a copy of the window's
+# centre register (luma_copy_store and chroma_copy_store in the window), which keeps the centre register's
+# 34 sinks off one net through the block's edge. Each is found by its name and its pin, and placed 1.5 um
+# outside the block edge at that pin.
 set centre_copies 0
 foreach lane [concat [lane_blocks luma] [lane_blocks chroma]] {
     for {set bit 0} {$bit < 10} {incr bit} {
         set centre_pin [$lane findITerm "taps\[[expr {40 + $bit}]\]"]
-        set found [register_behind [$centre_pin getNet]]
-        if {![llength $found]} {
-            error "[$lane getName] taps\[4\]\[$bit\]: no register drives it"
-        }
-        lassign $found source inverted
+        set centre_source [lindex [register_behind [$centre_pin getNet]] 0]
         for {set port 0} {$port < 3} {incr port} {
             set pin [$lane findITerm "centre_copies\[[expr {10 * $port + $bit}]\]"]
-            if {[llength [register_behind [$pin getNet]]] && [lindex [register_behind [$pin getNet]] 0] ne $source} {
-                continue
+            set found [register_behind [$pin getNet]]
+            if {![llength $found]} {
+                error "[$lane getName] centre_copies\[$port\]\[$bit\]: no register drives it"
             }
-            set copy [copy_register $source]
+            set copy [lindex $found 0]
+            if {![string match *_copy_store* [$copy getName]] || $copy eq $centre_source} {
+                error "[$lane getName] centre_copies\[$port\]\[$bit\]: driven by [$copy getName], not a centre copy register"
+            }
             $copy setLocation {*}[beside_pin $pin [[$copy getMaster] getWidth]]
-            drive_loads $copy [list [list $pin $inverted]]
+            $copy setPlacementStatus PLACED
             incr centre_copies
         }
     }
 }
-puts "gave the centre copy ports $centre_copies register copies"
+if {$centre_copies != 180} {
+    error "placed $centre_copies centre copy registers, not 180"
+}
+puts "placed $centre_copies centre copy registers beside their pins"
 
 # Share the readers of each wide register among itself and copies of its source
 # The reset pipeline is left alone, because it is cloned by design and is not part of the filter path.

@@ -226,6 +226,9 @@ module dbf8k_top
   logic [TAPS-1:0][SAMPLE_BITS-1:0]                  cb_taps;
   logic [TAPS-1:0][SAMPLE_BITS-1:0]                  cr_taps;
   logic [CLASS_BITS-1:0]                             chroma_class;
+  logic [BEAT_PIXELS-1:0][2:0][SAMPLE_BITS-1:0]      luma_centre_copies;
+  logic [2:0][SAMPLE_BITS-1:0]                       cb_centre_copies;
+  logic [2:0][SAMPLE_BITS-1:0]                       cr_centre_copies;
 
   dbf_linebuf u_linebuf (
     .clk           (core_clk),
@@ -250,6 +253,9 @@ module dbf8k_top
     .cb_taps       (cb_taps),
     .cr_taps       (cr_taps),
     .chroma_class  (chroma_class),
+    .luma_centre_copies (luma_centre_copies),
+    .cb_centre_copies   (cb_centre_copies),
+    .cr_centre_copies   (cr_centre_copies),
     .segment_valid (segment_valid),
     .segment_class (segment_class)
   );
@@ -268,19 +274,21 @@ module dbf8k_top
   logic [CHROMA_LANES-1:0][1:0] chroma_scan_out;
 
   // Filter lanes
-  // Each lane takes its centre sample on four ports, which the flow drives from copies of the
-  // window's centre register.
+  // Each lane takes its centre sample on four ports: taps[4] from the window's centre register, and
+  // each centre copy port from a copy of that register of its own, which the flow places beside the pin.
   logic [LUMA_LANES-1:0][RESULT_BITS-1:0]   luma_result;
   logic [CHROMA_LANES-1:0][RESULT_BITS-1:0] chroma_result;
   logic [CHROMA_LANES-1:0][TAPS-1:0][SAMPLE_BITS-1:0] chroma_lane_taps;
+  logic [CHROMA_LANES-1:0][2:0][SAMPLE_BITS-1:0]      chroma_centre_copies;
 
   assign chroma_lane_taps = {cr_taps, cb_taps};
+  assign chroma_centre_copies = {cr_centre_copies, cb_centre_copies};
 
   for (genvar i = 0; i < LUMA_LANES; i++) begin : u_luma_lane
     dbf_lane_block u_lane (
       .core_clk      (clk_luma[i]),
       .taps          (luma_taps[i]),
-      .centre_copies ({3{luma_taps[i][CENTRE_TAP]}}),
+      .centre_copies (luma_centre_copies[i]),
       .centre_table  (luma_table),
       .result        (luma_result[i]),
       .scan_en       (scan_en),
@@ -293,7 +301,7 @@ module dbf8k_top
     dbf_lane_block u_lane (
       .core_clk      (clk_chroma[i]),
       .taps          (chroma_lane_taps[i]),
-      .centre_copies ({3{chroma_lane_taps[i][CENTRE_TAP]}}),
+      .centre_copies (chroma_centre_copies[i]),
       .centre_table  (chroma_table),
       .result        (chroma_result[i]),
       .scan_en       (scan_en),

@@ -24,6 +24,9 @@ module dbf_linebuf
   output logic [32:0][9:0]                   cb_taps,
   output logic [32:0][9:0]                   cr_taps,
   output logic [1:0]                         chroma_class,
+  output logic [BEAT_PIXELS-1:0][2:0][9:0]   luma_centre_copies,
+  output logic [2:0][9:0]                    cb_centre_copies,
+  output logic [2:0][9:0]                    cr_centre_copies,
   output logic                               segment_valid,
   output logic [1:0]                         segment_class
 );
@@ -260,6 +263,8 @@ module dbf_linebuf
   logic                   early_complete;
   logic [239:0]           early_data;
   logic [7:0]             early_address;
+  logic [2:0]             early_line;
+  logic                   early_word;
   logic [LUMA_MACROS-1:0] early_pending;
   logic [LUMA_MACROS-1:0] early_grant;
   logic                   early_cancel;
@@ -278,9 +283,13 @@ module dbf_linebuf
   always_ff @(posedge clk_buffer) begin
     if (early_complete) begin
       early_data <= {stage_luma[3], early_collect};
-      early_address <= {stage_line[3][2:0], stage_word[3]};
+      early_line <= stage_line[3][2:0];
+      early_word <= stage_word[3][0];
     end
   end
+
+  // An early write takes word 0 or 1 of its line, so only the word's lowest bit is held
+  assign early_address = {early_line, 4'b0000, early_word};
 
   // Drop the early write once the full word is on its way
   assign early_cancel = luma_complete && (early_pending & (LUMA_MACROS'(1) << stage_line[9][5:3])) != '0
@@ -645,7 +654,10 @@ module dbf_linebuf
     .luma_class        (luma_class),
     .cb_taps           (cb_taps),
     .cr_taps           (cr_taps),
-    .chroma_class      (chroma_class)
+    .chroma_class      (chroma_class),
+    .luma_centre_copies(luma_centre_copies),
+    .cb_centre_copies  (cb_centre_copies),
+    .cr_centre_copies  (cr_centre_copies)
   );
 
   // Classifier
