@@ -191,7 +191,7 @@ signoff-8k60:
 	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS_8K60)
 	-signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-base" >> $(SIGNOFF_STEPS_8K60)
 	-signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-change" >> $(SIGNOFF_STEPS_8K60)
-	-$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views
+	-@$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views
 	@echo "8K60 sign-off steps:"
 	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff-base signoff-change reports views check-views)
 
@@ -334,7 +334,7 @@ REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 # Run every report, then list the results
 reports:
 	@mkdir -p $(LOGS); : > $(LOGS)/reports.txt
-	-$(MAKE) --no-print-directory -k STEP_LOG=$(LOGS)/reports.txt $(addprefix passed-,$(REPORT_TARGETS))
+	-@$(MAKE) --no-print-directory -k STEP_LOG=$(LOGS)/reports.txt $(addprefix passed-,$(REPORT_TARGETS))
 	@echo "reports on the $(LAYOUT) layout:"
 	$(call summarize_steps,$(LOGS)/reports.txt,$(REPORT_TARGETS))
 

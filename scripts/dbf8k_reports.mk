@@ -46,7 +46,7 @@ DBF8K_REPORT_TESTS = $(addprefix test-,$(DBF8K_REPORT_TARGETS))
 # Run every report, then list the results
 dbf8k-reports:
 	@mkdir -p $(DBF8K_REPORT_LOGS); : > $(DBF8K_REPORT_LOGS)/reports.txt
-	-$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_REPORT_LOGS)/reports.txt $(addprefix passed-,$(DBF8K_REPORT_TARGETS))
+	-@$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_REPORT_LOGS)/reports.txt $(addprefix passed-,$(DBF8K_REPORT_TARGETS))
 	@echo "8K120 reports on the $(DBF8K_LAYOUT) layouts:"
 	$(call summarize_steps,$(DBF8K_REPORT_LOGS)/reports.txt,$(DBF8K_REPORT_TARGETS))
 
@@ -225,3 +225,13 @@ test-dbf8k-equivalence:
 	@grep -q "XNOR2x2" $(DBF8K_REPORT_BAD)/xnor.v
 	$(call dbf8k_expect_failure,$@,$(DBF8K_TOP_EQUIV_RUN) $(DBF8K_REPORT_BAD)/equivalence $(DBF8K_REPORT_BAD)/xnor.v \
 	    $(DBF8K_REPORT_TOP_SYNTH) $(DBF8K_REPORT_LANE_VIEWS)/dbf_lane_block_ss.lib $(DBF8K_REPORT_TOP_RTL),not proved equal)
+
+# Lane power by group and clocked cycle, from the lane's sign-off run (runs/dbf8k_lane_power.rst)
+.PHONY: dbf8k-lane-power test-dbf8k-lane-power
+
+dbf8k-lane-power:
+	@SIGNOFF_DIR=$(DBF8K_LANE_SIGNOFF_OUT) openroad -no_splash -no_init -threads 4 -exit scripts/lane_power_split.tcl
+
+# The lane's layout with the top's activity, which ends at the lane's pins
+test-dbf8k-lane-power:
+	@tests/power/test_lane_power_split.sh $(DBF8K_LANE_SIGNOFF_OUT) $(DBF8K_TOP_SIGNOFF_OUT) $(DBF8K_REPORT_BAD)/lane_power
