@@ -532,10 +532,10 @@ has not been made on this design.
        every copy drives the same port net.
      - serious
      - The centre sample enters the block on four ports (``taps[4]`` and
-       ``centre_copies[2:0]``), each feeding at most nine loads, and the
-       top's flow drives each port from its own copy of the window register,
-       listed in the clone list. The class select moved to the top, so no
-       class port exists.
+       ``centre_copies[2:0]``), each feeding at most nine loads, and each
+       port has its own copy of the window register, in the RTL since commit
+       57ac481 (runs/dbf8k_rtl_freeze.rst) and placed beside its pin. The
+       class select moved to the top, so no class port exists.
      - fanout report over both levels on the placed and routed part, with
        the clone list
      - passed on the routed part: 0 of 26,043 pipeline registers over 32,

@@ -220,9 +220,10 @@ uncertainty.
   bits first, and the top's repair left the high bits later (171 ps at bit 0,
   290 ps at bit 9 on the placed top). Each bit therefore has its own budget.
   A single budget would give bit 0 the 300 ps of bit 9.
-* Centre copies. Each copy register stands beside its lane (the top's
-  register copy stage places it there), so the top needs only its clock to
-  output and a short wire.
+* Centre copies. Each centre copy port has a register of its own in the
+  top's window, a copy of the centre register that loads as it does. The
+  top's register copy stage places each one beside its pin, so the top needs
+  only its clock to output and a short wire.
 * Table. Only ``table_6`` reads the port inside, so the top takes the larger
   share: the class register and its copies, the four-way select and a net to
   the farthest lane (473 ps at the farthest chroma lane).
@@ -418,7 +419,10 @@ so the lanes' flops arrive at 337 to 342 ps on average, 6 to 10 ps ahead of
 the mean of the top's own sinks (348 ps). Over
 every sink of both levels the insertion is 367.0, 296.5 and 259.5 ps and the
 skew 43.6, 36.3 and 34.9 ps at SS, TT and FF (runs/dbf8k_signoff.rst). Each
-lane's flat insertion lies within 0.6 ps of its view's.
+lane's flat insertion lies within 0.6 ps of its view's. The top rebuilt at
+commit 57ac481 delivers the lane pins at 204 to 218 ps at SS, its own sinks
+at 334.5 ps on average, and over every sink of both levels 353.9, 285.5 and
+249.7 ps of insertion with 35.7, 32.4 and 32.3 ps of skew (runs/release_2_0.rst).
 
 Power grid
 ----------
@@ -549,8 +553,8 @@ Every flop is a scan flop. The top keeps 16 chains at 100 MHz in the
 ``shift`` mode. Each lane copy's two chains of 742 flops are segments of the
 top's chains, stitched by location after the top's global placement, so 12
 chains take one lane segment each and fill up with top flops, and four hold
-top flops only. The 18,351 top flops and 8,904 lane flops make chains of
-1,703 and 1,704 flops. Every chain starts and ends at a top flop. The scan
+top flops only. The 18,395 top flops and 8,904 lane flops make chains of
+1,706 and 1,707 flops. Every chain starts and ends at a top flop. The scan
 shift simulation runs through every chain on the flat netlist of both levels.
 
 Verification
@@ -638,6 +642,6 @@ spare cells         as in Spare cells and fill, at    the project's spare report
                     each level
 ==================  ================================  ============================================
 
-The clone list names each cloned register with its source register, the
-centre copies of every lane included. It is handed over with the
-stage-balance report.
+The clone list names each cloned register with its source register. The
+centre copy registers are RTL registers of the window and are not in it. It
+is handed over with the stage-balance report.

@@ -82,3 +82,59 @@ copies of the lane block's cells and the 13 memories. The height is 97 steps
 of the 2.16 um grid on which the lane blocks stand (review finding V3). The
 sign-off configuration held the die area as a goal at this freeze; the locked
 limits of the part now hold it (goal ``die_area_um2``, 87,797 to 87,798 um2).
+
+Change after the freeze
+-----------------------
+
+The RTL was changed once after the freeze, at commit 57ac481, for the one
+open item of the freeze sign-off (runs/dbf8k_signoff.rst). The part is frozen
+again at 57ac481.
+
+The ``rtl`` check of the freeze run compared the final netlist with the RTL
+and found the 180 ``centre_copies`` pins of the six lane copies different in
+cycle 0 of its random runs. Review finding D1 gave each centre port a
+register of its own, but the RTL tied the three ports of a lane to the
+window's centre register, and the flow's ``register_copies.tcl`` made the 180
+copies in the layout. The RTL had no register to pair them with, so the
+random runs started them from their own state. The part now has its own
+window (rtl/dbf8k/dbf_window.sv) with three copies of each lane's centre
+register, loaded as that register is, and the top wires each centre copy
+port to its own copy. Synthesis keeps them as written, and the flow finds each
+one by its name (``luma_copy_store`` and ``chroma_copy_store``) and its pin,
+and places it 1.5 um outside the block edge at that pin. The shared
+rtl/dbf_window.sv is unchanged, so the 8K60 part still rebuilds from it.
+
+The same run left four points undecided, ``u_linebuf.early_address[1]`` to
+``[4]``, resting on the random runs. An early write takes word 0 or 1 of its
+line, so these four bits only ever loaded zero: the synthesized register
+loads ``stage_word[3]`` bits 1 to 4 under ``early_complete``, which holds
+only while those bits are zero, and otherwise holds its value. The check's
+files do not say why it left them open: its last proof step (ABC) proved
+every point that it was given, and its remaining AIG has no gate, so the four
+were set aside before that step. Registers that only ever load zero after an
+unknown start are the structure most likely to defeat its pairing of
+registers, so the line buffer now holds only the line bits and the word's
+lowest bit (``early_line``, ``early_word``), and the address's other bits are
+constant zeros. These registers are gone from both sides, and the rerun
+proved every point.
+
+===============================  =====================  =====================
+Figure                           Freeze, c45c9f6        57ac481
+===============================  =====================  =====================
+``rtl`` registers proved         18,364 of 18,368       18,401 of 18,401
+undecided points                 4                      0
+``rtl`` random runs              180 differences        none needed
+top synthesized cells            41,995                 42,242
+top registers                    18,144                 18,342
+top placed cells                 58,846                 59,380
+bench, both levels               12 runs pass           12 runs pass
+coverage, lines and branches     99.4%, 98.9%           99.4%, 98.9%
+mutants                          29 of 30, 18 of 20     29 of 30, 18 of 20
+===============================  =====================  =====================
+
+The figures of 57ac481 come from the whole sign-off of the rebuilt top
+(``SIGNOFF PASS``, 30 checks) and from ``make dbf8k-function``; the three
+surviving mutants are those of the freeze (28, 98 and 107, now at lines 295,
+231 and 92), and ``make dbf8k-early-write``, ``dbf8k-reset-spare`` and
+``dbf8k-mutant-proofs`` still catch or prove them, each with its bad input
+failing.
