@@ -10,3 +10,6 @@ DBF8K_LANE_PNR_RUN = THREADS=$(DBF8K_LANE_THREADS) $(PNR) -exit
 
 # Equivalence of the lane block's final netlist with its RTL
 LANE_EQUIV_RUN = THREADS=$(DBF8K_LANE_THREADS) tools/eqcheck_level.sh
+
+# Hand-off views of the 8K120 top and their check, at the views' own thread count
+DBF8K_VIEWS_PNR_RUN = THREADS=$(DBF8K_VIEWS_THREADS) $(PNR) -exit
