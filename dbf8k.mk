@@ -20,11 +20,12 @@ dbf8k-function: eco-source
 include tools/dbf8k.mk
 include flow/dbf_lane_block/lane.mk
 include flow/dbf8k_top/top.mk
+include scripts/dbf8k_views.mk
 
 # Checks across both levels, which the sign-off command does not make
 include scripts/dbf8k_reports.mk
 
-# Clean rebuild of both levels to GDS, the whole sign-off of each and the checks across them
+# Clean rebuild of both levels to GDS, the whole sign-off of each, the checks across them and the top's views
 # The lane is signed off first, because the top's levels check reads its run. SIGNOFF_ARGS passes on as
 # for the 8K60 part (--release, --record).
 DBF8K_LANE_SIGNOFF_OUT = build/signoff/dbf_lane_block.full
@@ -41,12 +42,14 @@ dbf8k-signoff: eco-source
 	@mkdir -p build/signoff; : > $(DBF8K_SIGNOFF_STEPS)
 	-signoff run signoff/dbf_lane_block.toml --out $(DBF8K_LANE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
 	    echo "PASS  signoff-lane" >> $(DBF8K_SIGNOFF_STEPS)
-	-$(MAKE) --no-print-directory STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-lane-spef-views
+	-@$(MAKE) --no-print-directory STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-lane-spef-views
 	-signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
 	    echo "PASS  signoff-top" >> $(DBF8K_SIGNOFF_STEPS)
-	-$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-dbf8k-reports passed-dbf8k-spare-report
+	-@$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-dbf8k-reports passed-dbf8k-spare-report \
+	    passed-dbf8k-views passed-dbf8k-check-views
 	@echo "8K120 sign-off steps:"
-	$(call summarize_steps,$(DBF8K_SIGNOFF_STEPS),signoff-lane lane-spef-views signoff-top dbf8k-reports dbf8k-spare-report)
+	$(call summarize_steps,$(DBF8K_SIGNOFF_STEPS),signoff-lane lane-spef-views signoff-top dbf8k-reports dbf8k-spare-report \
+	    dbf8k-views dbf8k-check-views)
 
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them. The equivalence runs

@@ -448,10 +448,187 @@ levels pass (``make dbf8k-reports``). The static IR drop is shared out as
 2.0% for the top and 1.0% for the lane, and the sum at the worst lane copy is
 0.70%.
 
-Only the lane block has hand-off views so far (LEF, Liberty at SS, TT and FF,
-netlist, GDS, in build/dbf_lane_block/views/ after ``make lane-views``). The
-top has its GDS with the lane blocks merged and its final netlist, but no
-abstract, timing or SDC views yet.
+Views of the 8K120 part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You place ``dbf8k_top`` as one hard macro. ``make dbf8k-views`` writes its
+views into build/dbf8k_top/views from the top's final layout, the
+parasitics of the top's sign-off run, the lane block's views and the
+reports of ``make dbf8k-reports``. It reads them as they stand and starts
+no flow, so run it after the sign-off of both levels and the reports.
+
+=================================================  ==================================================
+File                                               Content
+=================================================  ==================================================
+``dbf8k_top.gds``                                  the GDS as signed off, with the six lane blocks'
+                                                   layout merged in
+``dbf8k_top.lef``                                  abstract: size, signal pins as placed, ``VDD`` and
+                                                   ``VSS`` as the M8 and M9 straps, blockages on M1
+                                                   to M7
+``dbf8k_top.v``                                    final netlist of the top, the lanes as instances
+                                                   of ``dbf_lane_block``
+``dbf_lane_block.v``                               final netlist of the lane block
+``dbf8k_top_memories.v``                           the two memories declared as black boxes
+``dbf8k_top_ss.lib``, ``_tt.lib``, ``_ff.lib``     timing models at SS, TT and FF, each written in a
+                                                   session with that corner alone
+``dbf8k_top_ss.spef``, ``_tt.spef``, ``_ff.spef``  the top's parasitics from its sign-off extraction
+``dbf_lane_block_ss.spef``, ``_tt``, ``_ff``       the lane block's parasitics from its own sign-off
+                                                   run
+``dbf8k_top_func.sdc``, ``_shift.sdc``             constraints of the ``func`` and ``shift`` modes,
+                                                   port budgets as numbers
+``dbf8k_top_spares.txt``                           every spare cell of the top with its cell, centre,
+                                                   cluster and use
+``clones.txt``                                     every register copy of both levels with its source
+                                                   register, its stage and its sinks
+``stage_balance.rpt``                              the stage table of the 8K120 specification and the
+                                                   measured stage balance over both levels at SS
+=================================================  ==================================================
+
+Unless another run is named, the figures below come from the views run, in
+which ``make dbf8k-views`` and ``make dbf8k-check-views`` ran on both levels
+rebuilt at commit 57ac481, after their sign-off (runs/dbf8k_rtl_freeze.rst)
+and ``make dbf8k-reports`` on those layouts.
+
+Pins
+~~~~
+
+The top has the ports of ``dbf_top`` with the same directions, layers and
+edges (see Ports and budgets) on its die of 419.04 x 209.52 um. In the views
+run the west pins lie on M4 between y = 86.17 and 123.42 um, the east pins
+on M4 between y = 100.76 and 123.42 um, and ``core_clk``, ``core_rst_n`` and
+``scan_en`` on M5 at the south edge at x = 4.0, 6.0 and 8.0 um. The abstract
+holds the exact shapes and blocks M1 to M7 over the whole die, lane blocks
+included. The Liberty models give each pin's capacitance, at SS 0.53 to
+3.95 fF on the stream and scan inputs, 3.3 fF on ``core_rst_n``, 14.2 fF on
+``scan_en`` and 6.2 fF on ``core_clk``.
+
+Budgets
+~~~~~~~
+
+The budgets are those of ``dbf_top``, counted from the mean clock arrival at
+the top's own registers. The SDC views give them as numbers against the
+clock edge at the ``core_clk`` pin, in the same way as the views of
+``dbf_top`` (see Views), so the same caveats hold. Use each ``-max`` figure at
+SS and each ``-min`` figure at FF, and expect the outputs to be pessimistic. In the
+views run the reference register's clock arrived 374.8 ps (late) and
+320.5 ps (early) after the pin's edge at SS, and 251.6 and 218.9 ps at FF,
+which gives these numbers:
+
+========================  ==============  ===============  ============
+Ports                     func, -max      shift, -max      -min
+========================  ==============  ===============  ============
+``s_axis_*`` (input)      658.8 ps        658.8 ps         218.9 ps
+``core_rst_n`` (input)    729.8 ps        729.8 ps         218.9 ps
+``scan_in`` (input)       658.8 ps        3,374.8 ps       218.9 ps
+``m_axis_*`` (output)     34.5 ps         34.5 ps          -251.6 ps
+``scan_out`` (output)     34.5 ps         2,679.5 ps       -251.6 ps
+========================  ==============  ===============  ============
+
+Clock
+~~~~~
+
+``core_clk`` enters at the south-west corner. The top's tree drives the top's
+registers, memories and clock gates, among them one gate beside each lane
+block that drives only the block's clock pin, and each block balances its
+own flops from that pin. The clock report (``make dbf8k-clock-report``), run
+on the same layouts and sign-off runs as the views run, counts the latency
+from the pin to every register and memory of both levels, with the
+transition of a ``BUFx2_ASAP7_75t_R`` port driver. The lane column gives the
+arrival at the six lane clock pins and, in parentheses, the block's own
+insertion from its timing view.
+
+======  ===============  =======  ==========================  ===========
+Corner  Latency, latest  Skew     Lane clock pins (blocks)    Port driver
+======  ===============  =======  ==========================  ===========
+SS      353.9 ps         35.7 ps  203.6 to 217.7 (117.3) ps   20.9 ps
+TT      285.5 ps         32.4 ps  166.6 to 180.5 (88.6) ps    13.1 ps
+FF      249.7 ps         32.3 ps  147.5 to 161.4 (72.8) ps    9.0 ps
+======  ===============  =======  ==========================  ===========
+
+The driver's own delay lies ahead of the pin and is not counted. The limits
+are 380 ps of latency at SS and 60 ps of skew at every corner. The Liberty
+models carry the latency in their clock-tree arcs (at SS, 296.8 to 368.2 ps
+for the earliest and latest sink, over the whole range of pin transitions),
+and your tree must balance the scaler and the blender against them.
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are the straps of the chip's grid over the top, on the
+same layers, widths, pitches and offsets as for ``dbf_top`` (see Supply and
+IR drop). The abstract has 50 ``VDD`` and 51 ``VSS`` straps on M8 and M9. The
+lane blocks have no supply pins of their own on the abstract, because the
+top's grid feeds them from M6.
+
+The 3% static IR drop is shared between the levels. The top takes 2.0%, from
+the feed points on the M9 straps under the chip's bumps to every top cell
+and to the lane blocks' supply pins, and each lane block takes 1.0%, from
+its pins to its cells. The bumps are those of ``dbf_top``. In the sign-off at the
+RTL freeze (runs/dbf8k_signoff.rst) the top dropped 1.58% and the lane 0.21%,
+and the sum at the worst lane copy was 0.53% on ``VDD`` and 0.70% on ``VSS``.
+The drop in your grid and bumps adds to these figures, and bumps elsewhere
+need a new analysis.
+
+Lane blocks inside
+~~~~~~~~~~~~~~~~~~
+
+The six copies of ``dbf_lane_block`` are ``u_luma_lane[0..3].u_lane`` and
+``u_chroma_lane[0..1].u_lane``. Their layout is merged into
+``dbf8k_top.gds``, and the abstract and the Liberty models contain them, so
+you handle the top as one macro. For flat timing, read ``dbf8k_top.v`` and
+``dbf_lane_block.v`` and link ``dbf8k_top``, read ``dbf8k_top_ss.spef``, and
+read ``dbf_lane_block_ss.spef`` once for each copy with ``read_spef -path``
+and the copy's instance name (and the same at TT and FF). The views check
+times the flat layout this way. The spare list holds the top's pool only,
+because each lane block keeps its own pool of nine clusters inside it.
+
+Memories
+~~~~~~~~
+
+As in ``dbf_top``, the memories have typical views only. Every corner takes
+that view, with a derate of 10% on the memories instead of 5%, so the timing
+of paths through a memory at SS and FF is an estimate. No port arc of the models
+passes through a memory. The power and the IR drop count 2.5 mW for each
+256x256 memory and 0.8 mW for the 256x64 memory and are estimates as well.
+The GDS holds the 13 memories as empty cells, whose layouts you must merge
+as for ``dbf_top``.
+
+Views check
+~~~~~~~~~~~
+
+``make dbf8k-check-views`` checks that the GDS, the top's netlist and its
+parasitics are the ones that were signed off, that the lane's netlist and
+parasitics are those of its own sign-off run, and that the top's sign-off
+read the lane's abstract and timing views as they stand. It checks the
+abstract against the final DEF (size, every pin, the supply straps and the
+blockages), the Liberty pins against the netlist, the SDC views, the spare
+list against the spare plan and report, and that the clone list and stage
+balance are those of reports written after the sign-off. It then times every
+port of the flat netlist of both levels, with the parasitics of both
+sign-off runs, and one instance of each model, with the same port drivers,
+loads and derate, at SS, TT and FF. Setup, hold and clock to output must
+agree within 3 ps at every port. In the views run every check passed and the
+largest differences (model less flat) were:
+
+======  ================  ===============  ================  ================
+Corner  Setup, inputs     Hold, inputs     Clock to output,  Clock to output,
+                                           latest            earliest
+======  ================  ===============  ================  ================
+SS      +0.60 ps          -0.74 ps         +0.93 ps          +0.33 ps
+TT      +0.64 ps          -0.78 ps         +0.97 ps          +0.36 ps
+FF      +0.52 ps          -0.65 ps         +1.02 ps          +0.45 ps
+======  ================  ===============  ================  ================
+
+The models are therefore optimistic by at most 0.78 ps for hold at the
+inputs and 0.45 ps for the earliest clock to output, and pessimistic
+otherwise. ``make test-dbf8k-check-views`` moves the clock pin by 1 um in the
+abstract and shortens the setup arc of ``core_rst_n`` by 30 ps in the SS
+model, and the check failed on each as it must. The views took 38 s to
+write and the check 21 s on this machine.
+
+The Liberty models are of the ``func`` mode, like those of ``dbf_top``, and
+have no arc on ``scan_en``. Time shift with the ``shift`` SDC view on the
+netlists and parasitics.
 
 Open items and limits
 ---------------------

@@ -241,6 +241,46 @@ def read_figures(path):
     return figures
 
 
+# Return the name, cell and cluster of every spare of a spare plan
+def read_plan(path):
+    plan = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                plan.append((words[3], words[4], words[0]))
+    return plan
+
+
+# Hold the spare list to the plan, and see that the spare report passed on this layout
+def check_spares(path, plan_file, report_file, layout):
+    listed = []
+    uses = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                report(False, "spares", f"unreadable line: {line.strip()}")
+                return
+            listed.append((words[0], words[1], words[4]))
+            uses[words[5]] = uses.get(words[5], 0) + 1
+    plan = read_plan(plan_file)
+    report(listed == plan and set(uses) <= {"used", "unused", "tie"}, "spares",
+           f"{len(listed)} spares listed against {len(plan)} in {plan_file}, "
+           + ", ".join(f"{count} {use}" for use, count in sorted(uses.items())))
+    if report_file is None:
+        return
+    with open(report_file) as stream:
+        lines = stream.read().splitlines()
+    passed = bool(lines) and lines[0].endswith(f" {layout}.def") and lines[-1] == "spare_report: PASS"
+    current = os.path.getmtime(report_file) >= os.path.getmtime(f"{layout}.def")
+    report(passed and current, "spare report", f"{report_file} passed on {layout}.def" if passed and current else
+           f"{report_file} is older than {layout}.def" if passed else
+           f"{report_file} did not pass on {layout}.def ({lines[0] if lines else 'empty'}, {lines[-1] if lines else ''})")
+
+
 def run_session(pnr, environment, log):
     command = f"{pnr} scripts/check_views.tcl > {log} 2>&1"
     if subprocess.run(command, shell=True, env={**os.environ, **environment}).returncode != 0:
@@ -257,18 +297,34 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--corners", default="ss,ff", help="corners of the timing models, each timed against the flat layout")
+    parser.add_argument("--spare-plan", help="hold the spare list to this plan instead of the report's list")
+    parser.add_argument("--spare-report", help="spare report of the layout, which must have passed")
+    parser.add_argument("--lane-layout", help="final layout of a hardened block placed in the top, without extension")
+    parser.add_argument("--lane-signoff", help="sign-off run of that block")
     options = parser.parse_args()
     views = options.views
     layout = options.layout
+    top = options.top
+    corners = options.corners.split(",")
+    lane = os.path.basename(options.lane_layout) if options.lane_layout else None
+    if bool(options.lane_layout) != bool(options.lane_signoff):
+        report(False, "options", "--lane-layout and --lane-signoff go together")
+        return 1
     parasitics = os.path.join(options.signoff, "parasitics")
     os.makedirs(options.work, exist_ok=True)
-    print(f"check_views: {views} against {layout}.def and {options.signoff}", flush=True)
+    print(f"check_views: {views} against {layout}.def and {options.signoff}" +
+          (f", with {lane} from {options.lane_signoff}" if lane else ""), flush=True)
 
     # Find every view
-    files = {name: os.path.join(views, name) for name in (
-        f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_memories.v", f"{TOP}_ss.lib", f"{TOP}_ff.lib",
-        f"{TOP}_ss.spef", f"{TOP}_tt.spef", f"{TOP}_ff.spef", f"{TOP}_func.sdc", f"{TOP}_shift.sdc",
-        f"{TOP}_spares.txt", "clones.txt", "stage_balance.rpt")}
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_memories.v"]
+    names += [f"{top}_{corner}.lib" for corner in corners]
+    names += [f"{top}_ss.spef", f"{top}_tt.spef", f"{top}_ff.spef", f"{top}_func.sdc", f"{top}_shift.sdc",
+              f"{top}_spares.txt", "clones.txt", "stage_balance.rpt"]
+    if lane:
+        names += [f"{lane}.v", f"{lane}_ss.spef", f"{lane}_tt.spef", f"{lane}_ff.spef"]
+    files = {name: os.path.join(views, name) for name in names}
     missing = [name for name, path in files.items() if not os.path.isfile(path)]
     report(not missing, "views", f"{len(files) - len(missing)} of {len(files)} present" +
            (f", missing {' '.join(missing)}" if missing else ""))
@@ -285,21 +341,42 @@ def main():
     report(signed.get(".def") == layout_hash, "sign-off layout",
            "the sign-off run read this DEF" if signed.get(".def") == layout_hash else
            "the sign-off run read another DEF, so its parasitics and GDS are not of this layout")
-    gds_hash = sha256(files[f"{TOP}.gds"])
+    gds_hash = sha256(files[f"{top}.gds"])
     report(signed.get(".gds") == gds_hash, "gds",
            "equals the GDS of the sign-off run" if signed.get(".gds") == gds_hash else
            f"differs from the GDS of the sign-off run ({gds_hash[:12]} against {str(signed.get('.gds'))[:12]})")
 
     # Compare the netlist and the parasitics with their sources
-    same = filecmp.cmp(files[f"{TOP}.v"], f"{layout}.v", shallow=False)
+    same = filecmp.cmp(files[f"{top}.v"], f"{layout}.v", shallow=False)
     report(same, "netlist", "equals the final netlist" if same else "differs from the final netlist")
     for corner in ("ss", "tt", "ff"):
         source = os.path.join(parasitics, f"{corner.upper()}.spef")
-        same = os.path.isfile(source) and filecmp.cmp(files[f"{TOP}_{corner}.spef"], source, shallow=False)
+        same = os.path.isfile(source) and filecmp.cmp(files[f"{top}_{corner}.spef"], source, shallow=False)
         report(same, f"spef {corner}", f"equals {source}" if same else f"differs from {source}")
 
+    # Compare the hardened block's netlist and parasitics with its own sign-off run
+    # The top's run must also have read the block's abstract and timing views as they stand now.
+    if lane:
+        lane_layout = options.lane_layout
+        with open(os.path.join(options.lane_signoff, "report.json")) as stream:
+            lane_inputs = json.load(stream)["inputs"]
+        signed = lane_inputs.get(os.path.normpath(f"{lane_layout}.def"))
+        same = signed == sha256(f"{lane_layout}.def")
+        report(same, f"{lane} sign-off layout", f"the sign-off run {options.lane_signoff} read {lane_layout}.def" if same else
+               f"the sign-off run {options.lane_signoff} read another DEF, so its parasitics are not of this layout")
+        same = filecmp.cmp(files[f"{lane}.v"], f"{lane_layout}.v", shallow=False)
+        report(same, f"{lane} netlist", f"equals {lane_layout}.v" if same else f"differs from {lane_layout}.v")
+        for corner in ("ss", "tt", "ff"):
+            source = os.path.join(options.lane_signoff, "parasitics", f"{corner.upper()}.spef")
+            same = os.path.isfile(source) and filecmp.cmp(files[f"{lane}_{corner}.spef"], source, shallow=False)
+            report(same, f"{lane} spef {corner}", f"equals {source}" if same else f"differs from {source}")
+        lane_views = sorted(path for path in inputs if re.search(rf"/{lane}(\.lef|_\w+\.lib)$", path))
+        changed = [path for path in lane_views if not os.path.isfile(path) or sha256(path) != inputs[path]]
+        report(lane_views and not changed, f"{lane} views", f"the top's sign-off read {len(lane_views)} abstract and "
+               f"timing views of the block, {len(changed)} changed since" + (f": {' '.join(changed)}" if changed else ""))
+
     # Check the memory declarations against the memories' LEF
-    with open(files[f"{TOP}_memories.v"]) as stream:
+    with open(files[f"{top}_memories.v"]) as stream:
         header = stream.read()
     platform_lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     for memory in MEMORIES:
@@ -325,7 +402,7 @@ def main():
     # Compare the abstract with the final DEF
     print(f"reading {layout}.def", flush=True)
     die, def_pins, def_straps = read_def(f"{layout}.def")
-    size, lef_pins, blockages = read_lef(files[f"{TOP}.lef"], TOP)
+    size, lef_pins, blockages = read_lef(files[f"{top}.lef"], top)
     width, height = round(die[2] - die[0], 3), round(die[3] - die[1], 3)
     report(size == (width, height), "lef size", f"{size} against the die {width} x {height} um")
     moved = []
@@ -360,11 +437,11 @@ def main():
            else f"on {' '.join(sorted(blockages))}, where M1 to M7 over the whole die are expected")
 
     # Compare the Liberty pins with the netlist ports
-    ports = read_ports(files[f"{TOP}.v"])
-    for corner in ("ss", "ff"):
-        cells, pins = read_liberty(files[f"{TOP}_{corner}.lib"])
+    ports = read_ports(files[f"{top}.v"])
+    for corner in corners:
+        cells, pins = read_liberty(files[f"{top}_{corner}.lib"])
         directions = {name: pin["direction"] for name, pin in pins.items()}
-        report(cells == [TOP] and directions == ports, f"liberty {corner} pins",
+        report(cells == [top] and directions == ports, f"liberty {corner} pins",
                f"cell {' '.join(cells)}, {len(pins)} pins against {len(ports)} ports of the netlist" +
                ("" if directions == ports else f", differing: {sorted(set(directions.items()) ^ set(ports.items()))[:4]}"))
         unrelated = [name for name, pin in pins.items() for arc in pin["arcs"]
@@ -374,12 +451,12 @@ def main():
 
     # Check that the SDC views stand alone
     for mode in ("func", "shift"):
-        with open(files[f"{TOP}_{mode}.sdc"]) as stream:
+        with open(files[f"{top}_{mode}.sdc"]) as stream:
             lines = [line for line in stream.read().splitlines() if line.strip() and not line.startswith("#")]
         helpers = [line for line in lines if re.search(r"\bsource\b|\$|at_mean_arrival|mean_clock_arrival|reference_pin", line)]
         budgets = [line for line in lines if re.match(r"set_(input|output)_delay ", line)]
         plain = [line for line in budgets if re.match(r"set_(input|output)_delay -clock core_clk -(max|min) -?\d+(\.\d+)? \[get_ports \S+\]$", line)]
-        with open(f"constraints/{TOP}_{mode}.sdc") as stream:
+        with open(f"constraints/{top}_{mode}.sdc") as stream:
             wanted = len(re.findall(r"^set_(?:input|output)_delay ", stream.read(), re.M))
         report(not helpers and len(plain) == len(budgets) == wanted, f"sdc {mode}",
                f"{len(plain)} of {wanted} budgets as plain numbers" + (f", needs {helpers[0]}" if helpers else ""))
@@ -387,32 +464,59 @@ def main():
     # Compare the clone list, the spare list and the stage balance with the reports
     same = filecmp.cmp(files["clones.txt"], os.path.join(options.reports, "clones.txt"), shallow=False)
     report(same, "clones", "equals the fanout report's clone list" if same else "differs from the clone list")
-    same = filecmp.cmp(files[f"{TOP}_spares.txt"], os.path.join(options.reports, "spares.txt"), shallow=False)
-    report(same, "spares", "equals the spare report's list" if same else "differs from the spare report's list")
+    if options.spare_plan:
+        check_spares(files[f"{top}_spares.txt"], options.spare_plan, options.spare_report, layout)
+    else:
+        same = filecmp.cmp(files[f"{top}_spares.txt"], os.path.join(options.reports, "spares.txt"), shallow=False)
+        report(same, "spares", "equals the spare report's list" if same else "differs from the spare report's list")
     with open(files["stage_balance.rpt"]) as stream:
         balance = stream.read()
     with open(os.path.join(options.reports, "stage_balance.rpt")) as stream:
         measured = stream.read()
-    report("Stage  Registers" in balance and balance.endswith(measured), "stage balance",
+    report(re.search(r"^Stage +(Level +)?Registers", balance, re.M) and balance.endswith(measured), "stage balance",
            "stage definitions and the measured report" if balance.endswith(measured) else
            "does not hold the stage table and the measured report")
 
+    # Check that the reports of both levels were written after the sign-off run
+    # They read the run's layout, so an older report may be of an earlier layout.
+    if lane:
+        extracted = os.path.getmtime(os.path.join(parasitics, "SS.spef"))
+        stale = [name for name in ("clones.txt", "stage_balance.rpt")
+                 if os.path.getmtime(os.path.join(options.reports, name)) < extracted]
+        report(not stale, "reports", f"{options.reports} written after the sign-off run's extraction" if not stale else
+               f"{' '.join(stale)} in {options.reports} older than the sign-off run's extraction")
+
     # Time the ports of the flat layout and of each model, one corner a session
-    # The flat figures are kept while the layout, its parasitics and the script are unchanged.
-    for corner in ("SS", "FF"):
+    # The flat figures are kept while the layout, its parasitics and the script are unchanged. With a
+    # hardened block, the flat layout is the netlist of each sign-off run, the top's with the block's
+    # netlist and parasitics under every copy, as the cross-level reports time it.
+    for corner in [corner.upper() for corner in corners]:
         spef = os.path.join(parasitics, f"{corner}.spef")
         flat = os.path.join(options.work, f"flat_{corner}.txt")
-        sources = [f"{layout}.def", spef, "scripts/check_views.tcl", "scripts/open_layout.tcl"]
+        if lane:
+            lane_parasitics = os.path.join(options.lane_signoff, "parasitics")
+            environment = {"SIDE": "flat", "CORNER": corner, "CORNERS": corner,
+                           "TOP_NETLIST": os.path.join(options.signoff, "layout", "final.v"),
+                           "LANE_NETLIST": os.path.join(options.lane_signoff, "layout", "final.v"),
+                           "TOP_PARASITICS": parasitics, "LANE_PARASITICS": lane_parasitics, "FIGURES": flat}
+            sources = [environment["TOP_NETLIST"], environment["LANE_NETLIST"], spef,
+                       os.path.join(lane_parasitics, f"{corner}.spef"), "scripts/check_views.tcl", "scripts/flat_open.tcl"]
+        else:
+            environment = {"SIDE": "flat", "CORNER": corner, "DEF": f"{layout}.def", "SPEF": spef, "FIGURES": flat}
+            sources = [f"{layout}.def", spef, "scripts/check_views.tcl", "scripts/open_layout.tcl"]
+        missing = [path for path in sources if not os.path.isfile(path)]
+        if missing:
+            report(False, f"timing {corner}", f"cannot run: no {' '.join(missing)}")
+            continue
         if not os.path.isfile(flat) or os.path.getmtime(flat) < max(os.path.getmtime(path) for path in sources):
             print(f"timing the flat layout at {corner}", flush=True)
-            if not run_session(options.pnr, {"SIDE": "flat", "CORNER": corner, "DEF": f"{layout}.def", "SPEF": spef,
-                                             "FIGURES": flat}, os.path.join(options.work, f"flat_{corner}.log")):
+            if not run_session(options.pnr, environment, os.path.join(options.work, f"flat_{corner}.log")):
                 report(False, f"timing {corner}", "the flat session failed")
                 continue
         model = os.path.join(options.work, f"{os.path.basename(os.path.normpath(views))}_model_{corner}.txt")
         print(f"timing the {corner.lower()} model", flush=True)
-        if not run_session(options.pnr, {"SIDE": "model", "CORNER": corner, "VIEWS": views, "NETLIST": files[f"{TOP}.v"],
-                                         "FIGURES": model}, model.replace(".txt", ".log")):
+        if not run_session(options.pnr, {"SIDE": "model", "CORNER": corner, "VIEWS": views, "TOP": top,
+                                         "NETLIST": files[f"{top}.v"], "FIGURES": model}, model.replace(".txt", ".log")):
             report(False, f"timing {corner}", "the model session failed")
             continue
         flat_figures = read_figures(flat)

@@ -1,12 +1,18 @@
 # Port timing of the flat layout or of its Liberty model
 
-# SIDE=flat times the final DEF with the sign-off parasitics of CORNER. SIDE=model times one instance of the
-# model in VIEWS. Both take the same constraints and write the setup, hold and clock-to-output of every port.
+# SIDE=flat times the final DEF with the sign-off parasitics of CORNER, or with LANE_NETLIST set, the
+# netlists and parasitics of both levels as the cross-level reports read them. SIDE=model times one
+# instance of the model of TOP in VIEWS. Both take the same constraints and write the setup, hold and
+# clock-to-output of every port.
 set side $::env(SIDE)
 set figures $::env(FIGURES)
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "dbf_top"}]
 set period 709.0
 
-if {$side eq "flat"} {
+if {$side eq "flat" && [info exists ::env(LANE_NETLIST)]} {
+    set check_name check_views
+    source scripts/flat_open.tcl
+} elseif {$side eq "flat"} {
     source scripts/open_layout.tcl
     read_parasitics $::env(SPEF)
 } else {
@@ -22,9 +28,9 @@ if {$side eq "flat"} {
     foreach vt {RVT LVT SLVT} {
         read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty $views/dbf_top_[string tolower $corner].lib
+    read_liberty $views/${top}_[string tolower $corner].lib
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $views/dbf_top.lef
+    read_lef $views/$top.lef
 
     # Wrap one instance of the block with the ports of the final netlist
     set channel [open $::env(NETLIST)]
@@ -42,7 +48,7 @@ if {$side eq "flat"} {
     set channel [open $wrapper w]
     puts $channel "module views_top ([join $names {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "  dbf_top u_block ([join [lmap name $names {string cat ".$name" "($name)"}] {, }]);"
+    puts $channel "  $top u_block ([join [lmap name $names {string cat ".$name" "($name)"}] {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
