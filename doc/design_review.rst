@@ -21,7 +21,9 @@ patch's first routed run.
 Findings D1 to D4 come from the review of the 8K120 part's plan, which
 looked for faults where its two levels meet, and findings V1 onward from the
 review of its specification (doc/specification_8k120.rst), which worked
-concrete cases through it. Their covering runs are those of the 8K120 part:
+concrete cases through it. Findings H1 to H4 come from reading the 8K120
+part's scripts, records and power figures after its sign-off at the freeze.
+Their covering runs are those of the 8K120 part:
 its testbench (tb/dbf8k_tb.sv, cases in tests/cases/8k120/) and the flows of
 ``dbf8k_top`` and ``dbf_lane_block``.
 
@@ -538,8 +540,8 @@ has not been made on this design.
        class select moved to the top, so no class port exists.
      - fanout report over both levels on the placed and routed part, with
        the clone list
-     - passed on the routed part: 0 of 26,043 pipeline registers over 32,
-       2,259 copies listed (runs/dbf8k_signoff.rst)
+     - passed on the routed part of release 2.0: 0 of 26,060 pipeline
+       registers over 32, 2,127 copies listed (runs/release_2_0.rst)
    * - D2
      - Both levels held to 3% IR drop. The top measures to the lane pins and
        the lane from its pins to its cells, so a lane cell could see 21 + 21
@@ -550,8 +552,8 @@ has not been made on this design.
        limit, and a project script adds the top's drop at each copy's supply
        pins to the lane's own.
      - sign-off ``ir`` at both levels and the summing script
-     - passed: top 1.58% against 2.0%, lane 0.21% against 1.0%, sum 0.70% at
-       the worst lane copy
+     - passed at release 2.0: top 1.25% against 2.0%, lane 0.21% against
+       1.0%, sum 0.70% at the worst lane copy (runs/release_2_0.rst)
    * - D3
      - The plan put the class-selected tables by the lanes, but each lane
        selected its table itself from all four: 256 table pins a block beside
@@ -670,3 +672,51 @@ has not been made on this design.
        first synthesis and placement.
      - none needed
      - fixed
+   * - H1
+     - The layout scripts of both parts called three commands that only the
+       layout tool has (``set_net_routing`` in the clock tree and repair
+       stages, ``repair_routed_timing`` in the route ECO stages, and
+       ``read_vcd -nets`` in the power scripts), so they were not portable to
+       OpenROAD as the scripts claim.
+     - minor
+     - The scripts call ``route_nets_on_layers`` and ``repair_routed_layout``
+       of tools/layout_hooks.tcl, and ``read_net_activity`` of
+       tools/net_activity.tcl, each of which names what stands for it under
+       OpenROAD; the stages that source the hooks take them as inputs.
+     - the 8K60 part rebuilt from its repair stage, against release 1.3's
+       hashes; the 8K120 rebuild of release 2.0
+     - passed: final DEF 2166dcc3... and patched DEF fb612d09..., as release
+       1.3
+   * - H2
+     - Files outside tools/ named the equivalence checker and quoted its
+       message.
+     - minor
+     - The README and records speak of the equivalence checker; its lines
+       stand in tools/README.rst under log excerpts.
+     - none needed
+     - fixed
+   * - H3
+     - ``make -n signoff`` ran the 8K120 sign-off, because make runs a recipe
+       line that calls make even in a dry run, and that line also held the
+       sign-off runs; a dry run emptied the top's sign-off folder.
+     - serious
+     - Lines that call make now call it alone. The sign-off runs and every
+       removal stand on lines of their own, and a step log collects the
+       steps that passed.
+     - ``make -n signoff`` on a clean checkout and on the working build
+     - passed: no build folder made on the clean checkout, build/ unchanged
+       on the working build (runs/release_2_0.rst)
+   * - H4
+     - Each lane copy counted 1.52 mW, about 0.12 uW a cell, against about
+       0.8 uW a cell for the top's own logic, and the top's power rests on
+       it.
+     - minor
+     - The lane's power report shows every pin annotated and the lane clocked
+       in 14.9% of the workload's cycles, because the workload frame gives
+       output on 16 of its 80 lines; per clock edge the lane spends what an
+       8K60 lane spends. A continuous stream would clock it in about 73% of
+       cycles, about 5.75 mW a copy by scaling, which is listed as an
+       estimate and not measured.
+     - ``make dbf8k-lane-power`` and its bad input
+       (runs/dbf8k_lane_power.rst)
+     - explained; the continuous-stream power is not measured

@@ -438,15 +438,13 @@ Its clock pin is driven by a clock gate at the top, beside the block, and the
 top's tree delivers each lane pin early by the block's own insertion
 (117 ps at SS), so that the lane's registers line up with the top's.
 
-Its sign-off state at the freeze is in runs/dbf8k_signoff.rst. The lane block
-passes the sign-off. The top passes every check but the random part of the
-``rtl`` check, which signoff/pending lists as a fault of the command, and
-the project's equivalence run proves its final netlist equal to the RTL in
-its place, so the 8K120 part is not signed off. Its flat timing, clock,
-stage, fanout, SLVT, utilization and summed IR drop checks across both
-levels pass (``make dbf8k-reports``). The static IR drop is shared out as
-2.0% for the top and 1.0% for the lane, and the sum at the worst lane copy is
-0.70%.
+The part is signed off at release 2.0 (runs/release_2_0.rst): the lane
+block and the top each give ``SIGNOFF PASS`` with the release bars, on both
+levels rebuilt from a clean checkout with the RTL frozen at commit 57ac481
+(runs/dbf8k_rtl_freeze.rst). Its flat timing, clock, stage, fanout, SLVT,
+utilization and summed IR drop checks across both levels pass (``make
+dbf8k-reports``). The static IR drop is shared out as 2.0% for the top and
+1.0% for the lane, and the sum at the worst lane copy is 0.70%.
 
 Views of the 8K120 part
 ~~~~~~~~~~~~~~~~~~~~~~~

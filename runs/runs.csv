@@ -19,3 +19,6 @@ dbf8k_top_shared_linebuf,dbf8k_top_first_route.rst,4,40283,412.56 x 206.28,sign-
 dbf8k_top_signoff,dbf8k_top_first_route.rst,4,41995,413.64 x 206.82,sign-off,25.1,0,0.4,0,0,59928,70.1
 lane_freeze_signoff,dbf8k_signoff.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
 dbf8k_top_freeze_signoff,dbf8k_signoff.rst,4,41995,419.04 x 209.52,sign-off,21.3,0,15.9,0,0,59861,68.4
+release_2_0,release_2_0.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
+release_2_0_lane,release_2_0.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
+release_2_0_dbf8k_top,release_2_0.rst,4,42242,419.04 x 209.52,sign-off,26.5,0,14.6,0,0,59887,68.5
