@@ -465,6 +465,29 @@ test-changed-layers:
 	@sed '/^NETS /,$$d' $(REPORT_BASE).def > $(BAD)/no_nets.def
 	$(call expect_failure,$@,$(PYTHON_EXE) scripts/changed_layers.py $(BASE_LAYOUT).def $(BAD)/no_nets.def,FAIL no NETS section)
 
+# Two GDS files compared as layouts and record by record, apart from their dates
+# Call it as make gds-compare GDS_A=FILE GDS_B=FILE. The stream scripts write no dates, so a GDS streamed
+# again from a release's DEF must pass against that release's GDS.
+GDS_COMPARE = $(PYTHON_EXE) scripts/gds_compare.py
+GDS_TEST = $(FINAL_LAYOUT).gds
+
+.PHONY: gds-compare test-gds-compare
+
+gds-compare:
+	@test -n "$(GDS_A)" && test -n "$(GDS_B)" || (echo "gds-compare: FAIL, give GDS_A and GDS_B"; exit 1)
+	@$(GDS_COMPARE) $(GDS_A) $(GDS_B)
+
+# A copy with one shape of the top cell moved by 10 nm, and a copy with another library name
+test-gds-compare:
+	@mkdir -p $(BAD)
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	    shape = next(shape for index in layout.layer_indexes() for shape in top.each_shape(index)); \
+	    shape.transform(db.DTrans(0, 0.01)); layout.write(sys.argv[2])' $(GDS_TEST) $(BAD)/shape_moved.gds
+	$(call expect_failure,$@-moved,$(GDS_COMPARE) $(GDS_TEST) $(BAD)/shape_moved.gds,FAIL  layout)
+	@$(PYTHON_EXE) -c 'import sys; data = open(sys.argv[1], "rb").read(); \
+	    open(sys.argv[2], "wb").write(data.replace(b"\x02\x06LIB\x00", b"\x02\x06OLD\x00", 1))' $(GDS_TEST) $(BAD)/library_renamed.gds
+	$(call expect_failure,$@-library,$(GDS_COMPARE) $(GDS_TEST) $(BAD)/library_renamed.gds,FAIL  records)
+
 # Spare-cell pool against the plan that the flow wrote when it inserted the pool
 SPARE_PLAN = $(BUILD)/spare_clusters.txt
 SPARE_REPORT = SPARE_PLAN=$(SPARE_PLAN) REGISTERS=$(SPARE_REGISTERS) $(PNR_RUN) scripts/spare_report.tcl

@@ -40,7 +40,8 @@ for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_2201
 # Merge the lane block's own layout into its empty cell
 # The block's GDS holds the kit's cells too, already merged above, so those are emptied in a copy of it
 # and add nothing. Its via cells take the block's name in front of theirs, so that none adds shapes to a
-# via of the top with the same name.
+# via of the top with the same name. Every GDS is written without dates, because the writer
+# otherwise puts the time of the run into every cell header.
 print(f"stream: merging {lane_gds}")
 kit_cells = {cell.name for cell in layout.each_cell() if not cell.is_empty() and cell.cell_index() != top_index
              and not cell.name.startswith("VIA_")}
@@ -55,7 +56,11 @@ for cell in block.each_cell():
     elif cell.name != lane:
         cell.name = f"{lane}_{cell.name}"
 merged = out_file + ".lane.gds"
-block.write(merged)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+save_options.gds2_libname = "LIB"
+block.write(merged, save_options)
 layout.read(merged)
 os.remove(merged)
 if layout.cell(lane).is_empty():
@@ -110,6 +115,7 @@ if gds_vias < def_vias:
     print("stream: ERROR vias were lost")
     errors += 1
 
-final.write(out_file)
+# Write without dates
+final.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
 sys.exit(1 if errors else 0)

@@ -88,6 +88,13 @@ for index in final.layer_indexes():
         print(f"stream: ERROR shapes on layer {info.layer}/{info.datatype}")
         errors += 1
 
-final.write(out_file)
+# Write without dates in the library and cell headers
+# The writer otherwise puts the time of the run into every cell header, and two streams of one DEF
+# then differ.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+save_options.gds2_libname = "LIB"
+final.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
 sys.exit(1 if errors else 0)
