@@ -24,6 +24,7 @@ include scripts/dbf8k_views.mk
 
 # Checks across both levels, which the sign-off command does not make
 include scripts/dbf8k_reports.mk
+include scripts/sustained.mk
 
 # Clean rebuild of both levels to GDS, the whole sign-off of each, the checks across them and the top's views
 # The lane is signed off first, because the top's levels check reads its run. SIGNOFF_ARGS passes on as
