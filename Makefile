@@ -744,3 +744,4 @@ test-reset-write:
 
 # The 8K120 part
 include dbf8k.mk
+include scripts/worst_paths.mk
