@@ -13,3 +13,6 @@ LANE_EQUIV_RUN = THREADS=$(DBF8K_LANE_THREADS) tools/eqcheck_level.sh
 
 # Hand-off views of the 8K120 top and their check, at the views' own thread count
 DBF8K_VIEWS_PNR_RUN = THREADS=$(DBF8K_VIEWS_THREADS) $(PNR) -exit
+
+# Workload simulation of the 8K120 top's layout netlist, for power
+DBF8K_WORKLOAD_RUN = tools/dbf8k_workload_sim.sh
