@@ -235,3 +235,54 @@ dbf8k-lane-power:
 # The lane's layout with the top's activity, which ends at the lane's pins
 test-dbf8k-lane-power:
 	@tests/power/test_lane_power_split.sh $(DBF8K_LANE_SIGNOFF_OUT) $(DBF8K_TOP_SIGNOFF_OUT) $(DBF8K_REPORT_BAD)/lane_power
+
+# Workload power of the 8K120 top at TT, from a simulation of its layout netlist (LAYOUT=placed, tree or final)
+# The placed and tree databases take placement parasitics and the final layout the sign-off's. The tree
+# database's DEF and netlist are written into the workload folder on first use, so the build folder is only
+# read. The lane copies count as LANE_MW each, by default the lane sign-off's figure when that run covers
+# the same window.
+DBF8K_WORKLOAD_DIR = build/dbf8k_workload/$(notdir $(DBF8K_TOP_BUILD))/$(LAYOUT)
+DBF8K_WORKLOAD_PLACED = $(DBF8K_TOP_BUILD)/9_detail_place
+DBF8K_WORKLOAD_TREE_BASE = $(DBF8K_WORKLOAD_DIR)/10_clock_tree
+DBF8K_WORKLOAD_FINAL = $(DBF8K_TOP_BUILD)/final/$(DBF8K_TOP)
+DBF8K_WORKLOAD_BASE = $(if $(filter placed,$(LAYOUT)),$(DBF8K_WORKLOAD_PLACED),$(if $(filter tree,$(LAYOUT)),$(DBF8K_WORKLOAD_TREE_BASE),$(DBF8K_WORKLOAD_FINAL)))
+DBF8K_WORKLOAD_PARASITICS = $(DBF8K_TOP_SIGNOFF)/parasitics
+DBF8K_WORKLOAD_SPEF = $(if $(filter placed tree,$(LAYOUT)),placement,$(DBF8K_WORKLOAD_PARASITICS)/TT.spef)
+DBF8K_WORKLOAD_TREE = $(if $(filter placed,$(LAYOUT)),0,1)
+DBF8K_WORKLOAD_VCD = $(DBF8K_WORKLOAD_DIR)/workload.vcd
+FROM_NS = 9106.396
+TO_NS = 11273.100
+DBF8K_WORKLOAD_LANE_MW = scripts/dbf8k_lane_mw.py
+# Read the lane figure once, on first use
+LANE_MW = $(eval LANE_MW := $(shell python3 $(DBF8K_WORKLOAD_LANE_MW) $(DBF8K_LANE_SIGNOFF)/report.json $(FROM_NS) $(TO_NS)))$(LANE_MW)
+DBF8K_WORKLOAD_POWER = DEF=$(DBF8K_WORKLOAD_BASE).def SPEF=$(DBF8K_WORKLOAD_SPEF) CLOCK_TREE=$(DBF8K_WORKLOAD_TREE) \
+    LANE_VIEWS=$(DBF8K_REPORT_LANE_VIEWS) $(DBF8K_REPORT_PNR_RUN) scripts/dbf8k_workload_power.tcl
+
+.PHONY: dbf8k-workload-sim dbf8k-workload-power test-dbf8k-workload-power
+
+dbf8k-workload-sim:
+	@case "$(LAYOUT)" in placed|tree|final) ;; *) echo "dbf8k-workload-sim: LAYOUT is placed, tree or final"; exit 1;; esac
+	@mkdir -p $(DBF8K_WORKLOAD_DIR)
+	@if [ "$(LAYOUT)" = tree ] && [ ! $(DBF8K_WORKLOAD_BASE).v -nt $(DBF8K_TOP_BUILD)/10_clock_tree.odb ]; then \
+	    echo "dbf8k-workload-sim: writing the DEF and netlist of $(DBF8K_TOP_BUILD)/10_clock_tree.odb"; \
+	    ln -sf $(abspath $(DBF8K_TOP_BUILD)/10_clock_tree.odb) $(DBF8K_WORKLOAD_BASE).odb; \
+	    ODB=$(DBF8K_WORKLOAD_BASE).odb $(DBF8K_REPORT_PNR_RUN) scripts/export_layout.tcl > $(DBF8K_WORKLOAD_DIR)/export.log 2>&1 || \
+	        (tail -5 $(DBF8K_WORKLOAD_DIR)/export.log; exit 1); \
+	fi
+	@FROM_NS=$(FROM_NS) TO_NS=$(TO_NS) THREADS=$(DBF8K_REPORT_THREADS) $(DBF8K_WORKLOAD_RUN) $(DBF8K_WORKLOAD_BASE).v \
+	    $(DBF8K_WORKLOAD_DIR) $(DBF8K_WORKLOAD_VCD)
+
+dbf8k-workload-power: dbf8k-workload-sim
+	@VCD=$(DBF8K_WORKLOAD_VCD) REPORT=$(DBF8K_WORKLOAD_DIR)/workload_power.rpt LANE_MW=$(LANE_MW) $(DBF8K_WORKLOAD_POWER) \
+	    > $(DBF8K_WORKLOAD_DIR)/power.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|dbf8k_workload_power:)" $(DBF8K_WORKLOAD_DIR)/power.log; exit $$status
+
+# A dump whose net names match none of the layout's, as from another netlist
+# The test takes the dump of an earlier run where there is one, to avoid a second simulation. The lane figure
+# has no part in it.
+test-dbf8k-workload-power: DBF8K_REPORT_LOGS = $(DBF8K_WORKLOAD_DIR)/logs
+test-dbf8k-workload-power: $(if $(wildcard $(DBF8K_WORKLOAD_VCD)),,dbf8k-workload-sim)
+	@mkdir -p $(DBF8K_WORKLOAD_DIR)/bad
+	@sed -E 's/^(\$$var [a-z]+ [0-9]+ [^ ]+ )/\1other_/' $(DBF8K_WORKLOAD_VCD) > $(DBF8K_WORKLOAD_DIR)/bad/workload_other.vcd
+	$(call dbf8k_expect_failure,$@,VCD=$(DBF8K_WORKLOAD_DIR)/bad/workload_other.vcd \
+	    REPORT=$(DBF8K_WORKLOAD_DIR)/bad/workload_power.rpt LANE_MW=0 $(DBF8K_WORKLOAD_POWER),FAIL  .* annotated)
