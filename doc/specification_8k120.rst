@@ -370,7 +370,8 @@ top's registers, the memory gates and the six lane gates. Each lane gate
 stands beside its block's clock pin, has ``scan_en`` on its test enable and
 drives only that pin. The block's own tree is balanced inside the block from
 its clock pin. The other gates and their enables are as in Clocking and
-clock gating, with six lane gates instead of three.
+clock gating, with six lane gates instead of three, and with the gates of
+Clock gates of the 8K120 part below.
 
 The top's tree counts each lane clock pin as a sink that lies deeper by the
 block's internal insertion, read from the block's timing view, and so
@@ -423,6 +424,74 @@ lane's flat insertion lies within 0.6 ps of its view's. The top rebuilt at
 commit 57ac481 delivers the lane pins at 204 to 218 ps at SS, its own sinks
 at 334.5 ps on average, and over every sink of both levels 353.9, 285.5 and
 249.7 ps of insertion with 35.7, 32.4 and 32.3 ps of skew (runs/release_2_0.rst).
+
+Clock gates of the 8K120 part
+-----------------------------
+
+The 8K120 part takes a beat in every cycle of a line, so a register that is
+clocked in every beat but loads less often costs its clock pin and its leaf of
+the tree for nothing. Beside the 8K60 part's gates (Clocking and clock gating),
+the 8K120 part gates the following registers on their own loads. Each gate is a
+``dbf_clock_gate`` on ``core_clk`` with ``scan_en`` on its test enable, and each
+enable is formed in the cycle of the load from registers, as for the advance
+gate.
+
+=======================  ==================================================  =====  ==================
+Gate                     Enable                                              Gates  Registers
+=======================  ==================================================  =====  ==================
+configuration            reset, or a registered flag set behind a            1      configuration
+                         configuration or start-of-frame beat at stage 1             registers
+                         and while a start of frame is in stages 2 to 11
+stream word, per row     ``buffer_enable & stage_valid[4]`` and the row's    16     one stream word
+                         load phase (luma every sixth beat, chroma every             each
+                         twelfth)
+window ring slot         ``buffer_enable & stage_valid[4]`` and the slot's   30     one ring slot each
+                         write pointer bit
+chroma write word        ``buffer_enable & chroma_complete``                 1      chroma write data
+                                                                                    and address
+spare word               ``buffer_enable & spare_load``                      1      spare word
+early word               ``buffer_enable & early_complete``                  1      early word
+early collect            ``buffer_enable & stage_valid[3]`` in words 0 and   1      early collect
+                         1 of a line
+=======================  ==================================================  =====  ==================
+
+The configuration gate of the 8K60 part is open while any beat is at the input
+registers, and so through every line. Every configuration register loads only
+in reset, on a write or pattern beat one cycle behind its configuration beat,
+or at a stage of the start of frame's run, so the 8K120 part opens the gate
+only for those cycles. ``dbf_frame_ctrl``'s own ``config_enable`` is left
+unused, and the shared files are unchanged.
+
+Each stream word register is held from its read until the row's next read,
+where it used to shift by a group (luma, 40 bits) or a pair (chroma, 20 bits)
+every beat. A one-hot position per row, on the advance clock, selects the
+group that the beat takes. The position starts at the first group on a load
+and moves one place a beat, and past the last group it selects nothing, so
+the lead is zero, exactly as from the shifted word. The window rows that lie
+two to four groups from the centre (dy = -32 to -16 and +16 to +32) keep their
+taps at stages 0, 2R and 4R in registers and hold the 2R - 1 stages between
+two taps in a ring of 2R - 1 slots. A one-hot write pointer, reset to slot 0
+and stepped once a beat, names the slot that each beat writes, and the next
+tap loads that slot in the same beat before it is written, so each tap still
+gives the sample 2R beats behind the one before it. Only the slot being
+written is clocked. The pointer is reset, so a reset in mid-line leaves the
+rings' old samples in other slots than the shift registers would have left
+them. Those samples lie before the new line's first beat, where no output
+reads its taps.
+
+The early collect is read only as a word 0 or 1 completes, and the five beats
+ahead of that are the word's own, so it no longer takes the beats of later
+words. The other gated registers loaded under the same conditions before,
+through a hold multiplexer on the buffer clock.
+
+Reset opens the configuration gate directly, from the configuration unit's
+copy of the internal reset, so that every configuration register is cleared
+from the first cycle of the reset. The flag behind it is cleared by reset.
+The other new gates stay shut in reset, because nothing that they clock has a
+reset, like the advance and channel gates. The ring pointers are reset on the
+free-running clock. The stream positions have no reset, like the words that
+they select. After power-up or scan shift a position is arbitrary until its
+row's first load, which gives the same arbitrary lead as an unloaded word.
 
 Power grid
 ----------

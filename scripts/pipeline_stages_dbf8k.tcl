@@ -61,7 +61,8 @@ map_registers {^u_dither\.(luma_entry|chroma_entry)\[\d+\]$} 4
 map_registers {^u_linebuf\.above_\w+_s(\d+)(\[\d+\])?$} {$s}
 
 # Window: word registers, delay lines and classes
-map_registers {^u_linebuf\.(luma_word|chroma_word|luma_class_word|chroma_class_word)\[\d+\]$} 5
+map_registers {^u_linebuf\.(luma_position|chroma_position|luma_class_word|chroma_class_word)\[\d+\]$} 5
+map_registers {^u_linebuf\.g_word\[\d+\]\.(luma_word|chroma_word)\[\d+\]$} 5
 map_registers {^u_linebuf\.u_window\.} 5
 map_registers {^u_config\.(luma_tables|chroma_tables)\[\d+\]$} {$window_stage}
 
@@ -91,6 +92,7 @@ map_registers {^u_output\.m_axis_} {$output_stage}
 # Registers outside the pipeline
 map_registers {^u_reset\.} outside "reset pipeline from the pin"
 map_registers {^u_frame_ctrl\.\w+_enable$} outside "clock-gate enable"
+map_registers {^config_load_enable$} outside "clock-gate enable"
 map_registers {^u_linebuf\.(luma_write_\w+|chroma_write_\w+|luma_bus_early|early_data|early_line|early_word|early_pending|spare_\w+)(\[\d+\])?$} outside \
     "write buffer and its spare word, which wait for a free macro cycle"
 

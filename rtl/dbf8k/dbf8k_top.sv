@@ -156,9 +156,24 @@ module dbf8k_top
     .gated_clk (clk_classify)
   );
 
+  // Open the configuration clock in reset and only behind a configuration or start-of-frame beat,
+  // through the start of frame's run to the lane results
+  // Every configuration register loads on a write, a pattern beat, a frame start stage or reset,
+  // and each but reset follows such a beat by at least a cycle. Video beats leave it shut, so the
+  // configuration registers stand still through the lines. Reset opens it directly.
+  logic config_load_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (rst[RESET_CONFIG]) begin
+      config_load_enable <= 1'b0;
+    end else begin
+      config_load_enable <= (in_valid & (in_user[1] | in_user[0])) | (|frame_start[RESULT_STAGE-2:2]);
+    end
+  end
+
   dbf_clock_gate u_gate_config (
     .clk       (core_clk),
-    .enable    (config_enable),
+    .enable    (config_load_enable | rst[RESET_CONFIG]),
     .scan_en   (scan_en),
     .gated_clk (clk_config)
   );

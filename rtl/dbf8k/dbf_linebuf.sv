@@ -122,10 +122,11 @@ module dbf_linebuf
     end
   end
 
-  // Clock of the registers that load as a beat leaves stage 4: the stream words, the
-  // class words and the window. It runs only in the cycle after a beat enters stage 4,
-  // within the buffer clock's frame, so these registers hold their value without a
-  // multiplexer and take no clock between beats. Scan shift opens it.
+  // Clock of the registers that step as a beat leaves stage 4: the stream positions, the
+  // class words and the window's shift stages and taps. It runs only in the cycle after a
+  // beat enters stage 4, within the buffer clock's frame, so these registers hold their
+  // value without a multiplexer and take no clock between beats. Scan shift opens it. The
+  // stream words and the window's ring slots have gates of their own on the same beat.
   logic clk_advance;
 
   dbf_clock_gate u_gate_advance (
@@ -218,12 +219,20 @@ module dbf_linebuf
   // only registers, to keep the read decode off the 246-bit loads.
   assign spare_load = luma_complete && (luma_write_busy || spare_valid);
 
-  always_ff @(posedge clk_buffer) begin
-    if (spare_load) begin
-      spare_data <= {~segment_class, luma_class_collect, stage_luma[9], luma_collect};
-      spare_address <= {stage_line[9][2:0], stage_word[9]};
-      spare_macro <= stage_line[9][5:3];
-    end
+  // Clock the spare word only as it loads, which is rare
+  logic clk_spare;
+
+  dbf_clock_gate u_gate_spare (
+    .clk       (clk),
+    .enable    (buffer_enable & spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
+    spare_data <= {~segment_class, luma_class_collect, stage_luma[9], luma_collect};
+    spare_address <= {stage_line[9][2:0], stage_word[9]};
+    spare_macro <= stage_line[9][5:3];
   end
 
   always_ff @(posedge clk_buffer) begin
@@ -274,18 +283,34 @@ module dbf_linebuf
 
   assign early_complete = stage_valid[3] && stage_phase[3] == 3'd5 && stage_word[3] <= 5'd1;
 
-  always_ff @(posedge clk_buffer) begin
-    if (stage_valid[3]) begin
-      early_collect <= {stage_luma[3], early_collect[199:40]};
-    end
+  // Clock the early collect only in words 0 and 1, and the early word only as it completes
+  // The collect is read only as its word completes, and the five beats before that are the
+  // word's own, so the beats of later words that it no longer takes are never read.
+  logic clk_early_collect;
+  logic clk_early_data;
+
+  dbf_clock_gate u_gate_early_collect (
+    .clk       (clk),
+    .enable    (buffer_enable & stage_valid[3] & (stage_word[3] <= 5'd1)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_early_collect)
+  );
+
+  dbf_clock_gate u_gate_early_data (
+    .clk       (clk),
+    .enable    (buffer_enable & early_complete),
+    .scan_en   (scan_en),
+    .gated_clk (clk_early_data)
+  );
+
+  always_ff @(posedge clk_early_collect) begin
+    early_collect <= {stage_luma[3], early_collect[199:40]};
   end
 
-  always_ff @(posedge clk_buffer) begin
-    if (early_complete) begin
-      early_data <= {stage_luma[3], early_collect};
-      early_line <= stage_line[3][2:0];
-      early_word <= stage_word[3][0];
-    end
+  always_ff @(posedge clk_early_data) begin
+    early_data <= {stage_luma[3], early_collect};
+    early_line <= stage_line[3][2:0];
+    early_word <= stage_word[3][0];
   end
 
   // An early write takes word 0 or 1 of its line, so only the word's lowest bit is held
@@ -422,6 +447,16 @@ module dbf_linebuf
 
   assign chroma_complete = stage_valid[9] && stage_phase[9] == 3'd5 && stage_word[9][0];
 
+  // Clock the chroma write word only as it loads, once in twelve beats
+  logic clk_chroma_write;
+
+  dbf_clock_gate u_gate_chroma_write (
+    .clk       (clk),
+    .enable    (buffer_enable & chroma_complete),
+    .scan_en   (scan_en),
+    .gated_clk (clk_chroma_write)
+  );
+
   always_ff @(posedge clk_buffer) begin
     if (stage_valid[9]) begin
       chroma_collect <= {stage_chroma[9], chroma_collect[219:20]};
@@ -434,11 +469,9 @@ module dbf_linebuf
     end
   end
 
-  always_ff @(posedge clk_buffer) begin
-    if (chroma_complete) begin
-      chroma_write_data <= {~segment_class, chroma_class_collect, stage_chroma[9], chroma_collect};
-      chroma_write_address <= {stage_line[9][3:1], stage_line[9][0], stage_word[9][4:1]};
-    end
+  always_ff @(posedge clk_chroma_write) begin
+    chroma_write_data <= {~segment_class, chroma_class_collect, stage_chroma[9], chroma_collect};
+    chroma_write_address <= {stage_line[9][3:1], stage_line[9][0], stage_word[9][4:1]};
   end
 
   always_ff @(posedge clk_buffer) begin
@@ -597,11 +630,17 @@ module dbf_linebuf
     above_fetch = above_forward_s5 ? ~early_data : luma_port[3][239:0];
   end
 
-  // Stream word registers, stepped one group or pair a beat on the advance clock
+  // Stream word registers
+  // Each row's word is held from its read to the next one, on a clock of its own that runs only as
+  // the row loads, and a one-hot position steps on the advance clock to pick the group or pair
+  // that the beat takes. A position that has run past the word's end picks nothing, so the lead
+  // is zero there, as from a word shifted empty.
   logic [ROWS-1:0]          luma_load;
   logic [ROWS-1:0]          chroma_load;
-  logic [ROWS-1:0][199:0]   luma_word;
-  logic [ROWS-1:0][219:0]   chroma_word;
+  logic [ROWS-1:0][4:0]     luma_position;
+  logic [ROWS-1:0][10:0]    chroma_position;
+  logic [ROWS-1:0][39:0]    luma_held;
+  logic [ROWS-1:0][19:0]    chroma_held;
   logic [9:0]               luma_class_word;
   logic [21:0]              chroma_class_word;
   logic [8:0][3:0][9:0]     luma_lead;
@@ -613,8 +652,8 @@ module dbf_linebuf
     for (int r = 0; r < ROWS; r++) begin
       luma_load[r] = stage_phase[4] == LUMA_PHASE[r];
       chroma_load[r] = {stage_word[4][0], stage_phase[4]} == CHROMA_PHASE[r];
-      luma_lead[r] = luma_load[r] ? luma_fetch[r][39:0] : luma_word[r][39:0];
-      chroma_lead[r] = chroma_load[r] ? chroma_fetch[r][19:0] : chroma_word[r][19:0];
+      luma_lead[r] = luma_load[r] ? luma_fetch[r][39:0] : luma_held[r];
+      chroma_lead[r] = chroma_load[r] ? chroma_fetch[r][19:0] : chroma_held[r];
     end
     luma_lead[8] = luma_at_stage[4];
     chroma_lead[8] = chroma_at_stage[4];
@@ -622,10 +661,57 @@ module dbf_linebuf
     chroma_lead_class = chroma_load[4] ? chroma_fetch[4][241:240] : chroma_class_word[1:0];
   end
 
+  for (genvar r = 0; r < ROWS; r++) begin : g_word
+    logic         clk_luma_word;
+    logic         clk_chroma_word;
+    logic [199:0] luma_word;
+    logic [219:0] chroma_word;
+
+    dbf_clock_gate u_gate_luma (
+      .clk       (clk),
+      .enable    (buffer_enable & stage_valid[4] & luma_load[r]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_luma_word)
+    );
+
+    dbf_clock_gate u_gate_chroma (
+      .clk       (clk),
+      .enable    (buffer_enable & stage_valid[4] & chroma_load[r]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_chroma_word)
+    );
+
+    always_ff @(posedge clk_luma_word) begin
+      luma_word <= luma_fetch[r][239:40];
+    end
+
+    always_ff @(posedge clk_chroma_word) begin
+      chroma_word <= chroma_fetch[r][239:20];
+    end
+
+    // Select the group or pair at the row's position
+    logic [39:0] luma_select;
+    logic [19:0] chroma_select;
+
+    always_comb begin
+      luma_select = '0;
+      for (int g = 0; g < 5; g++) begin
+        luma_select = luma_select | ({40{luma_position[r][g]}} & luma_word[40 * g +: 40]);
+      end
+      chroma_select = '0;
+      for (int g = 0; g < 11; g++) begin
+        chroma_select = chroma_select | ({20{chroma_position[r][g]}} & chroma_word[20 * g +: 20]);
+      end
+    end
+
+    assign luma_held[r] = luma_select;
+    assign chroma_held[r] = chroma_select;
+  end
+
   always_ff @(posedge clk_advance) begin
     for (int r = 0; r < ROWS; r++) begin
-      luma_word[r] <= luma_load[r] ? luma_fetch[r][239:40] : luma_word[r] >> 40;
-      chroma_word[r] <= chroma_load[r] ? chroma_fetch[r][239:20] : chroma_word[r] >> 20;
+      luma_position[r] <= luma_load[r] ? 5'd1 : luma_position[r] << 1;
+      chroma_position[r] <= chroma_load[r] ? 11'd1 : chroma_position[r] << 1;
     end
   end
 
@@ -646,6 +732,10 @@ module dbf_linebuf
   // Window
   dbf_window u_window (
     .clk               (clk_advance),
+    .core_clk          (clk),
+    .advance           (buffer_enable & stage_valid[4]),
+    .rst               (rst),
+    .scan_en           (scan_en),
     .luma_lead         (luma_lead),
     .luma_lead_class   (luma_lead_class),
     .chroma_lead       (chroma_lead),

@@ -1,11 +1,17 @@
 // Tap window, 8K120 part
-// Its clock runs once a beat, so every register steps on each edge.
+// Its clock runs once a beat, so every shift stage and tap steps on each edge.
 // Beside the 8K60 part's window it holds three copies of each lane's centre register, one for each
-// centre port of the lane block, so that every register of the layout stands in the RTL.
+// centre port of the lane block, so that every register of the layout stands in the RTL. The rows
+// that reach two or more beats apart hold their delays between taps in rings instead of shift
+// registers.
 module dbf_window
   import dbf_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              core_clk,
+  input  logic                              advance,
+  input  logic                              rst,
+  input  logic                              scan_en,
   input  logic [8:0][3:0][9:0]              luma_lead,
   input  logic [1:0]                        luma_lead_class,
   input  logic [8:0][1:0][9:0]              chroma_lead,
@@ -40,21 +46,93 @@ module dbf_window
     logic [STAGES-1:0][3:0][9:0] luma_store;
     logic [STAGES-1:0][1:0][9:0] chroma_store;
 
-    // Store every stage as the complement of the one before, so that each flop takes
-    // the inverted output of its neighbour and the even stages, where the taps are,
-    // give the sample itself.
-    always_ff @(posedge clk) begin
-      luma_store <= ~{luma_store[STAGES-2:0], luma_lead[row]};
-      chroma_store <= ~{chroma_store[STAGES-2:0], chroma_lead[row]};
-    end
+    if (row == CENTRE_ROW || REACH < 2) begin : g_shift
+      // Store every stage as the complement of the one before, so that each flop takes
+      // the inverted output of its neighbour and the even stages, where the taps are,
+      // give the sample itself.
+      always_ff @(posedge clk) begin
+        luma_store <= ~{luma_store[STAGES-2:0], luma_lead[row]};
+        chroma_store <= ~{chroma_store[STAGES-2:0], chroma_lead[row]};
+      end
 
-    for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-      if (stage % 2 == 0) begin : g_even
-        assign luma_line[stage] = ~luma_store[stage];
-        assign chroma_line[stage] = ~chroma_store[stage];
-      end else begin : g_odd
-        assign luma_line[stage] = luma_store[stage];
-        assign chroma_line[stage] = chroma_store[stage];
+      for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+        if (stage % 2 == 0) begin : g_even
+          assign luma_line[stage] = ~luma_store[stage];
+          assign chroma_line[stage] = ~chroma_store[stage];
+        end else begin : g_odd
+          assign luma_line[stage] = luma_store[stage];
+          assign chroma_line[stage] = chroma_store[stage];
+        end
+      end
+    end else begin : g_ring
+      // Tap registers at stages 0, 2R and 4R, each holding the complement of its sample
+      // Between two taps a ring of 2R - 1 slots stands for the 2R - 1 stages of delay. Each
+      // beat writes the slot that the pointer names and the next tap loads that slot before it
+      // is written, so a sample reaches the next tap 2R beats after it left the one before.
+      // A slot takes its clock only in the beat that writes it.
+      localparam int SLOTS = 2 * REACH - 1;
+
+      logic [2:0][3:0][9:0]             luma_tap;
+      logic [2:0][1:0][9:0]             chroma_tap;
+      logic [SLOTS-1:0][1:0][3:0][9:0]  luma_term;
+      logic [SLOTS-1:0][1:0][1:0][9:0]  chroma_term;
+      logic [1:0][3:0][9:0]             luma_oldest;
+      logic [1:0][1:0][9:0]             chroma_oldest;
+      logic [SLOTS-1:0]                 pointer;
+
+      // Step the one-hot write pointer once a beat
+      always_ff @(posedge core_clk) begin
+        if (rst) begin
+          pointer <= SLOTS'(1);
+        end else if (advance) begin
+          pointer <= {pointer[SLOTS-2:0], pointer[SLOTS-1]};
+        end
+      end
+
+      always_comb begin
+        luma_oldest = '0;
+        chroma_oldest = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          luma_oldest = luma_oldest | luma_term[slot];
+          chroma_oldest = chroma_oldest | chroma_term[slot];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        luma_tap <= ~{luma_oldest, luma_lead[row]};
+        chroma_tap <= ~{chroma_oldest, chroma_lead[row]};
+      end
+
+      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        logic                 clk_slot;
+        logic [1:0][3:0][9:0] luma_value;
+        logic [1:0][1:0][9:0] chroma_value;
+
+        dbf_clock_gate u_gate (
+          .clk       (core_clk),
+          .enable    (advance & pointer[slot]),
+          .scan_en   (scan_en),
+          .gated_clk (clk_slot)
+        );
+
+        always_ff @(posedge clk_slot) begin
+          luma_value <= ~luma_tap[1:0];
+          chroma_value <= ~chroma_tap[1:0];
+        end
+
+        assign luma_term[slot] = {80{pointer[slot]}} & luma_value;
+        assign chroma_term[slot] = {40{pointer[slot]}} & chroma_value;
+      end
+
+      // Give the taps at stages 0, 2R and 4R; the stages between them carry no tap
+      for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+        if (stage % (2 * REACH) == 0) begin : g_tap
+          assign luma_line[stage] = ~luma_tap[stage / (2 * REACH)];
+          assign chroma_line[stage] = ~chroma_tap[stage / (2 * REACH)];
+        end else begin : g_none
+          assign luma_line[stage] = '0;
+          assign chroma_line[stage] = '0;
+        end
       end
     end
 
