@@ -191,9 +191,10 @@ signoff-8k60:
 	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS_8K60)
 	-signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-base" >> $(SIGNOFF_STEPS_8K60)
 	-signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-change" >> $(SIGNOFF_STEPS_8K60)
-	-@$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views
+	-@$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views \
+	    passed-report-tests
 	@echo "8K60 sign-off steps:"
-	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff-base signoff-change reports views check-views)
+	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff-base signoff-change reports views check-views report-tests)
 
 # Record a step that passed in STEP_LOG
 passed-%: %

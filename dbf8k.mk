@@ -47,10 +47,10 @@ dbf8k-signoff: eco-source
 	-signoff run signoff/dbf8k_top.toml --out $(DBF8K_TOP_SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
 	    echo "PASS  signoff-top" >> $(DBF8K_SIGNOFF_STEPS)
 	-@$(MAKE) --no-print-directory -k STEP_LOG=$(DBF8K_SIGNOFF_STEPS) passed-dbf8k-reports passed-dbf8k-spare-report \
-	    passed-dbf8k-views passed-dbf8k-check-views
+	    passed-dbf8k-views passed-dbf8k-check-views passed-dbf8k-report-tests passed-worst-paths
 	@echo "8K120 sign-off steps:"
 	$(call summarize_steps,$(DBF8K_SIGNOFF_STEPS),signoff-lane lane-spef-views signoff-top dbf8k-reports dbf8k-spare-report \
-	    dbf8k-views dbf8k-check-views)
+	    dbf8k-views dbf8k-check-views dbf8k-report-tests worst-paths)
 
 # What CI runs for the 8K120 part
 # The lane block is routed and its views written before the top, which reads them. The equivalence runs

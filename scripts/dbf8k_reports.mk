@@ -38,7 +38,7 @@ dbf8k_flat = TOP_NETLIST=$(1) LANE_NETLIST=$(2) TOP_PARASITICS=$(DBF8K_REPORT_TO
 DBF8K_FLAT = $(call dbf8k_flat,$(DBF8K_REPORT_TOP).v,$(DBF8K_REPORT_LANE_NETLIST),$(DBF8K_REPORT_LANE_PARASITICS))
 
 DBF8K_REPORT_TARGETS = dbf8k-flat-timing dbf8k-clock-report dbf8k-stage-balance dbf8k-fanout-report dbf8k-cell-shares \
-    dbf8k-ir-sum dbf8k-fourstate dbf8k-scan-shift dbf8k-equivalence
+    dbf8k-ir-sum dbf8k-fourstate dbf8k-scan-shift dbf8k-equivalence dbf8k-power-units power-windows
 DBF8K_REPORT_TESTS = $(addprefix test-,$(DBF8K_REPORT_TARGETS))
 
 .PHONY: dbf8k-reports dbf8k-report-tests dbf8k-report-parasitics $(DBF8K_REPORT_TARGETS) $(DBF8K_REPORT_TESTS)
