@@ -56,6 +56,7 @@ dbf8k-signoff: eco-source
 # The lane block is routed and its views written before the top, which reads them. The equivalence runs
 # take the last netlist of each level's flow.
 ci-8k120: dbf8k-function dbf8k-early-write test-dbf8k-early-write dbf8k-reset-spare test-dbf8k-reset-spare \
+    dbf8k-gate-compare test-dbf8k-gate-compare \
     lane-views lane-early lane-check-route lane-equivalence \
     dbf8k-top-place dbf8k-top-timing dbf8k-top-early dbf8k-top-check-floorplan \
     dbf8k-top-final dbf8k-top-check-route test-dbf8k-top-check-route dbf8k-ci-equivalence
@@ -82,6 +83,26 @@ test-dbf8k-early-write: eco-source
 	    > $(DBF8K_TB_BUILD)/bad/early_write.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
 	@grep -m 3 "early write lands over its full word" $(DBF8K_TB_BUILD)/bad/early_write.log || \
 	    (tail -5 $(DBF8K_TB_BUILD)/bad/early_write.log; echo "$@: failed, but not with the early write"; exit 1)
+	@echo "$@: the bad input failed as it must"
+
+# The part's clock gates against the design of the freeze at 57ac481, side by side on one stimulus
+DBF8K_GATE_COMPARE = tests/dbf8k/review_clock_gates.sh
+
+.PHONY: dbf8k-gate-compare test-dbf8k-gate-compare
+
+dbf8k-gate-compare: eco-source
+	@$(DBF8K_GATE_COMPARE) $(DBF8K_TB_BUILD)/gate_compare > $(DBF8K_TB_BUILD)/gate_compare.log 2>&1 || \
+	    (tail -8 $(DBF8K_TB_BUILD)/gate_compare.log; exit 1)
+	@grep -E "differences|PASS" $(DBF8K_TB_BUILD)/gate_compare.log
+
+# A configuration gate that shuts one stage early
+test-dbf8k-gate-compare: eco-source
+	@echo "$@: a bad input must fail"
+	@mkdir -p $(DBF8K_TB_BUILD)/bad
+	@if $(DBF8K_GATE_COMPARE) $(DBF8K_TB_BUILD)/bad/gate_compare rtl/dbf8k/dbf8k_top.sv tests/dbf8k/review_config_gate.sed \
+	    > $(DBF8K_TB_BUILD)/bad/gate_compare.log 2>&1; then echo "$@: the bad input passed"; exit 1; fi
+	@grep -m 3 "FAIL" $(DBF8K_TB_BUILD)/bad/gate_compare.log || \
+	    (tail -5 $(DBF8K_TB_BUILD)/bad/gate_compare.log; echo "$@: failed, but not with a FAIL line"; exit 1)
 	@echo "$@: the bad input failed as it must"
 
 # Random short-line stress over many seeds, outside the sign-off bench
