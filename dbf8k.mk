@@ -95,7 +95,7 @@ dbf8k-gate-compare: eco-source
 	    (tail -8 $(DBF8K_TB_BUILD)/gate_compare.log; exit 1)
 	@grep -E "differences|PASS" $(DBF8K_TB_BUILD)/gate_compare.log
 
-# A configuration gate that shuts one stage early
+# A configuration gate that shuts one stage early, and one that stays open (mutant 13 of the sign-off)
 test-dbf8k-gate-compare: eco-source
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
@@ -104,6 +104,12 @@ test-dbf8k-gate-compare: eco-source
 	@grep -m 3 "FAIL" $(DBF8K_TB_BUILD)/bad/gate_compare.log || \
 	    (tail -5 $(DBF8K_TB_BUILD)/bad/gate_compare.log; echo "$@: failed, but not with a FAIL line"; exit 1)
 	@echo "$@: the bad input failed as it must"
+	@echo "$@-open: a bad input must fail"
+	@if $(DBF8K_GATE_COMPARE) $(DBF8K_TB_BUILD)/bad/gate_open rtl/dbf8k/dbf8k_top.sv tests/dbf8k/review_config_open.sed \
+	    > $(DBF8K_TB_BUILD)/bad/gate_open.log 2>&1; then echo "$@-open: the bad input passed"; exit 1; fi
+	@grep -m 3 "configuration gate open without" $(DBF8K_TB_BUILD)/bad/gate_open.log || \
+	    (tail -5 $(DBF8K_TB_BUILD)/bad/gate_open.log; echo "$@-open: failed, but not on the open gate"; exit 1)
+	@echo "$@-open: the bad input failed as it must"
 
 # Random short-line stress over many seeds, outside the sign-off bench
 DBF8K_STRESS = tests/dbf8k/run_stress.sh

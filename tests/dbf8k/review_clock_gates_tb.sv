@@ -130,6 +130,9 @@ module review_clock_gates_tb;
   int tap_beats = 0;
   int unknown_controls = 0;
   int unknown_gate_enables = 0;
+  int config_gate_open = 0;
+  int config_gate_stray = 0;
+  logic config_cause = 1'b0;
   int reports = 0;
   int first_checked = 3;
   int scan_pin_cycles = 0;
@@ -155,6 +158,11 @@ module review_clock_gates_tb;
     end
     reports++;
   endtask
+
+  // Note the beats of each cycle that may open the configuration gate in the next
+  always @(negedge core_clk) begin
+    config_cause <= (dut.in_valid & (dut.in_user[1] | dut.in_user[0])) | (|dut.frame_start[11:2]);
+  end
 
   // Compare in the middle of each cycle
   always @(negedge core_clk) begin
@@ -201,6 +209,15 @@ module review_clock_gates_tb;
       if (!dut.reset_active && $isunknown({dut.config_load_enable, dut.u_linebuf.u_gate_advance.enable})) begin
         unknown_gate_enables++;
         report("unknown gate enable after reset");
+      end
+
+      // Count the configuration gate's open cycles that no configuration beat, start of frame or reset explains
+      if (!dut.reset_active && !scan_state && dut.u_gate_config.enable) begin
+        config_gate_open++;
+        if (!config_cause) begin
+          config_gate_stray++;
+          report("configuration gate open without a configuration beat, start of frame or reset");
+        end
       end
       if (dut.u_frame_ctrl.accept_pipe[5]) begin
         tap_beats++;
@@ -375,8 +392,10 @@ module review_clock_gates_tb;
              tap_output_errors, tap_other_errors);
     $display("review_clock_gates_tb: unknown control outputs %0d, unknown gate enables %0d", unknown_controls,
              unknown_gate_enables);
+    $display("review_clock_gates_tb: configuration gate open in %0d cycles outside reset, %0d of them without a cause",
+             config_gate_open, config_gate_stray);
     if (output_errors != 0 || pin_errors != 0 || settings_errors != 0 || tap_output_errors != 0 || unknown_controls != 0
-        || unknown_gate_enables != 0 || output_beats == 0 || status_beats == 0) begin
+        || unknown_gate_enables != 0 || config_gate_stray != 0 || output_beats == 0 || status_beats == 0) begin
       $display("review_clock_gates_tb: FAIL");
     end else begin
       $display("review_clock_gates_tb: PASS");
