@@ -2,19 +2,19 @@ name,figure,value
 dbf8k_top,bench_latency_cycles,14
 dbf8k_top,bench_line_cycles,192
 dbf8k_top,bench_luma_lanes,4
-dbf8k_top,cell_area_um2,10771.2
+dbf8k_top,cell_area_um2,11526.7
 dbf8k_top,core_area_um2,87797.3
 dbf8k_top,die_area_um2,87797.3
 dbf8k_top,excepted_endpoints,0
 dbf8k_top,exceptions,2
-dbf8k_top,hold_slack_ns,0.015916
+dbf8k_top,hold_slack_ns,0.014238
 dbf8k_top,latency_spread_cycles,0
 dbf8k_top,period_ns,0.709
-dbf8k_top,power_mw,94.8778
-dbf8k_top,setup_slack_ns,0.021327
-dbf8k_top,synth_cells,41995
-dbf8k_top,timed_endpoints,85051
-dbf8k_top,wire_length_um,949377
+dbf8k_top,power_mw,135.293
+dbf8k_top,setup_slack_ns,0.029094
+dbf8k_top,synth_cells,40925
+dbf8k_top,timed_endpoints,86259
+dbf8k_top,wire_length_um,1.0318e+06
 dbf_lane_block,bench_latency_cycles,14
 dbf_lane_block,bench_line_cycles,192
 dbf_lane_block,bench_luma_lanes,4
@@ -25,7 +25,7 @@ dbf_lane_block,excepted_endpoints,0
 dbf_lane_block,exceptions,2
 dbf_lane_block,hold_slack_ns,0.009565
 dbf_lane_block,period_ns,0.709
-dbf_lane_block,power_mw,1.51531
+dbf_lane_block,power_mw,7.55587
 dbf_lane_block,setup_slack_ns,0.005279
 dbf_lane_block,synth_cells,9985
 dbf_lane_block,timed_endpoints,5964

@@ -20,20 +20,16 @@ test-power-windows:
 	$(call dbf8k_expect_failure,$@,python3 scripts/power_windows.py --check --cases $(SUSTAINED_BAD)/cases,power_windows: FAIL)
 
 # Analysis runs beside the sign-off: the 8K120 mean with blanking, the chroma lane, and the 8K60 part
-# The top's mean run counts each lane copy at the lane's mean run. The 8K60 run reads the release layout
+# The top's mean run counts each lane copy at the lane's sign-off run, which is in the sustained window,
+# so the mean takes its copies from the lane's mean run instead. The 8K60 run reads the release layout
 # of the change; its sign-off configuration and goal stay as released.
 sustained-analysis:
 	@mkdir -p $(SUSTAINED_OUT)
 	-signoff run signoff/dbf_lane_block_mean.toml --only power,ir --out $(SUSTAINED_OUT)/lane_mean
 	-signoff run signoff/dbf_lane_block_chroma.toml --only power,ir --out $(SUSTAINED_OUT)/lane_chroma
-	-signoff run signoff/dbf8k_top_mean.toml --only power,ir --out $(SUSTAINED_OUT)/top_mean \
-	    -D lane_run=sustained/lane_mean
+	-signoff run signoff/dbf8k_top_mean.toml --only power,ir --out $(SUSTAINED_OUT)/top_mean
 	-signoff run signoff/dbf_top_sustained.toml --only power,ir --out $(SUSTAINED_OUT)/dbf_top
-	@for run in lane_mean lane_chroma top_mean dbf_top; do \
-	    python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["figures"]; \
-	        print(f"{sys.argv[2]:12s} {r[\"verdict\"]:8s} power {f.get(\"power_mw\", 0):8.3f} mW  IR {f.get(\"ir_drop_pct\", 0):.3f}%")' \
-	        $(SUSTAINED_OUT)/$$run/report.json $$run || exit 1; \
-	done
+	@python3 scripts/sustained_summary.py $(SUSTAINED_OUT) $(DBF8K_LANE_SIGNOFF) $(DBF8K_TOP_SIGNOFF)
 
 # 8K120 power by unit and the clocked share of every clock gate, from the sign-off runs of both levels
 dbf8k-power-units:

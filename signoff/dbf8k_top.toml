@@ -11,3 +11,9 @@ include = ["signoff/dbf8k_top.limits.toml", "signoff/dbf8k_top_common.toml"]
 [power]
 from_ns = 9106.396
 to_ns = 11273.100
+
+# Power at TT in the sustained window, the figure that the power recovery reached (release 2.0 gave
+# 151.3 mW in this window; runs/dbf8k_power_recovery.rst)
+[[goal]]
+figure = "power_mw"
+max = 135.3
