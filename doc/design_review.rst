@@ -23,6 +23,11 @@ looked for faults where its two levels meet, and findings V1 onward from the
 review of its specification (doc/specification_8k120.rst), which worked
 concrete cases through it. Findings H1 to H4 come from reading the 8K120
 part's scripts, records and power figures after its sign-off at the freeze.
+Findings K1 to K9 come from the review of the 8K120 part's power change
+(doc/specification_8k120.rst, Clock gates of the 8K120 part), which worked
+idle cycles, back-to-back beats, reset, configuration switches, status
+packets, short lines and scan shift cycle by cycle through the changed RTL,
+and findings L1 to L4 from reading the records of release 2.0.
 Their covering runs are those of the 8K120 part:
 its testbench (tb/dbf8k_tb.sv, cases in tests/cases/8k120/) and the flows of
 ``dbf8k_top`` and ``dbf_lane_block``.
@@ -720,3 +725,121 @@ has not been made on this design.
      - ``make dbf8k-lane-power`` and its bad input
        (runs/dbf8k_lane_power.rst)
      - explained; the continuous-stream power is not measured
+   * - K1
+     - Several ``always_ff`` blocks wrote slices of one packed array (the
+       stream words per row and the ring slots per slot), which the language
+       does not allow and which the simulators report as multiple drivers.
+     - risk
+     - Each row's word and each slot's value is a register of its own
+       generate block, and the selections reach the shared arrays by
+       continuous assignment, as the window's taps do.
+     - sign-off bench on the changed RTL; ``tests/dbf8k/review_clock_gates.sh``
+     - fixed
+   * - K2
+     - Each ring pointer bit drives 120 selection terms and each luma
+       position bit 41, over the 32 sinks that a register may drive.
+     - risk
+     - The flow's fanout step copies them like any register, and the copies
+       are listed in the clone list.
+     - the rebuilt top's fanout report and clone list
+       (runs/dbf8k_power_recovery.rst)
+     - passed: no register over 32 sinks
+   * - K3
+     - Fifty more gated branches join the tree (16 word gates, 30 slot gates,
+       4 write-path gates), against the insertion and skew limits, and taps
+       and slots on different branches exchange data directly, which hold at
+       FF must cover.
+     - risk
+     - The gates stand in the root's grid with the others, and the tree
+       builder balances them; hold repair covers the new paths.
+     - the rebuilt top's sign-off (clocks, slack) and the project's clock
+       report (runs/dbf8k_power_recovery.rst)
+     - passed
+   * - K4
+     - ``config_load_enable`` and the stream positions had no reset, though
+       the reset section says every control register has one.
+     - comment
+     - ``config_load_enable`` is now cleared by reset. The positions have no
+       reset, like the words that they select, and the specification says
+       so and why an arbitrary position is harmless.
+     - four-state runs of ``review_clock_gates.sh`` and of the sign-off
+     - fixed
+   * - K5
+     - Comments in the window and the line buffer still said that every
+       register steps on each edge and that the advance clock drives the
+       stream words.
+     - comment
+     - The comments now name the registers of the advance clock and the gates
+       of their own.
+     - none needed
+     - fixed
+   * - K6
+     - The specification's clocking section still referred only to the 8K60
+       part's gates, and the new section did not say what reset does to the
+       new gates.
+     - comment
+     - The clocking section points to the new section, which says that reset
+       opens the configuration gate and leaves the others shut.
+     - none needed
+     - fixed
+   * - K7
+     - The change removes about 3,360 load multiplexers and adds selection
+       terms, registers and gates, against the fixed outline.
+     - comment
+     - Synthesis of the changed RTL gives fewer cells than release 2.0
+       (40,925 against 42,242 in the sign-off's count), and placement fills
+       67.8% of the core against 67.7%.
+     - the rebuilt top's synthesis and placement
+       (runs/dbf8k_power_recovery.rst)
+     - passed
+   * - K8
+     - The configuration registers now reset one cycle earlier when the old
+       gate was shut in the reset's first cycle.
+     - comment
+     - Within the interface's reset rules; nothing changes at the ports.
+     - ``tests/dbf8k/review_clock_gates.sh`` (one differing cycle inside
+       reset, none outside)
+     - accepted
+   * - K9
+     - From an unknown start every output data beat is unknown in both
+       designs, so the comparison of data means something only from a zero
+       start; ``luma_store`` of the ring rows and the frame controller's
+       ``config_enable`` are left unused.
+     - comment
+     - Listed; the zero-start run compares the data, and synthesis drops the
+       unused signals.
+     - ``tests/dbf8k/review_clock_gates.sh``, zero and unknown starts
+     - accepted
+   * - L1
+     - Every GDS stream wrote new dates, so a GDS could not be tracked by its
+       checksum and release identity rested on the DEF alone.
+     - minor
+     - Every GDS is written without dates; ``make gds-compare`` compares two
+       GDS files record by record with the dates zeroed and as layouts.
+     - two streams of each DEF, the compare of the 8K60 GDS with release
+       1.3's, and ``make test-gds-compare``
+     - passed: equal hashes, the 8K60 GDS differs from release 1.3's only
+       in its dates
+   * - L2
+     - Release 2.0 did not run ``make report-tests`` and ``make
+       dbf8k-report-tests``.
+     - minor
+     - ``make signoff`` runs both, and the step log lists them.
+     - the release run of 2.1 (runs/release_2_1.rst)
+     - passed
+   * - L3
+     - The release records gave no worst path.
+     - minor
+     - ``make worst-paths`` writes each level's worst setup path at SS and
+       worst hold path at FF from its sign-off run and checks the slack
+       against the run's; the release record quotes them.
+     - ``make worst-paths`` and ``make test-worst-paths``
+     - passed
+   * - L4
+     - The README and doc/integration.rst gave the 8K120 power as the
+       workload's mean, in which the lanes run in 14.9% of the cycles.
+     - serious
+     - Both give the sustained figure and its IR drops with the mean beside
+       them, for both parts.
+     - runs/dbf8k_sustained_power.rst
+     - fixed

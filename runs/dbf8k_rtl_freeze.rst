@@ -138,3 +138,65 @@ surviving mutants are those of the freeze (28, 98 and 107, now at lines 295,
 231 and 92), and ``make dbf8k-early-write``, ``dbf8k-reset-spare`` and
 ``dbf8k-mutant-proofs`` still catch or prove them, each with its bad input
 failing.
+
+Power change after release 2.0
+------------------------------
+
+The RTL was changed a second time after the freeze, at commit b35793d, to
+recover power at the sustained rate (runs/dbf8k_sustained_power.rst and
+runs/dbf8k_power_recovery.rst). The part is frozen again at b35793d. The
+change touches only the part's own files (rtl/dbf8k/dbf8k_top.sv,
+dbf_linebuf.sv and dbf_window.sv); the shared files in rtl/ and the lane
+block are unchanged.
+
+The sustained split showed the advance clock running in every cycle of the
+window for the window's 6,552 registers and the 3,360 stream word registers,
+and the buffer and configuration clocks running in every beat for registers
+that load once in twelve beats or only in blanking. Each fix therefore gives
+its registers a clock that runs only as they load (doc/specification_8k120.rst,
+Clock gates of the 8K120 part):
+
+* the configuration gate opens in reset and behind configuration and
+  start-of-frame beats, instead of behind every input beat,
+* each stream word is held on a gate of its own, and a one-hot position on
+  the advance clock picks the group that the beat takes,
+* the window rows two to four groups from the centre hold the delay between
+  taps in rings of 2R - 1 slots, and only the slot being written is clocked,
+* the chroma write word, the spare word, the early word and the early
+  collect are clocked only as they load.
+
+Every output and every memory pin behaves as at the freeze. The review of the
+change (findings K1 to K9 of doc/design_review.rst) worked idle cycles,
+back-to-back beats, a beat after reset, a reset in mid-line, a configuration
+switch, a status packet, short lines and scan shift through it, and
+``tests/dbf8k/review_clock_gates.sh`` runs the changed top beside the
+freeze's top on the same stimulus for 61,728 cycles: no output or memory pin
+differs, the settings differ in one cycle inside a reset, and the window's
+taps differ only at beats that no output reads, after a reset or scan shift.
+``make dbf8k-gate-compare`` runs it, and ``make test-dbf8k-gate-compare``
+shows it failing when the configuration gate is cut one stage short. The
+latency stays 14 cycles and constant.
+
+===============================  =====================  =====================
+Figure                           57ac481                b35793d
+===============================  =====================  =====================
+``rtl`` registers proved         18,401 of 18,401       18,798 of 18,798
+top synthesized cells            42,242                 40,925
+top registers, final             18,623                 18,860
+top placed cells                 59,380                 66,321
+clock gates at the top           24                     74
+bench, both levels               12 runs pass           12 runs pass
+coverage, lines and branches     99.4%, 98.9%           99.4%, 98.9%
+mutants                          29 of 30, 18 of 20     28 of 30, 18 of 20
+power at TT, sustained window    151.3 mW               135.3 mW
+===============================  =====================  =====================
+
+The figures of b35793d come from the whole sign-off of the rebuilt top
+(``SIGNOFF PASS``, 29 checks, with the lane run in the sustained window). The
+mutation draw gained one survivor in the new lines, mutant 13
+(``config_load_enable`` stuck at 1), which leaves the configuration gate open
+and changes no output. ``make dbf8k-gate-compare`` now counts the gate's open
+cycles and fails on one that no configuration beat, start of frame or reset
+explains, and ``make test-dbf8k-gate-compare`` shows it failing on that
+mutant. The others are the freeze's three (now 29, 100 and 107), which the
+directed tests and the proof still catch.
