@@ -307,6 +307,11 @@ The drop in your grid and bumps adds to these figures, so the 3% limit is
 shared between the chip and the block. If your bumps lie elsewhere, the drop
 inside the block changes and must be analysed again.
 
+These figures rest on the workload's mean. With the line buffer full and an
+output line behind every input line, the block draws 103.2 mW and drops
+1.13% on ``VDD`` and 1.62% on ``VSS`` (runs/dbf8k_sustained_power.rst, an
+analysis of the release 1.3 layout in a window of the workload).
+
 Power
 -----
 
@@ -328,6 +333,11 @@ combinational cells  13.0        3.5
 total                89.7        15.0
 leakage, included    1.9         1.9
 ===================  ==========  ==========
+
+Size the supply for the sustained rate: with the line buffer full and an
+output line behind every input line the block draws 103.2 mW at TT, against
+the workload's mean of 89.7 mW above, in which the first 64 of the frame's
+lines only fill the buffer (runs/dbf8k_sustained_power.rst).
 
 In ``func`` the memories' figure holds the specification's estimates of
 2.5 mW for each 256x256 memory and 0.8 mW for the 256x64 memory on top of
@@ -438,13 +448,42 @@ Its clock pin is driven by a clock gate at the top, beside the block, and the
 top's tree delivers each lane pin early by the block's own insertion
 (117 ps at SS), so that the lane's registers line up with the top's.
 
-The part is signed off at release 2.0 (runs/release_2_0.rst): the lane
+The part is signed off at release 2.1 (runs/release_2_1.rst): the lane
 block and the top each give ``SIGNOFF PASS`` with the release bars, on both
-levels rebuilt from a clean checkout with the RTL frozen at commit 57ac481
+levels rebuilt from a clean checkout with the RTL frozen at commit b35793d
 (runs/dbf8k_rtl_freeze.rst). Its flat timing, clock, stage, fanout, SLVT,
 utilization and summed IR drop checks across both levels pass (``make
 dbf8k-reports``). The static IR drop is shared out as 2.0% for the top and
-1.0% for the lane, and the sum at the worst lane copy is 0.70%.
+1.0% for the lane, and the sum at the worst lane copy is 2.39% at the
+sustained rate.
+
+Power of the 8K120 part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are signed off in a window of the workload where the line buffer
+is full and every line gives output, a beat in every cycle of a line, which is
+the rate to size the supply and the package for. The mean with a stripe's
+blanking (video beats in 78% of the cycles) is given beside it. Figures are at
+TT with the sign-off parasitics; the memories count the specification's fixed
+estimates on top of their views, so the totals and IR drops are estimates.
+
+====================================  ==============  ==============
+Figure                                Sustained       Mean, 78%
+====================================  ==============  ==============
+part                                  135.3 mW        114.4 mW
+each lane copy                        7.56 mW         5.94 mW
+top's own cells and memories          90.0 mW         78.7 mW
+IR drop, top, VDD / VSS               1.35% / 1.83%
+IR drop, lane, VDD / VSS              0.58% / 0.55%
+IR drop summed at the worst copy      1.93% / 2.39%
+====================================  ==============  ==============
+
+The sign-off counts every lane copy at the power of luma lane 0; a chroma
+copy draws 7.84 mW, so the part draws about 0.6 mW more than the table. The
+mean is derived from a run in a longer window with idle cycles after the
+lines (runs/dbf8k_sustained_power.rst). Release 2.0 drew 151.3 mW at the
+sustained rate, and the power recovery of release 2.1 took 10.6% off it
+(runs/dbf8k_power_recovery.rst).
 
 Views of the 8K120 part
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,10 +521,14 @@ File                                               Content
                                                    measured stage balance over both levels at SS
 =================================================  ==================================================
 
-Unless another run is named, the figures below come from the views run, in
-which ``make dbf8k-views`` and ``make dbf8k-check-views`` ran on both levels
-rebuilt at commit 57ac481, after their sign-off (runs/dbf8k_rtl_freeze.rst)
-and ``make dbf8k-reports`` on those layouts.
+Unless another run is named, the figures below come from the views run of
+release 2.0, in which ``make dbf8k-views`` and ``make dbf8k-check-views`` ran
+on both levels rebuilt at commit 57ac481, after their sign-off
+(runs/dbf8k_rtl_freeze.rst) and ``make dbf8k-reports`` on those layouts.
+Release 2.1 rebuilt the top at commit b35793d with the same pins and
+outline; its views were written and checked the same way (worst difference
+1.15 ps against flat timing, runs/release_2_1.rst), and its power and IR drop
+are in Power of the 8K120 part.
 
 Pins
 ~~~~
@@ -561,9 +604,10 @@ top's grid feeds them from M6.
 The 3% static IR drop is shared between the levels. The top takes 2.0%, from
 the feed points on the M9 straps under the chip's bumps to every top cell
 and to the lane blocks' supply pins, and each lane block takes 1.0%, from
-its pins to its cells. The bumps are those of ``dbf_top``. In the sign-off at the
-RTL freeze (runs/dbf8k_signoff.rst) the top dropped 1.58% and the lane 0.21%,
-and the sum at the worst lane copy was 0.53% on ``VDD`` and 0.70% on ``VSS``.
+its pins to its cells. The bumps are those of ``dbf_top``. In the sign-off of
+release 2.1, at the sustained rate, the top dropped 1.35% on ``VDD`` and 1.83%
+on ``VSS``, the lane 0.58% and 0.55%, and the sum at the worst lane copy was
+1.93% and 2.39% (Power of the 8K120 part).
 The drop in your grid and bumps adds to these figures, and bumps elsewhere
 need a new analysis.
 
