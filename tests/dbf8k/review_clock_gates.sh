@@ -56,15 +56,9 @@ fi
 # Run from zero and from an unknown state
 status=0
 for start in zero unknown; do
-    if [ "$start" = zero ]; then
-        options=(--x-initial 0 -initreg 0)
-    else
-        options=()
-    fi
     echo "review_clock_gates: simulating both designs side by side from a $start state"
     run=0
-    poppy sim -f "$work/files.f" --top review_clock_gates_tb -nospecify --seed 1 "${options[@]}" \
-        > "$work/sim_$start.log" 2>&1 || run=$?
+    tools/bench_sim.sh "$work/files.f" "$work/sim_$start.log" review_clock_gates_tb "$start" || run=$?
     grep -E "^review_clock_gates_tb:" "$work/sim_$start.log" || true
     if [ $run -ne 0 ] || ! grep -q "^review_clock_gates_tb: PASS" "$work/sim_$start.log"; then
         echo "review_clock_gates: $start start FAIL (exit $run, see $work/sim_$start.log)"
