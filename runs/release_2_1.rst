@@ -240,6 +240,10 @@ Not run
 * The two halves of ``make signoff`` ran in two checkouts, and the 8K60
   change's sign-off was run a second time after the first was killed, as
   above. No file of either checkout differed from commit 67925c0.
+* At commit 67925c0 the gate comparison's script called the simulator
+  itself. After the release it runs through tools/bench_sim.sh (commits
+  4dcbc49 and dea1885), and ``make dbf8k-gate-compare`` and its bad inputs
+  give the same results; no layout or sign-off input changed.
 * The memories have typical views only, so their timing at SS and FF, the
   power and the IR drop are estimates at both parts.
 * The 8K120 mean is derived from a top run in a longer window whose lane
