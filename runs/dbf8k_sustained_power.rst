@@ -164,17 +164,17 @@ Static IR drop at TT, worst cell of each level, and the cross-level sum of
 ``make dbf8k-ir-sum`` (the top's drop at each lane copy's supply pins plus the
 lane's own worst drop).
 
-=================================  ==============  ==============  ===============
-Level                              VDD             VSS             Share
-=================================  ==============  ==============  ===============
-top, sustained (B)                 1.61% (11.2 mV) 1.89% (13.2 mV) 2.0%
-top, workload (release 2.0)        1.11%           1.25%           2.0%
-lane, sustained (A)                0.58% (4.1 mV)  0.55% (3.9 mV)  1.0%
-lane at chroma lane 0 (D)          0.53%           0.52%           1.0%
-lane, workload (release 2.0)       0.21%           0.18%           1.0%
-sum at the worst lane copy         1.95%           2.39%           3.0%
+=================================  ================  ================  =====
+Level                              VDD               VSS               Share
+=================================  ================  ================  =====
+top, sustained (B)                 1.61% (11.2 mV)   1.89% (13.2 mV)   2.0%
+top, workload (release 2.0)        1.11%             1.25%             2.0%
+lane, sustained (A)                0.58% (4.1 mV)    0.55% (3.9 mV)    1.0%
+lane at chroma lane 0 (D)          0.53%             0.52%             1.0%
+lane, workload (release 2.0)       0.21%             0.18%             1.0%
+sum at the worst lane copy         1.95%             2.39%             3.0%
 (u_chroma_lane[1], sustained)
-=================================  ==============  ==============  ===============
+=================================  ================  ================  =====
 
 Both levels stay within their shares at the sustained power, so the grid was
 not changed. The top's worst cell is a leaf buffer of the line buffer's clock
