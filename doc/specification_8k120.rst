@@ -527,7 +527,8 @@ level's sign-off fails on its own share. The cross-level report ``make
 dbf8k-ir-sum`` (part of ``make dbf8k-reports``) adds the top's drop at each
 lane copy's supply pins to the lane's own worst drop and holds the sum to 3%.
 The memories count 2.5 mW per 256x256 and 0.8 mW per 256x64, and each lane
-copy its power on the top's workload.
+copy its power in the sustained window of the top's workload, where the line
+buffer is full and every line gives output (signoff/dbf8k_top.toml).
 
 Lane block floorplan
 --------------------
