@@ -14,21 +14,17 @@ SDC = constraints/$(TOP)_func.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED = $(BUILD)/9_detail_place
 ROUTED = $(BUILD)/13_route_eco
-BASE_LAYOUT = $(BUILD)/final/$(TOP)
-FINAL_LAYOUT = $(BUILD)/eco/$(TOP)
+FINAL_LAYOUT = $(BUILD)/final/$(TOP)
 VIEWS = $(BUILD)/views
 SIGNOFF_OUT = build/signoff/full
-BASE_SIGNOFF_OUT = build/signoff/base
-ECO_SIGNOFF = signoff/$(TOP)_start_in_config.toml
 PYTHON_EXE ?= python3
 EARLY = build/signoff/$(TOP).early
 
 export BUILD_DIR = $(BUILD)
 export THREADS
 
-.PHONY: all synth floorplan place clock-tree global-route route base eco-source resynth eco-synth eco final views signoff picture \
-    early check-floorplan equivalence test-equivalence check-route test-eco-base case-changes test-case-changes function \
-    eco-function ci ci-8k60 signoff-8k60 clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route final views signoff picture \
+    early check-floorplan equivalence test-equivalence check-route function ci ci-8k60 signoff-8k60 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,98 +81,25 @@ $(PLACED).def $(PLACED).v $(BUILD)/spare_clusters.txt: $(PLACED).odb ;
 
 $(ROUTED).def $(ROUTED).v: $(ROUTED).odb ;
 
-# Base layout with fill: the frozen design, release 1.2
-base: $(BASE_LAYOUT).gds
+# Final layout with fill, its netlist and GDS
+final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
 
 $(STAMPS)/final.sum: $(FLOW)/setup.tcl $(FLOW)/final.tcl $(ROUTED).odb FORCE
 	$(record_inputs)
 
-$(BASE_LAYOUT).odb: $(STAMPS)/final.sum
+$(FINAL_LAYOUT).odb: $(STAMPS)/final.sum
 	@mkdir -p $(@D) $(LOGS)
 	@echo "layout: final"
 	@$(PNR_RUN) $(FLOW)/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 
-$(BASE_LAYOUT).def $(BASE_LAYOUT).v: $(BASE_LAYOUT).odb ;
-
-# Sources of the start_in_config change: a copy of the RTL and tests with the change's diffs applied
-# The frozen design's own files stay as they are, so that the base rebuilds.
-ECO = eco/start_in_config
-ECO_SOURCE = $(BUILD)/eco_src
-ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_COPIED = rtl tb model tests/cases
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(STAMPS)/eco_src.sum: $(ECO)/rtl.diff $(ECO)/tests.diff $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.hex) FORCE
-	$(record_inputs)
-
-$(ECO_SOURCE)/applied: $(STAMPS)/eco_src.sum
-	@echo "eco: applying $(ECO)/rtl.diff and $(ECO)/tests.diff to a copy in $(ECO_SOURCE)"
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)
-	@cd $(ECO_SOURCE) && patch -p1 -s < $(abspath $(ECO)/rtl.diff) && patch -p1 -s < $(abspath $(ECO)/tests.diff)
-	@touch $@
-
-$(ECO_RTL): $(ECO_SOURCE)/applied ;
-
-# Synthesis of the changed RTL, the netlist that the equivalence checks compare with
-RESYNTH_DIR = $(BUILD)/resynth
-RESYNTH = $(RESYNTH_DIR)/$(TOP).v
-
-resynth: $(RESYNTH)
-
-$(STAMPS)/resynth.sum: $(ECO_RTL) $(SDC) tools/synth.tcl FORCE
-	$(record_inputs)
-
-$(RESYNTH): $(STAMPS)/resynth.sum
-	@mkdir -p $(RESYNTH_DIR) $(LOGS)
-	@echo "synthesis: $(TOP) with the start_in_config change"
-	@$(SYNTH_RUN) $(RESYNTH_DIR) $(ECO_RTL) > $(LOGS)/resynth.log 2>&1 || (tail -20 $(LOGS)/resynth.log; exit 1)
-
-# Synthesis netlist of the change: release 1.2's synthesis netlist with the patch's cells
-ECO_SYNTH = $(BUILD)/eco_synth/$(TOP).v
-
-eco-synth: $(ECO_SYNTH)
-
-$(STAMPS)/eco_synth.sum: $(FLOW)/setup.tcl $(FLOW)/eco_netlist.tcl $(ECO)/patch.tcl $(NETLIST) $(BUILD)/spare_clusters.txt FORCE
-	$(record_inputs)
-
-$(ECO_SYNTH): $(STAMPS)/eco_synth.sum
-	@mkdir -p $(@D) $(LOGS)
-	@echo "eco: synthesis netlist of the start_in_config change"
-	@$(PNR_RUN) $(FLOW)/eco_netlist.tcl > $(LOGS)/eco_synth.log 2>&1 || (tail -20 $(LOGS)/eco_synth.log; exit 1)
-
-# Metal-only change on the base layout, its netlist and GDS
-# The stage stops unless the base's DEF equals release 1.2's.
-eco: $(FINAL_LAYOUT).odb
-
-final: $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).v
-
-$(STAMPS)/eco.sum: $(FLOW)/setup.tcl $(FLOW)/eco_start_in_config.tcl $(ECO)/patch.tcl $(SDC) $(BASE_LAYOUT).odb \
-        $(BASE_LAYOUT).def $(ECO)/base.sha256 FORCE
-	$(record_inputs)
-
-$(FINAL_LAYOUT).odb: $(STAMPS)/eco.sum
-	@mkdir -p $(@D) $(LOGS)
-	@echo "layout: start_in_config change"
-	@$(PNR_RUN) $(FLOW)/eco_start_in_config.tcl > $(LOGS)/eco.log 2>&1 || (grep "^eco:" $(LOGS)/eco.log; tail -5 $(LOGS)/eco.log; exit 1)
-	@grep -E "^eco: (base|[0-9]+ nets|corner)" $(LOGS)/eco.log
-
 $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).odb ;
 
-# A base whose DEF differs from release 1.2's in one placement
-test-eco-base: $(BASE_LAYOUT).def
-	@mkdir -p $(BAD)
-	@awk '!done && /^ *- u_output\.m_axis_tvalid/ {sub(/\( [0-9]+ /, "( 0 "); done = 1} {print}' $(BASE_LAYOUT).def > $(BAD)/base_changed.def
-	$(call expect_failure,$@,ECO_BASE_DEF=$(BAD)/base_changed.def $(PNR_RUN) $(FLOW)/eco_start_in_config.tcl,FAIL  base)
-
-$(BASE_LAYOUT).gds $(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
+$(FINAL_LAYOUT).gds: %.gds: %.def $(FLOW)/stream_gds.py
 	@echo "stream: $@"
 	@$(PYTHON_EXE) $(FLOW)/stream_gds.py $< $@ > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
 	@grep "vias in the GDS" $(@D)/stream.log
 
-# Clean rebuild to GDS, the whole sign-off of the base and of the change, and the project's own reports
-# The reports and views are those of the changed layout, which is the release.
+# Clean rebuild to GDS, the whole sign-off and the project's own reports
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # The reports and the views run even when the sign-off fails, and the target fails if any of them does.
 # A line that calls make runs even under make -n, so such lines call make alone. The sign-off runs and
@@ -187,14 +110,13 @@ signoff: signoff-8k60 dbf8k-signoff
 
 signoff-8k60:
 	$(MAKE) clean
-	$(MAKE) base final eco-synth resynth
+	$(MAKE) final
 	@mkdir -p build/signoff; : > $(SIGNOFF_STEPS_8K60)
-	-signoff run signoff/$(TOP).toml --out $(BASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-base" >> $(SIGNOFF_STEPS_8K60)
-	-signoff run $(ECO_SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff-change" >> $(SIGNOFF_STEPS_8K60)
+	-signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && echo "PASS  signoff" >> $(SIGNOFF_STEPS_8K60)
 	-@$(MAKE) --no-print-directory -k STEP_LOG=$(SIGNOFF_STEPS_8K60) passed-reports passed-views passed-check-views \
 	    passed-report-tests
 	@echo "8K60 sign-off steps:"
-	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff-base signoff-change reports views check-views report-tests)
+	$(call summarize_steps,$(SIGNOFF_STEPS_8K60),signoff reports views check-views report-tests)
 
 # Record a step that passed in STEP_LOG
 passed-%: %
@@ -250,29 +172,20 @@ check-floorplan: $(PLACED).def
 	    grep FAIL $(LOGS)/check_broken.log | head -3; echo "check-floorplan: the broken layout failed as it must"; \
 	fi
 
-# Equivalence of the changed, routed netlist with the changed RTL
-# The new flags registers are spare flops, so the run pairs them with their RTL names.
-EQUIV_REGISTERS = $(dir $(FINAL_LAYOUT))registers.txt
+# Equivalence of the routed netlist with the RTL
+equivalence: $(FINAL_LAYOUT).v $(NETLIST)
+	@$(EQUIV_RUN) $(BUILD)/equivalence $(FINAL_LAYOUT).v $(SYNTH_DIR) $(RTL)
 
-equivalence: $(FINAL_LAYOUT).v $(RESYNTH)
-	@EQUIV_REGISTERS=$(EQUIV_REGISTERS) $(EQUIV_RUN) $(BUILD)/equivalence $(FINAL_LAYOUT).v $(RESYNTH_DIR) $(ECO_RTL)
+# The same netlist against a copy of the RTL whose status packet leaves out bit 24, the start_in_config flag
+EQUIV_BAD_RTL = $(BAD)/equivalence_rtl
 
-# The same netlist against release 1.2's RTL, which lacks the new status bit
 test-equivalence: $(FINAL_LAYOUT).v $(NETLIST)
-	$(call expect_failure,$@,$(EQUIV_RUN) $(BAD)/equivalence $(FINAL_LAYOUT).v $(SYNTH_DIR) $(RTL),m_axis_tdata\[24\])
-
-# Expected streams of the change against release 1.2's, which may differ only in bit 24 of status beat 0
-CASE_CHANGES = $(PYTHON_EXE) scripts/compare_cases.py
-
-case-changes: eco-source
-	@$(CASE_CHANGES) tests/cases $(ECO_SOURCE)/tests/cases
-
-# A video bit flipped in a copy of the changed cases
-test-case-changes: eco-source
-	@rm -rf $(BAD)/cases && mkdir -p $(BAD) && cp -r $(ECO_SOURCE)/tests/cases $(BAD)/cases
-	@awk 'NR == 100 {$$0 = substr($$0, 1, length($$0) - 1) (substr($$0, length($$0)) == "0" ? "1" : "0")} {print}' \
-	    $(ECO_SOURCE)/tests/cases/gaps.expect.hex > $(BAD)/cases/gaps.expect.hex
-	$(call expect_failure,$@,$(CASE_CHANGES) tests/cases $(BAD)/cases,FAIL)
+	@rm -rf $(EQUIV_BAD_RTL) && mkdir -p $(EQUIV_BAD_RTL)
+	@cp --parents $(RTL) $(EQUIV_BAD_RTL)
+	@sed -i 's/status_data\[24:16\] = status_flags;/status_data[23:16] = status_flags[7:0];/' $(EQUIV_BAD_RTL)/rtl/dbf_output.sv
+	@grep -q "status_data\[23:16\] = status_flags\[7:0\];" $(EQUIV_BAD_RTL)/rtl/dbf_output.sv || \
+	    (echo "$@: the status line of rtl/dbf_output.sv was not found"; exit 1)
+	$(call expect_failure,$@,$(EQUIV_RUN) $(BAD)/equivalence $(FINAL_LAYOUT).v $(SYNTH_DIR) $(addprefix $(EQUIV_BAD_RTL)/,$(RTL)),m_axis_tdata\[24\])
 
 # Slack, router violations and overflow of the routed layout, against the open items
 check-route: $(FINAL_LAYOUT).odb
@@ -281,20 +194,14 @@ check-route: $(FINAL_LAYOUT).odb
 # Project, design, testbench, coverage and mutation checks of the sign-off command
 FUNCTION = build/signoff/$(TOP).function
 
-ECO_FUNCTION = build/signoff/$(TOP)_start_in_config.function
-
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION)
 
-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION)
-
 # What CI runs: the two parts side by side, each in its own make, with its log printed when both are done
-# Each part runs its steps in order, so that its thread count stays as pinned. Both read the release 1.3
-# sources, which are made first so that the two never write them at once.
+# Each part runs its steps in order, so that its thread count stays as pinned.
 CI_LOGS = build/ci
 
-ci: eco-source
+ci:
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: the 8K60 and 8K120 parts side by side, logs in $(CI_LOGS)"
 	@($(MAKE) --no-print-directory -j1 ci-8k60 > $(CI_LOGS)/8k60.log 2>&1; echo $$? > $(CI_LOGS)/8k60.status) & \
@@ -308,9 +215,8 @@ ci: eco-source
 
 # What CI runs for the 8K60 part
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
-ci-8k60: function eco-function case-changes test-case-changes gate-check test-gate-check early-write test-early-write \
-    reset-write test-reset-write synth floorplan place early check-floorplan route test-eco-base eco check-route \
-    equivalence test-equivalence
+ci-8k60: function gate-check test-gate-check early-write test-early-write reset-write test-reset-write \
+    synth floorplan place early check-floorplan route final check-route equivalence test-equivalence
 
 clean:
 	rm -rf $(BUILD)
@@ -327,7 +233,7 @@ BALANCE_SPEF = $(if $(filter placed,$(LAYOUT)),placement,$(PARASITICS)/SS.spef)
 FOURSTATE_DESIGN = $(REPORT_BASE).v
 SPARE_REGISTERS = $(dir $(REPORT_BASE))registers.txt
 REPORT_TARGETS = clock-report stage-balance fanout-report slvt-share fourstate scan-shift shift-power scan-enable-arrival \
-    check-final spare-report patch-timing changed-layers
+    check-final spare-report
 REPORT_TESTS = $(addprefix test-,$(REPORT_TARGETS))
 
 .PHONY: reports report-tests $(REPORT_TARGETS) $(REPORT_TESTS)
@@ -438,34 +344,6 @@ test-check-final:
 	    $(REPORT_BASE).def > $(BAD)/high_wire.def
 	$(call expect_failure,$@,DEF=$(BAD)/high_wire.def $(PNR_RUN) scripts/check_floorplan.tcl,FAIL  signal routing)
 
-# Setup at SS and hold at FF of every register pin that the patch drives, in both modes, one corner a session
-.PHONY: patch-timing test-patch-timing
-
-patch-timing:
-	@status=0; for mode in func shift; do for corner in SS FF; do \
-	    DEF=$(REPORT_BASE).def CORNER=$$corner MODE=$$mode SPEF=$(PARASITICS)/$$corner.spef \
-	        REPORT=$(REPORTS)/patch_timing_$${mode}_$$corner.rpt $(PNR_RUN) scripts/patch_timing.tcl || status=1; \
-	done; done; exit $$status
-
-# The base layout, on which no spare drives a register
-test-patch-timing:
-	$(call expect_failure,$@,DEF=$(BASE_LAYOUT).def CORNER=SS MODE=func SPEF=$(PARASITICS)/SS.spef $(PNR_RUN) scripts/patch_timing.tcl,FAIL  no spare of the patch)
-
-# Metal and via layers whose signal wiring the patch changed, which are the masks to make again
-.PHONY: changed-layers test-changed-layers
-
-changed-layers:
-	@mkdir -p $(REPORTS)
-	@$(PYTHON_EXE) scripts/changed_layers.py $(BASE_LAYOUT).def $(REPORT_BASE).def > $(REPORTS)/changed_layers.txt || \
-	    (tail -3 $(REPORTS)/changed_layers.txt; exit 1)
-	@grep -E "nets differ|masks" $(REPORTS)/changed_layers.txt
-
-# A layout whose nets were cut off
-test-changed-layers:
-	@mkdir -p $(BAD)
-	@sed '/^NETS /,$$d' $(REPORT_BASE).def > $(BAD)/no_nets.def
-	$(call expect_failure,$@,$(PYTHON_EXE) scripts/changed_layers.py $(BASE_LAYOUT).def $(BAD)/no_nets.def,FAIL no NETS section)
-
 # Two GDS files compared as layouts and record by record, apart from their dates
 # Call it as make gds-compare GDS_A=FILE GDS_B=FILE. The stream scripts write no dates, so a GDS streamed
 # again from a release's DEF must pass against that release's GDS.
@@ -516,7 +394,7 @@ SPARE_TRIAL = $(BUILD)/spare_trial
 
 .PHONY: spare-trial
 
-spare-trial: $(BASE_LAYOUT).odb
+spare-trial: $(FINAL_LAYOUT).odb
 	@mkdir -p $(LOGS)
 	@echo "layout: spare trial"
 	@$(PNR_RUN) $(FLOW)/spare_trial.tcl > $(LOGS)/spare_trial.log 2>&1 || (tail -20 $(LOGS)/spare_trial.log; exit 1)

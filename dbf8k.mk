@@ -1,18 +1,18 @@
 # Lammergeier-DBF 8K120 part
 
-# The part keeps the function of release 1.3, so its cases come from that model at four lanes
+# The part keeps the function of the 8K60 part, so its cases come from that model at four lanes
 DBF8K_CASES = tests/cases/8k120
 DBF8K_FUNCTION = build/signoff/dbf8k_top.function
 LANE_FUNCTION = build/signoff/dbf_lane_block.function
 
 .PHONY: dbf8k-cases dbf8k-function ci-8k120
 
-dbf8k-cases: eco-source
-	@python3 model/gen_cases_8k120.py --model $(ECO_SOURCE)/model
+dbf8k-cases:
+	@python3 model/gen_cases_8k120.py
 
 # Lock, design and bench checks of both levels, with coverage and mutants of the top's bench
 # The lane is tested where it stands, so its bench is the top's and its mutants are drawn at the top.
-dbf8k-function: eco-source
+dbf8k-function:
 	signoff run signoff/dbf8k_top.toml --only lock,design,bench,coverage,mutants --out $(DBF8K_FUNCTION)
 	signoff run signoff/dbf_lane_block.toml --only lock,design,bench --out $(LANE_FUNCTION)
 
@@ -36,7 +36,7 @@ DBF8K_TOP_SIGNOFF_OUT = build/signoff/dbf8k_top.full
 
 DBF8K_SIGNOFF_STEPS = build/signoff/steps_8k120.txt
 
-dbf8k-signoff: eco-source
+dbf8k-signoff:
 	rm -rf build/dbf_lane_block build/dbf8k_top build/dbf8k_reports
 	$(MAKE) lane-final lane-views
 	$(MAKE) dbf8k-top-final
@@ -72,11 +72,11 @@ DBF8K_EARLY_WRITE = tests/dbf8k/run_early_write.sh
 
 .PHONY: dbf8k-early-write test-dbf8k-early-write
 
-dbf8k-early-write: eco-source
+dbf8k-early-write:
 	@$(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/early_write
 
 # The early write of macro 6 never dropped
-test-dbf8k-early-write: eco-source
+test-dbf8k-early-write:
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
 	@if $(DBF8K_EARLY_WRITE) $(DBF8K_TB_BUILD)/bad/early_write rtl/dbf8k/dbf_linebuf.sv tests/linebuf/early_cancel_macro6.sed \
@@ -90,13 +90,13 @@ DBF8K_GATE_COMPARE = tests/dbf8k/review_clock_gates.sh
 
 .PHONY: dbf8k-gate-compare test-dbf8k-gate-compare
 
-dbf8k-gate-compare: eco-source
+dbf8k-gate-compare:
 	@$(DBF8K_GATE_COMPARE) $(DBF8K_TB_BUILD)/gate_compare > $(DBF8K_TB_BUILD)/gate_compare.log 2>&1 || \
 	    (tail -8 $(DBF8K_TB_BUILD)/gate_compare.log; exit 1)
 	@grep -E "differences|PASS" $(DBF8K_TB_BUILD)/gate_compare.log
 
 # A configuration gate that shuts one stage early, and one that stays open (mutant 13 of the sign-off)
-test-dbf8k-gate-compare: eco-source
+test-dbf8k-gate-compare:
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
 	@if $(DBF8K_GATE_COMPARE) $(DBF8K_TB_BUILD)/bad/gate_compare rtl/dbf8k/dbf8k_top.sv tests/dbf8k/review_config_gate.sed \
@@ -117,7 +117,7 @@ SEEDS ?= 50
 
 .PHONY: dbf8k-stress
 
-dbf8k-stress: eco-source
+dbf8k-stress:
 	@$(DBF8K_STRESS) $(DBF8K_TB_BUILD)/stress $(SEEDS)
 
 # Reset while the spare word holds a luma word
@@ -125,11 +125,11 @@ DBF8K_RESET_SPARE = tests/dbf8k/run_reset_spare.sh
 
 .PHONY: dbf8k-reset-spare test-dbf8k-reset-spare
 
-dbf8k-reset-spare: eco-source
+dbf8k-reset-spare:
 	@$(DBF8K_RESET_SPARE) $(DBF8K_TB_BUILD)/reset_spare
 
 # The spare word kept through reset
-test-dbf8k-reset-spare: eco-source
+test-dbf8k-reset-spare:
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
 	@if $(DBF8K_RESET_SPARE) $(DBF8K_TB_BUILD)/bad/reset_spare rtl/dbf8k/dbf_linebuf.sv tests/dbf8k/spare_reset.sed \
@@ -144,11 +144,11 @@ DBF8K_PROVE = proofs/prove_mutant_dbf8k.sh
 
 .PHONY: dbf8k-mutant-proofs test-dbf8k-mutant-proofs
 
-dbf8k-mutant-proofs: eco-source
+dbf8k-mutant-proofs:
 	@$(DBF8K_PROVE) loaded_group rtl/dbf_dither.sv proofs/loaded_group.sed $(DBF8K_PROOFS)
 
 # A mutant of the same line that does change the outputs
-test-dbf8k-mutant-proofs: eco-source
+test-dbf8k-mutant-proofs:
 	@echo "$@: a bad input must fail"
 	@mkdir -p $(DBF8K_TB_BUILD)/bad
 	@if $(DBF8K_PROVE) loaded_group rtl/dbf_dither.sv proofs/loaded_group_bad.sed $(DBF8K_TB_BUILD)/bad/proofs \

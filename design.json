@@ -28,7 +28,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=frames", "+test=errors", "+test=reset", "+test=gaps", "+test=noconfig", "+test=classes"]
+    "plusargs": ["+test=workload", "+test=frames", "+test=errors", "+test=reset", "+test=gaps", "+test=noconfig", "+test=classes",
+      "+test=start_config"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",

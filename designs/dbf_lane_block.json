@@ -24,12 +24,12 @@
       "rtl/dbf_reset.sv",
       "rtl/dbf_input.sv",
       "rtl/dbf_config.sv",
-      "build/dbf_top/eco_src/rtl/dbf_frame_ctrl.sv",
+      "rtl/dbf_frame_ctrl.sv",
       "rtl/dbf_classify.sv",
       "rtl/dbf8k/dbf_linebuf.sv",
       "rtl/dbf8k/dbf_window.sv",
       "rtl/dbf_dither.sv",
-      "build/dbf_top/eco_src/rtl/dbf_output.sv",
+      "rtl/dbf_output.sv",
       "rtl/dbf8k/dbf8k_top.sv",
       "tb/dbf8k_memory_models.sv",
       "tb/dbf8k_tb.sv"
@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/specification_8k120.rst",
-  "model": "build/dbf_top/eco_src/model/dbf_model.py",
+  "model": "model/dbf_model.py",
   "platform": "asap7",
   "flow": {
     "config": "flow/dbf_lane_block/setup.tcl",

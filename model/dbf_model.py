@@ -25,9 +25,11 @@ FLAG_EXTRA_LINE = 4
 FLAG_DITHER_DROPPED = 5
 FLAG_CONFIG_IN_LINE = 6
 FLAG_BEAT_TOO_SOON = 7
+FLAG_START_IN_CONFIG = 8
 
 FLAG_NAMES = ("short_line", "long_line", "early_frame", "frame_in_line",
-              "extra_line", "dither_dropped", "config_in_line", "beat_too_soon")
+              "extra_line", "dither_dropped", "config_in_line", "beat_too_soon",
+              "start_in_config")
 
 PATTERN_BASE = 0x1000
 PATTERN_END = 0x1200
@@ -301,7 +303,7 @@ class Model:
             return
 
         if user & USER_PACKET:
-            self.configuration_beat(cycle, last, data)
+            self.configuration_beat(cycle, user & USER_START, last, data)
         else:
             self.video_beat(cycle, user & USER_START, last, data)
 
@@ -326,7 +328,9 @@ class Model:
         self.flags |= 1 << flag
 
     # Configuration packets
-    def configuration_beat(self, cycle, last, data):
+    def configuration_beat(self, cycle, start, last, data):
+        if start:
+            self.raise_flag(FLAG_START_IN_CONFIG)
         if not self.packet_open:
             self.packet_open = True
             self.packet_dropped = self.line is not None

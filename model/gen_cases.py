@@ -10,7 +10,7 @@ import numpy as np
 import dbf_model as dbf
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-RUNS = ["workload", "frames", "errors", "reset", "gaps", "noconfig", "classes"]
+RUNS = ["workload", "frames", "errors", "reset", "gaps", "noconfig", "classes", "start_config"]
 
 
 class Picture:
@@ -46,9 +46,12 @@ class Stimulus:
     def random_data(self):
         return int(self.rng.randint(0, 2**32)) << 32 | int(self.rng.randint(0, 2**32))
 
-    def reset(self, length):
+    def reset(self, length, configuration=None):
+        """Hold reset for length cycles, with a configuration beat (TUSER = 3) in each when given."""
         for _ in range(length):
-            if self.junk:
+            if configuration is not None:
+                self.words.append((0, 1, dbf.USER_PACKET | dbf.USER_START, 1, configuration))
+            elif self.junk:
                 self.words.append((0, int(self.rng.randint(2)), int(self.rng.randint(4)),
                                    int(self.rng.randint(2)), self.random_data()))
             else:
@@ -85,8 +88,11 @@ class Stimulus:
         self.too_soon_cycles.append(self.cycle)
         self.words.append((1, 1, 0, 0, data))
 
-    def packet(self, writes, gaps=None, close=True):
-        """Send register writes as one packet, with junk in the ignored fields."""
+    def packet(self, writes, gaps=None, close=True, starts=None):
+        """Send register writes as one packet, with junk in the ignored fields.
+
+        TUSER[0] is 1 on the beats whose index is in starts, or junk when starts is None.
+        """
         for i, (address, data) in enumerate(writes):
             if gaps:
                 self.idle(gaps())
@@ -95,6 +101,8 @@ class Stimulus:
             if self.junk:
                 user |= int(self.rng.randint(2))
                 ignored = int(self.rng.randint(2**16))
+            if starts is not None:
+                user = dbf.USER_PACKET | int(i in starts)
             self.beat(address << 48 | ignored << 32 | data, user,
                       int(close and i == len(writes) - 1))
         return self.cycle - 1
@@ -679,6 +687,114 @@ def classes():
     return stimulus
 
 
+def start_config():
+    stimulus = Stimulus(8)
+    rng = np.random.RandomState(109)
+    small = scene(rng, 4)
+
+    # Applied packet in blanking, with TUSER[0] on its second beat
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.packet(settings(rng, thresholds=(3, 10, 30), count=3, lines=2), starts=[1])
+    stimulus.idle(5)
+    stimulus.frame(small, 2)
+    stimulus.idle(30)
+
+    # Applied packet between two lines of an open frame, which goes on
+    stimulus.line(small, 0)
+    stimulus.packet(settings(rng, count=2), starts=[0])
+    stimulus.line(small, 1)
+    stimulus.idle(30)
+
+    # Packets dropped inside a line, TUSER[0] on a later beat and on every beat
+    # Their frame-lines write of 1 must not land, or the frame ends after line 0.
+    stimulus.line(small, 0, beats=40, last=False)
+    stimulus.packet(settings(rng, thresholds=(1, 2, 3), count=1, lines=1), starts=[2])
+    stimulus.line(small, 0, first=40, beats=120, last=False)
+    stimulus.packet(settings(rng, strength=4, lines=1), starts=[0, 1])
+    stimulus.line(small, 0, first=120)
+    stimulus.line(small, 1)
+    stimulus.idle(30)
+
+    # Dropped packet without TUSER[0]
+    stimulus.line(small, 0, beats=90, last=False)
+    stimulus.packet(settings(rng, count=7, lines=1), starts=[])
+    stimulus.line(small, 0, first=90)
+    stimulus.line(small, 1)
+    stimulus.idle(30)
+
+    # Cycle E holds the video beat that ends the frame, so no configuration beat can be on the pins
+    # in E itself. The beats go in E-1 and E+1 instead, at both kinds of frame end.
+
+    # Frame that ends after line N-1: E-1 falls inside the last line, so that packet is dropped
+    stimulus.line(small, 0)
+    stimulus.line(small, 1, beats=191, last=False)
+    before = stimulus.packet([(0x12, 9)], starts=[0])
+    end = stimulus.line(small, 1, first=191)
+    assert before == end - 1, (before, end)
+    stimulus.idle(30)
+
+    # Packet in E+1 is applied and belongs to the next frame
+    stimulus.line(small, 0)
+    end = stimulus.line(small, 1)
+    assert stimulus.packet(settings(rng, count=4), starts=[0]) == end + 1
+    stimulus.idle(30)
+    stimulus.frame(small, 2)
+    stimulus.idle(30)
+
+    # Open-ended frame that ends at the next start of frame
+    # The packet in E-1 is applied and gives the new frame two lines. The one in E+1 falls inside
+    # line 0 and is dropped.
+    stimulus.packet(settings(rng, lines=0), starts=[])
+    stimulus.idle(5)
+    stimulus.frame(small, 2)
+    stimulus.idle(7)
+    before = stimulus.packet(settings(rng, lines=2), starts=[0])
+    end = stimulus.line(small, 0, beats=1, last=False)
+    assert before == end - 1, (before, end)
+    assert stimulus.packet(settings(rng, count=6), starts=[0]) == end + 1
+    stimulus.line(small, 0, first=1)
+    stimulus.line(small, 1)
+    stimulus.idle(30)
+
+    # Frame that ends while the previous packet is leaving keeps its flags for the next packet
+    stimulus.packet(settings(rng, lines=1), starts=[])
+    stimulus.idle(5)
+    end = stimulus.line(small, 0)
+    stimulus.idle(3)
+    stimulus.packet([(0x12, 2)], starts=[0])
+    assert stimulus.line(small, 0, beats=1) <= end + dbf.LATENCY + 3
+    stimulus.idle(30)
+    stimulus.line(small, 0)
+    stimulus.idle(30)
+
+    # Reset with status beat 0 due in F+2, a configuration beat in F-1 and in every reset cycle
+    # Beat 0 leaves with the flag raised before E. The beats in F-1 and later must leave no flag
+    # and no frame-lines write of 2.
+    stimulus.packet([(0x12, 3)], starts=[0])
+    stimulus.idle(5)
+    end = stimulus.line(small, 0)
+    stimulus.idle(end + dbf.LATENCY - 2 - stimulus.cycle)
+    stimulus.packet([(0x13, 2)], starts=[0])
+    stimulus.reset(2, configuration=0x13 << 48 | 2)
+
+    # Beats in R and R+1 are ignored, the one in R+2 is taken
+    stimulus.packet(settings(rng, lines=2) + [(0x12, 5)], starts=[0, 1])
+    stimulus.packet(settings(rng, lines=1), starts=[])
+    stimulus.idle(3)
+    stimulus.line(small, 0)
+    stimulus.idle(30)
+
+    # TUSER[0] in R+2 raises the flag
+    stimulus.reset(2, configuration=0x13 << 48 | 2)
+    stimulus.idle(2)
+    stimulus.packet(settings(rng, lines=1), starts=[0])
+    stimulus.idle(3)
+    stimulus.line(small, 0)
+    stimulus.idle(30)
+    return stimulus
+
+
 GENERATORS = {name: globals()[name] for name in RUNS}
 
 
@@ -721,6 +837,19 @@ def check_run(name, stimulus, outputs, model):
             shifted = class_histogram(boundary, 2, tuple(t + 1 for t in thresholds), count)
             assert (reference != shifted).any(), thresholds
             assert (reference != class_histogram(boundary, 2, thresholds, count + 1)).any(), count
+    if name == "start_config":
+        # Frame count, flags and whether the packet left, for each frame end
+        start = 1 << dbf.FLAG_START_IN_CONFIG
+        dropped = 1 << dbf.FLAG_CONFIG_IN_LINE
+        short = 1 << dbf.FLAG_SHORT_LINE
+        expected = [(1, start, True), (2, start, True), (3, start | dropped, True), (4, dropped, True),
+                    (5, start | dropped, True), (6, 0, True), (7, start, True),
+                    (8, start, True), (9, start | dropped, True),
+                    (10, 0, True), (11, start | short, False), (12, start | short, True),
+                    (13, start, True), (1, 0, True), (1, start, True)]
+        frames = [(status.count, status.flags, status.sent) for status in model.statuses]
+        assert frames == expected, frames
+        assert model.shadow.lines == 1, model.shadow.lines
     if any(beat.dont_care for beat in outputs if not beat.user & dbf.USER_PACKET):
         assert name == "errors", name
 

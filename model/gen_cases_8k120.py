@@ -12,7 +12,7 @@ from types import SimpleNamespace
 import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent
-MODEL = ROOT / "build" / "dbf_top" / "eco_src" / "model"
+MODEL = ROOT / "model"
 CASES = ROOT / "tests" / "cases" / "8k120"
 
 # Four lanes take a beat in every cycle, so the beat after a taken beat is never too soon

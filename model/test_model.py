@@ -143,8 +143,8 @@ class Stimulus:
     def cycle(self):
         return len(self.words)
 
-    def reset(self, length):
-        self.words += [(0, 1, 1, 1, 0x5A5A)] * length
+    def reset(self, length, user=1):
+        self.words += [(0, 1, user, 1, 0x5A5A)] * length
         self.accept_from = self.cycle + 2
         self.last_taken = None
 
@@ -155,8 +155,8 @@ class Stimulus:
         assert cycle >= self.cycle, (cycle, self.cycle)
         self.idle(cycle - self.cycle)
 
-    def write(self, address, data):
-        self.words.append((1, 1, dbf.USER_PACKET, 1, address << 48 | data))
+    def write(self, address, data, start=0):
+        self.words.append((1, 1, dbf.USER_PACKET | start, 1, address << 48 | data))
         return self.cycle - 1
 
     def video(self, data, start=0, last=0):
@@ -314,8 +314,59 @@ def check_too_soon():
     assert len(outputs) == 12
 
 
+def check_start_in_config():
+    stimulus = Stimulus()
+    stimulus.reset(4)
+    stimulus.idle(2)
+    stimulus.write(0x13, 1)
+    first_end = stimulus.line(300)
+
+    # Beat in E+1 goes to the next packet
+    assert stimulus.write(0x12, 5, start=1) == first_end + 1
+    stimulus.idle(30)
+    second_end = stimulus.line(300)
+
+    # Beat in E-1 lies inside the last line, so it is dropped and goes to its own frame's packet
+    stimulus.idle(30)
+    data = dbf.pack_video([300] * 4, 300, 300)
+    for b in range(191):
+        stimulus.video(data, start=int(b == 0))
+    dropped = stimulus.write(0x13, 2, start=1)
+    third_end = stimulus.video(data, last=1)
+    assert dropped == third_end - 1
+
+    # Frame that sends no packet keeps the flag
+    stimulus.idle(30)
+    stimulus.line(300)
+    stimulus.idle(3)
+    stimulus.write(0x12, 6, start=1)
+    stimulus.line(300, beats=1)
+    stimulus.idle(30)
+    stimulus.line(300)
+
+    # Flag raised in F-1 is cleared, and beats in reset, R and R+1 have no effect
+    stimulus.write(0x12, 7, start=1)
+    stimulus.reset(2, user=dbf.USER_PACKET | dbf.USER_START)
+    stimulus.write(0x13, 2, start=1)
+    stimulus.write(0x13, 2, start=1)
+    stimulus.write(0x13, 1)
+    stimulus.line(300)
+    outputs, model = dbf.simulate(stimulus.words)
+
+    start = 1 << dbf.FLAG_START_IN_CONFIG
+    short = 1 << dbf.FLAG_SHORT_LINE
+    statuses = [(status.count, status.flags, status.sent) for status in model.statuses]
+    assert statuses == [(1, 0, True), (2, start, True), (3, start | 1 << dbf.FLAG_CONFIG_IN_LINE, True),
+                        (4, 0, True), (5, start | short, False), (6, start | short, True),
+                        (1, 0, True)], statuses
+    assert model.shadow.lines == 1 and model.shadow.strength == 0
+    beat = outputs[3]
+    assert beat.source == second_end + 1 and beat.data == 2 | 1 << 24, beat
+
+
 CHECKS = [check_reciprocal, check_dither, check_filter, check_classes, check_window,
-          check_status, check_reset_path, check_latency, check_too_soon]
+          check_status, check_reset_path, check_latency, check_too_soon,
+          check_start_in_config]
 
 
 def main():

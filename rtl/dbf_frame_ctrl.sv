@@ -175,6 +175,7 @@ module dbf_frame_ctrl
 
     new_flags[FLAG_CONFIG_IN_LINE] = config_in_line;
     new_flags[FLAG_DITHER_DROPPED] = dither_dropped;
+    new_flags[FLAG_START_IN_CONFIG] = in_valid & in_user[1] & in_user[0];
   end
 
   // Update the frame state

@@ -118,7 +118,7 @@ module dbf_output
     status_data = '0;
     if (status_beat[0]) begin
       status_data[15:0] = status_count;
-      status_data[23:16] = status_flags;
+      status_data[24:16] = status_flags;
     end
     if (status_beat[1]) begin
       status_data[19:0] = status_segments[0];

@@ -32,7 +32,7 @@ package dbf_pkg;
   // Status packet counters
   localparam int FRAME_COUNT_BITS = 16;
   localparam int SEGMENT_COUNT_BITS = 20;
-  localparam int FLAG_BITS = 8;
+  localparam int FLAG_BITS = 9;
 
   // Error flag positions
   localparam int FLAG_SHORT_LINE = 0;
@@ -43,5 +43,6 @@ package dbf_pkg;
   localparam int FLAG_DITHER_DROPPED = 5;
   localparam int FLAG_CONFIG_IN_LINE = 6;
   localparam int FLAG_BEAT_TOO_SOON = 7;
+  localparam int FLAG_START_IN_CONFIG = 8;
 
 endpackage

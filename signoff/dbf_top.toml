@@ -2,7 +2,7 @@ include = ["signoff/dbf_top.limits.toml", "signoff/dbf_top_common.toml"]
 design = "design.json"
 patience = 3
 
-# The frozen design, release 1.2
+# The layout
 [files]
 synth = "build/dbf_top/synth/dbf_top.v"
 def = "build/dbf_top/final/dbf_top.def"

@@ -1,12 +1,11 @@
 include = ["signoff/dbf_top.limits.toml", "signoff/dbf_top_common.toml"]
-design = "eco/start_in_config/design.json"
+design = "design.json"
 name = "dbf_top-sustained"
 patience = 3
 
-# Analysis only, never released: the 8K60 part of release 1.3 (the start_in_config layout) at
-# its sustained rate, for power and IR drop (--only power,ir). Its sign-off configuration, its
-# power goal and its layout stay as released; the goal of 96 mW is judged here on a window that
-# the goal was not set for.
+# Analysis only, never released: the 8K60 part's sign-off layout at its sustained rate, for power
+# and IR drop (--only power,ir). Its sign-off configuration and power goal stay as released; the
+# goal of 96 mW is judged here on a window that the goal was not set for.
 # Power window: the workload's output lines 0 to 71, each 176 beats over 351 cycles, one line
 # every 384 cycles, while the line buffer is full and every line gives output. tests/cases/
 # workload.expect.hex gives the first output beat in cycle 25148 and the last of those lines in
@@ -14,9 +13,9 @@ patience = 3
 # (27,615 cycles, an input beat in every second one). scripts/power_windows.py derives these
 # bounds.
 [files]
-synth = "build/dbf_top/eco_synth/dbf_top.v"
-def = "build/dbf_top/eco/dbf_top.def"
-gds = "build/dbf_top/eco/dbf_top.gds"
+synth = "build/dbf_top/synth/dbf_top.v"
+def = "build/dbf_top/final/dbf_top.def"
+gds = "build/dbf_top/final/dbf_top.gds"
 
 [power]
 from_ns = 17829.932

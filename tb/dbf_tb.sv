@@ -137,10 +137,15 @@ module dbf_tb;
     string stimulus_file;
     string expected_file;
     string count_file;
+    string folder;
 
-    stimulus_file = $sformatf("tests/cases/%s.stim.hex", test_name);
-    expected_file = $sformatf("tests/cases/%s.expect.hex", test_name);
-    count_file = $sformatf("tests/cases/%s.count.hex", test_name);
+    // Take the cases from +cases=FOLDER, tests/cases by default
+    if ($value$plusargs("cases=%s", folder) == 0) begin
+      folder = "tests/cases";
+    end
+    stimulus_file = $sformatf("%s/%s.stim.hex", folder, test_name);
+    expected_file = $sformatf("%s/%s.expect.hex", folder, test_name);
+    count_file = $sformatf("%s/%s.count.hex", folder, test_name);
 
     // Check that every file is there
     if (!file_exists(count_file) || !file_exists(stimulus_file) || !file_exists(expected_file)) begin
@@ -305,7 +310,8 @@ module dbf_tb;
       fail("no +test given");
       finish_run();
     end
-    if (!(test_name inside {"workload", "frames", "errors", "reset", "gaps", "noconfig", "classes"})) begin
+    if (!(test_name inside {"workload", "frames", "errors", "reset", "gaps", "noconfig", "classes",
+                            "start_config"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
