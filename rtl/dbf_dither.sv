@@ -9,7 +9,7 @@ module dbf_dither
 
   // Beat at stage 2
   input  logic                                    beat_valid,
-  input  logic [LINE_BITS-1:0]                    beat_line,
+  input  logic [LINE_COUNT_BITS-1:0]              beat_line,
   input  logic [BEAT_BITS-1:0]                    beat_index,
 
   // Pattern write at stage 3
@@ -50,7 +50,7 @@ module dbf_dither
 
   // Read the next group's words on the last two beats of a group
   assign read = beat_valid
-              && (beat_line >= LINE_BITS'(FIRST_OUTPUT_LINE))
+              && (beat_line >= LINE_COUNT_BITS'(FIRST_OUTPUT_LINE))
               && beat_index[1]
               && (beat_index >= BEAT_BITS'(FIRST_READ_BEAT))
               && (beat_index <= BEAT_BITS'(LAST_READ_BEAT));

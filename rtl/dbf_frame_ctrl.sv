@@ -23,7 +23,7 @@ module dbf_frame_ctrl
 
   // Beat at stage 2
   output logic                                    beat_valid,
-  output logic [LINE_BITS-1:0]                    beat_line,
+  output logic [LINE_COUNT_BITS-1:0]              beat_line,
   output logic [BEAT_BITS-1:0]                    beat_index,
   output logic [BEAT_PIXELS-1:0][SAMPLE_BITS-1:0] beat_luma,
   output logic [SAMPLE_BITS-1:0]                  beat_cb,
@@ -72,7 +72,7 @@ module dbf_frame_ctrl
   // Frame and line state
   logic                       frame_open;
   logic                       overrun;
-  logic [LINE_BITS-1:0]       line_count;
+  logic [LINE_COUNT_BITS-1:0] line_count;
   logic [BEAT_BITS-1:0]       beat_count;
   logic [LINE_BITS-1:0]       frame_lines;
 
@@ -96,9 +96,9 @@ module dbf_frame_ctrl
   logic                       too_soon;
   logic                       start_beat;
   logic                       accept;
-  logic [LINE_BITS-1:0]       accept_line;
+  logic [LINE_COUNT_BITS-1:0] accept_line;
   logic [BEAT_BITS-1:0]       accept_index;
-  logic [LINE_BITS-1:0]       line_following;
+  logic [LINE_COUNT_BITS-1:0] line_following;
   logic                       line_closes;
   logic                       last_line;
   logic                       end_before;
@@ -108,7 +108,7 @@ module dbf_frame_ctrl
   logic [FLAG_BITS-1:0]       all_flags;
   logic                       frame_open_next;
   logic                       overrun_next;
-  logic [LINE_BITS-1:0]       line_count_next;
+  logic [LINE_COUNT_BITS-1:0] line_count_next;
   logic [BEAT_BITS-1:0]       beat_count_next;
   logic                       output_mark;
   logic                       output_start_mark;
@@ -122,8 +122,9 @@ module dbf_frame_ctrl
   assign line_open = beat_count != '0;
   assign vertical_blank = ~frame_open;
 
-  assign line_following = line_count + 1'b1;
-  assign last_line = (frame_lines != '0) && (line_following == frame_lines);
+  // The count's top bit stays set once the lower bits wrap, to the end of the frame
+  assign line_following = {line_count[LINE_BITS] | (&line_count[LINE_BITS-1:0]), line_count[LINE_BITS-1:0] + 1'b1};
+  assign last_line = (frame_lines != '0) && (line_following == {1'b0, frame_lines});
 
   // Line and frame rules
   always_comb begin
@@ -154,7 +155,7 @@ module dbf_frame_ctrl
       overrun_next = 1'b0;
       frame_open_next = ~(in_last && (frame_lines_next == LINE_BITS'(1)));
       end_after = in_last && (frame_lines_next == LINE_BITS'(1));
-      line_count_next = in_last ? LINE_BITS'(1) : '0;
+      line_count_next = in_last ? LINE_COUNT_BITS'(1) : '0;
       beat_count_next = in_last ? '0 : BEAT_BITS'(1);
     end else if (video_beat && overrun) begin
       // Drop the rest of a long line up to its TLAST
@@ -198,8 +199,8 @@ module dbf_frame_ctrl
   end
 
   // Mark output beats
-  assign output_mark = accept && (accept_line >= LINE_BITS'(FIRST_OUTPUT_LINE)) && (accept_index >= BEAT_BITS'(FIRST_OUTPUT_BEAT));
-  assign output_start_mark = (accept_line == LINE_BITS'(FIRST_OUTPUT_LINE)) && (accept_index == BEAT_BITS'(FIRST_OUTPUT_BEAT));
+  assign output_mark = accept && (accept_line >= LINE_COUNT_BITS'(FIRST_OUTPUT_LINE)) && (accept_index >= BEAT_BITS'(FIRST_OUTPUT_BEAT));
+  assign output_start_mark = (accept_line == LINE_COUNT_BITS'(FIRST_OUTPUT_LINE)) && (accept_index == BEAT_BITS'(FIRST_OUTPUT_BEAT));
   assign output_last_mark = accept_index == BEAT_BITS'(LAST_BEAT);
 
   // Register the beat at stage 2

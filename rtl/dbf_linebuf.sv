@@ -10,7 +10,7 @@ module dbf_linebuf
   input  logic                               reset_active,
   input  logic                               scan_en,
   input  logic                               beat_valid,
-  input  logic [12:0]                        beat_line,
+  input  logic [LINE_COUNT_BITS-1:0]         beat_line,
   input  logic [7:0]                         beat_index,
   input  logic [3:0][9:0]                    beat_luma,
   input  logic [9:0]                         beat_cb,
@@ -100,7 +100,7 @@ module dbf_linebuf
     stage_line <= {stage_line[8:3], beat_line[5:0]};
     stage_word <= {stage_word[8:3], beat_word};
     stage_phase <= {stage_phase[8:3], beat_phase};
-    stage_first_line <= {stage_first_line[4:3], beat_line == 13'd0};
+    stage_first_line <= {stage_first_line[4:3], beat_line == '0};
     stage_luma <= ~{stage_luma[8:3], beat_luma};
     stage_chroma <= ~{stage_chroma[8:3], beat_cr, beat_cb};
   end
@@ -158,7 +158,7 @@ module dbf_linebuf
       above_read_s3 <= '0;
     end else begin
       for (int m = 0; m < LUMA_MACROS; m++) begin
-        above_read_s3[m] <= beat_valid && beat_phase == 3'd0 && beat_line != 13'd0 && above_line[5:3] == 3'(m);
+        above_read_s3[m] <= beat_valid && beat_phase == 3'd0 && beat_line != '0 && above_line[5:3] == 3'(m);
       end
     end
   end
@@ -649,7 +649,7 @@ module dbf_linebuf
   // last writes may still land on them, so the check starts at line 64.
   always_ff @(posedge clk_buffer) begin
     if (beat_valid) begin
-      row_start_live <= beat_line >= 13'd64;
+      row_start_live <= beat_line >= LINE_COUNT_BITS'(64);
     end
     if (beat_valid && beat_phase == 3'd0) begin
       row_start_macro <= beat_line[5:3];

@@ -20,6 +20,9 @@ package dbf_pkg;
   localparam int SAMPLE_BITS = 10;
   localparam int RESULT_BITS = 12;
   localparam int LINE_BITS = 13;
+  // A frame's line count has one bit more, which stays set from line 2^LINE_BITS to the
+  // frame's end, so that its compares with the first lines hold in a frame of any length
+  localparam int LINE_COUNT_BITS = LINE_BITS + 1;
   localparam int BEAT_BITS = 8;
   localparam int LINE_BEATS = 192;
   localparam int CLASS_BITS = 2;

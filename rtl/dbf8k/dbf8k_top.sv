@@ -72,7 +72,7 @@ module dbf8k_top
   logic                                    line_open;
   logic                                    vertical_blank;
   logic                                    beat_valid;
-  logic [LINE_BITS-1:0]                    beat_line;
+  logic [LINE_COUNT_BITS-1:0]              beat_line;
   logic [BEAT_BITS-1:0]                    beat_index;
   logic [BEAT_PIXELS-1:0][SAMPLE_BITS-1:0] beat_luma;
   logic [SAMPLE_BITS-1:0]                  beat_cb;
