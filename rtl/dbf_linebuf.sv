@@ -34,6 +34,12 @@ module dbf_linebuf
   localparam int LUMA_BITS = 246;
   localparam int CHROMA_BITS = 252;
 
+  // At four lanes a beat comes in every cycle, and runs of short lines can keep a macro read in
+  // every cycle for longer than a word takes. The write buffer then keeps a spare word, and the
+  // classifier's read for a line's last beat gives way once the next line has begun. At two
+  // lanes neither is built.
+  localparam bit WRITE_SPARE = LUMA_LANES == BEAT_PIXELS;
+
   // Read phase of each tap row (row 0 is dy = -32), luma in beats mod 6
   localparam logic [ROWS-1:0][2:0] LUMA_PHASE = {3'd2, 3'd4, 3'd0, 3'd0, 3'd0, 3'd4, 3'd2, 3'd0};
 
@@ -168,6 +174,14 @@ module dbf_linebuf
     above_select_s4 <= above_read_s3;
   end
 
+  // Drop the classifier's read for the last beat of a line once the next line has begun, at four
+  // lanes. That beat opens a segment that is never completed and port 3 goes to row +8 in the next
+  // cycle, so the word is never used, and the macro stays free for beat 0's stream read or a
+  // waiting write.
+  logic [LUMA_MACROS-1:0] above_issue;
+
+  assign above_issue = (WRITE_SPARE && beat_valid && line_start) ? '0 : above_read_s3;
+
   // Luma write buffer
   // The collect, early and write data registers hold the complement of the word, so that
   // the macro data pins take the QN of the write data directly.
@@ -176,6 +190,12 @@ module dbf_linebuf
   logic [LUMA_MACROS-1:0] luma_write_pending;
   logic [LUMA_MACROS-1:0] luma_write_grant;
   logic                   luma_complete;
+  logic                   luma_write_busy;
+  logic [LUMA_BITS-1:0]   spare_data;
+  logic [7:0]             spare_address;
+  logic [2:0]             spare_macro;
+  logic                   spare_valid;
+  logic                   spare_load;
   logic [199:0]           luma_collect;
   logic [3:0]             luma_class_collect;
 
@@ -194,8 +214,46 @@ module dbf_linebuf
     end
   end
 
+  // Hold a word that completes while the write buffer is full, at four lanes
+  // The spare moves into the buffer as soon as it is empty, and the load enables see only
+  // registers, to keep the read decode off the 246-bit loads.
+  if (WRITE_SPARE) begin : g_spare
+    assign spare_load = luma_complete && (luma_write_busy || spare_valid);
+
+    always_ff @(posedge clk_buffer) begin
+      if (spare_load) begin
+        spare_data <= {~segment_class, luma_class_collect, stage_luma[9], luma_collect};
+        spare_address <= {stage_line[9][2:0], stage_word[9]};
+        spare_macro <= stage_line[9][5:3];
+      end
+    end
+
+    always_ff @(posedge clk_buffer) begin
+      if (rst) begin
+        spare_valid <= 1'b0;
+      end else if (spare_load) begin
+        spare_valid <= 1'b1;
+      end else if (!luma_write_busy) begin
+        spare_valid <= 1'b0;
+      end
+    end
+  end else begin : g_no_spare
+    assign spare_load = 1'b0;
+    assign spare_valid = 1'b0;
+    assign spare_data = '0;
+    assign spare_address = '0;
+    assign spare_macro = '0;
+  end
+
+  // A complete word waits for the spare to move at four lanes
+  logic luma_take;
+
+  assign luma_take = luma_complete && !(WRITE_SPARE && luma_write_busy);
+
   always_ff @(posedge clk_buffer) begin
-    if (luma_complete) begin
+    if (!luma_write_busy && spare_valid) begin
+      luma_write_address <= spare_address;
+    end else if (luma_take) begin
       luma_write_address <= {stage_line[9][2:0], stage_word[9]};
     end
   end
@@ -203,7 +261,9 @@ module dbf_linebuf
   always_ff @(posedge clk_buffer) begin
     if (rst) begin
       luma_write_pending <= '0;
-    end else if (luma_complete) begin
+    end else if (!luma_write_busy && spare_valid) begin
+      luma_write_pending <= LUMA_MACROS'(1) << spare_macro;
+    end else if (luma_take) begin
       luma_write_pending <= LUMA_MACROS'(1) << stage_line[9][5:3];
     end else begin
       luma_write_pending <= luma_write_pending & ~luma_write_grant;
@@ -268,7 +328,6 @@ module dbf_linebuf
   logic [LUMA_MACROS-1:0]        luma_read;
   logic [LUMA_MACROS-1:0][7:0]   luma_address;
   logic [LUMA_MACROS-1:0][255:0] luma_rdata;
-  logic                          luma_write_busy;
 
   // Drive the write bus from one register: it holds the full word while one is
   // pending and follows the early word otherwise, so the macro data pins see no mux.
@@ -277,7 +336,9 @@ module dbf_linebuf
   logic luma_bus_early;
 
   always_ff @(posedge clk_buffer) begin
-    if (luma_complete) begin
+    if (!luma_write_busy && spare_valid) begin
+      luma_write_data <= spare_data;
+    end else if (luma_take) begin
       luma_write_data <= {~segment_class, luma_class_collect, stage_luma[9], luma_collect};
     end else if (!luma_write_busy) begin
       luma_write_data <= {6'h3f, early_complete ? {stage_luma[3], early_collect} : early_data};
@@ -288,7 +349,7 @@ module dbf_linebuf
     if (rst) begin
       luma_bus_early <= 1'b0;
     end else begin
-      luma_bus_early <= !luma_complete && !luma_write_busy;
+      luma_bus_early <= !luma_complete && !luma_write_busy && !spare_valid;
     end
   end
 
@@ -296,7 +357,7 @@ module dbf_linebuf
   always_ff @(posedge clk_buffer) begin
     if (rst) begin
       luma_write_busy <= 1'b0;
-    end else if (luma_complete) begin
+    end else if (luma_take || (!luma_write_busy && spare_valid)) begin
       luma_write_busy <= 1'b1;
     end else if (luma_write_grant != '0) begin
       luma_write_busy <= 1'b0;
@@ -305,14 +366,14 @@ module dbf_linebuf
 
   always_comb begin
     for (int m = 0; m < LUMA_MACROS; m++) begin
-      luma_read[m] = luma_stream_read[m] | above_read_s3[m];
+      luma_read[m] = luma_stream_read[m] | above_issue[m];
       luma_ce[m] = luma_read[m] | luma_write_pending[m] | (early_pending[m] & luma_bus_early);
       luma_we[m] = ~luma_read[m];
       luma_write_grant[m] = luma_write_pending[m] & ~luma_read[m];
       early_grant[m] = early_pending[m] & ~luma_read[m] & luma_bus_early;
       if (luma_stream_read[m]) begin
         luma_address[m] = luma_stream_address[m];
-      end else if (above_read_s3[m]) begin
+      end else if (above_issue[m]) begin
         luma_address[m] = above_address_s3;
       end else if (luma_write_busy) begin
         luma_address[m] = luma_write_address;
@@ -665,7 +726,7 @@ module dbf_linebuf
     if (!rst && !reset_active) begin
       assert (!beat_valid || beat_index == 8'd6 * 8'(beat_word) + 8'(beat_phase));
       for (int m = 0; m < LUMA_MACROS; m++) begin
-        assert (!(luma_stream_read[m] && above_read_s3[m]) || beat_index == 8'd0);
+        assert (!(luma_stream_read[m] && above_issue[m]) || (!WRITE_SPARE && beat_index == 8'd0));
         assert (!(row_start_live && luma_write_grant[m] && row_start_macro == 3'(m)
                   && row_start_address[7:5] == luma_write_address[7:5]
                   && row_start_address[4:0] < luma_write_address[4:0]));
@@ -688,7 +749,8 @@ module dbf_linebuf
       assert ((luma_write_pending & (luma_write_pending - 8'd1)) == 8'd0);
       assert (luma_write_busy == (luma_write_pending != '0));
       assert (early_grant == '0 || luma_write_data == {6'h3f, early_data});
-      assert (!luma_complete || luma_write_pending == '0 || luma_write_grant != '0);
+      assert (WRITE_SPARE || !luma_complete || luma_write_pending == '0 || luma_write_grant != '0);
+      assert (!(luma_complete && luma_write_busy && spare_valid));
       assert (!chroma_complete || chroma_write_pending == '0 || chroma_write_grant != '0);
     end
   end
