@@ -172,6 +172,25 @@ check-floorplan: $(PLACED).def
 	    grep FAIL $(LOGS)/check_broken.log | head -3; echo "check-floorplan: the broken layout failed as it must"; \
 	fi
 
+# Memory setup and hold checks under the derates of every constraint file and of the views check
+MEMORY_CHECK_FILES = constraints/dbf_top_func.sdc constraints/dbf_top_shift.sdc constraints/dbf8k_top_func.sdc \
+    constraints/dbf8k_top_shift.sdc scripts/check_views.tcl
+
+.PHONY: memory-checks test-memory-checks
+
+memory-checks:
+	@mkdir -p $(LOGS)
+	@status=0; for file in $(MEMORY_CHECK_FILES); do \
+	    SDC=$$file $(PNR_RUN) scripts/memory_checks.tcl > $(LOGS)/memory_checks.log 2>&1 || status=1; \
+	    grep -E "^(FAIL|memory checks)" $(LOGS)/memory_checks.log; \
+	done; exit $$status
+
+# The functional constraints without their check derates
+test-memory-checks:
+	@mkdir -p $(BAD)
+	@grep -v -- "-cell_check" $(SDC) > $(BAD)/no_check_derate.sdc
+	$(call expect_failure,$@,SDC=$(BAD)/no_check_derate.sdc $(PNR_RUN) scripts/memory_checks.tcl,FAIL  u_line/wd_in)
+
 # Equivalence of the routed netlist with the RTL
 equivalence: $(FINAL_LAYOUT).v $(NETLIST)
 	@$(EQUIV_RUN) $(BUILD)/equivalence $(FINAL_LAYOUT).v $(SYNTH_DIR) $(RTL)
@@ -215,8 +234,8 @@ ci:
 
 # What CI runs for the 8K60 part
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
-ci-8k60: function gate-check test-gate-check early-write test-early-write reset-write test-reset-write \
-    synth floorplan place early check-floorplan route final check-route equivalence test-equivalence
+ci-8k60: function memory-checks test-memory-checks gate-check test-gate-check early-write test-early-write reset-write \
+    test-reset-write synth floorplan place early check-floorplan route final check-route equivalence test-equivalence
 
 clean:
 	rm -rf $(BUILD)

@@ -37,5 +37,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Widen the memories' derate to 10% because they have a typical view only.
+# A delay derate leaves their setup and hold checks as the view gives them, so the checks are
+# raised by 10% with a check derate of their own.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]

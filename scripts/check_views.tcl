@@ -73,6 +73,8 @@ set_timing_derate -late 1.05 -net_delay
 if {$side eq "flat"} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 }
 
 # Read the worst path of every port, counted from the pins
