@@ -183,8 +183,8 @@ on every beat of every run, with no spread.
 
 The block is built with two luma lanes, so the scaler may send a video beat
 at most every other cycle. A line of 192 beats then takes 384 cycles, which is
-enough for 8K60 and 4K120. A video beat in the cycle after a video beat of the
-same line is dropped and sets the ``beat_too_soon`` flag. Configuration beats
+enough for 8K60 and 4K120. A video beat in the cycle after a video beat that was
+taken into a line is dropped and sets the ``beat_too_soon`` flag. Configuration beats
 may arrive in any cycle. The release run's workload measured 384 cycles a
 line and 768 lane cycles, against a limit of 768.
 

@@ -76,7 +76,9 @@ may send a video beat at most every other cycle, with lines back to back at
 that rate (384 cycles a line), and may leave any number of further idle cycles
 between beats and between lines. Configuration beats may arrive in any cycle.
 A video beat in the cycle after a video beat that was taken into a line is
-dropped and sets ``beat_too_soon``. With four luma lanes the source may send a
+dropped and sets ``beat_too_soon``. A beat that is too soon raises only
+``beat_too_soon``, and a start of frame that is too soon starts no frame. With
+four luma lanes the source may send a
 video beat in every cycle and that rule does not apply.
 
 Output stream
@@ -216,7 +218,7 @@ Unused bits are ignored. Writes to any address that this section and the
 next do not list are ignored.
 
 An open-ended frame (N = 0) has no line limit. It ends only at the next start
-of frame, which is then not an error.
+of frame, which is then not an ``early_frame``.
 
 Frame set
 ~~~~~~~~~
@@ -247,8 +249,8 @@ m is 0 to 255. The held low half resets to 0 and is shared by all words, so the
 low half must be sent before the high half of the same word.
 
 Pattern writes are accepted only in vertical blanking: from reset until the
-first start of frame, and after the last beat of line N-1 of a frame until the
-next start of frame. Any pattern beat outside vertical blanking is dropped and
+first start of frame, and after the last beat of line N-1 (beat 191 of a long
+line) of a frame until the next start of frame. Any pattern beat outside vertical blanking is dropped and
 sets the flag ``dither_dropped``. The pattern words of output line y are read
 while input line y+32 arrives, before its last beat, so an accepted write never
 meets a read and never changes an output beat of the frame before it.
@@ -296,7 +298,8 @@ accepted in the frame, so a line cut short counts only its whole segments. The f
 ones raised up to and including cycle E. If another frame ends before the
 three beats have left (in cycle E+L+3 or earlier), that frame sends no
 packet, its flags are kept for the next packet, and the frame count still
-counts it.
+counts it. When two frames end in one cycle, the packet is the first frame's,
+and the second sends none.
 
 Lines and frames
 ----------------
@@ -310,7 +313,8 @@ Error cases
 -----------
 
 Each case has one outcome and one flag. Flags are bits of beat 0 of the status
-packet, TDATA[16 + n].
+packet, TDATA[16 + n]. Each flag is raised in the cycle in which the beat that
+causes it is on the pins, and ``config_in_line`` with the packet's first beat.
 
 ===  ===================  ===============================================  =========================================================
 n    Flag                 Case                                             Outcome
@@ -318,8 +322,8 @@ n    Flag                 Case                                             Outco
 0    ``short_line``       TLAST before beat 191                            the line closes; output beats of the missing input
                                                                            beats are not sent, so the output line has no TLAST;
                                                                            see below for later lines
-1    ``long_line``        a 193rd beat before TLAST                        the line closed after beat 191; later video beats up
-                                                                           to and including the next TLAST are dropped, unless
+1    ``long_line``        a 193rd video beat before TLAST, other than a    the line closed after beat 191; later video beats up
+                          start of frame                                   to and including the next TLAST are dropped, unless
                                                                            one is a start of frame, which is taken as such
 2    ``early_frame``      start of frame at a line start before line N-1   the open frame ends there, and the new frame begins
                           has closed (N > 0)
@@ -348,7 +352,7 @@ TLAST, and the cut raises ``frame_in_line`` only.
 ``start_in_config`` is raised by every configuration beat with TUSER[0] = 1, also
 by each such beat of a packet that ``config_in_line`` drops.
 
-A beat after the 192nd beat of line N-1 that has no TLAST before it is taken
+A beat after the 192nd beat of line N-1 that has no TLAST before it is dropped
 as part of that long line (``long_line``), not as an extra line. TLAST on an
 output beat depends only on its position (k = 183).
 
