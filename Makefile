@@ -235,7 +235,7 @@ ci:
 # What CI runs for the 8K60 part
 # The gate and early-write checks catch the two mutants that survive the testbench runs.
 ci-8k60: function memory-checks test-memory-checks gate-check test-gate-check early-write test-early-write reset-write \
-    test-reset-write synth floorplan place early check-floorplan route final check-route equivalence test-equivalence
+    test-reset-write frame-lines test-frame-lines linebuf-lanes test-linebuf-lanes synth floorplan place early check-floorplan route final check-route equivalence test-equivalence
 
 clean:
 	rm -rf $(BUILD)
@@ -639,6 +639,9 @@ test-reset-write:
 	    tests/reset_write/write_lost.sed,pattern write before the reset lost)
 	$(call expect_failure,$@-landed,tests/reset_write/run_reset_write.sh $(BAD)/reset_write_landed rtl/dbf_config.sv \
 	    tests/reset_write/write_landed.sed,pattern write in the reset landed)
+
+# Directed tests of long open-ended frames and of the line buffer at four lanes
+include tests/faults.mk
 
 # The 8K120 part
 include dbf8k.mk

@@ -31,7 +31,12 @@ module dbf_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // The 8K120 part has the same ports, so the bench's longer cases can run on it as well
+`ifdef DBF_TB_8K120
+  dbf8k_top dut (
+`else
   dbf_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .s_axis_tvalid(s_axis_tvalid),
@@ -66,6 +71,10 @@ module dbf_tb;
   int last_line_start = -1;
   logic line_open = 1'b0;
 
+  // Output log and failure limit
+  int output_log = 0;
+  logic keep_going = 1'b0;
+
   // Clock timing
   real period_ns = 0.709;
   int period_ps = 709;
@@ -75,7 +84,9 @@ module dbf_tb;
   // Failure report
   task automatic fail(input string message);
     failures++;
-    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    if (failures <= MAX_FAILURES) begin
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    end
   endtask
 
   function automatic string beat_fields(input logic [63:0] data, input logic [1:0] user, input logic last);
@@ -97,6 +108,9 @@ module dbf_tb;
       end
       $display("FIGURE luma_lanes %0d", dbf_pkg::LUMA_LANES);
     end
+    if (output_log != 0) begin
+      $fclose(output_log);
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -107,7 +121,7 @@ module dbf_tb;
   endtask
 
   task automatic check_failures();
-    if (failures >= MAX_FAILURES) begin
+    if (failures >= MAX_FAILURES && !keep_going) begin
       $display("dbf_tb: %s: stopping after %0d failures", test_name, failures);
       finish_run();
     end
@@ -200,7 +214,9 @@ module dbf_tb;
 
     if (beats_checked >= expected_beats) begin
       fail($sformatf("extra beat %0d", beats_checked));
-      $display("    actual    %s", beat_fields(m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      if (failures <= MAX_FAILURES) begin
+        $display("    actual    %s", beat_fields(m_axis_tdata, m_axis_tuser, m_axis_tlast));
+      end
       beats_checked++;
       return;
     end
@@ -225,11 +241,13 @@ module dbf_tb;
     data_differs = word[68] == 1'b0 && m_axis_tdata != word[63:0];
     if (data_differs || m_axis_tuser != word[66:65] || m_axis_tlast != word[64]) begin
       fail($sformatf("beat %0d from cycle %0d differs", beats_checked, source_cycle));
-      if (word[68]) begin
-        $display("    tdata not compared");
+      if (failures <= MAX_FAILURES) begin
+        if (word[68]) begin
+          $display("    tdata not compared");
+        end
+        $display("    expected  %s", beat_fields(word[63:0], word[66:65], word[64]));
+        $display("    actual    %s", beat_fields(m_axis_tdata, m_axis_tuser, m_axis_tlast));
       end
-      $display("    expected  %s", beat_fields(word[63:0], word[66:65], word[64]));
-      $display("    actual    %s", beat_fields(m_axis_tdata, m_axis_tuser, m_axis_tlast));
     end else if (m_axis_tdata[63:60] != 0) begin
       fail($sformatf("beat %0d has reserved bits %h", beats_checked, m_axis_tdata[63:60]));
     end
@@ -271,6 +289,9 @@ module dbf_tb;
                      m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata));
       return;
     end
+    if (m_axis_tvalid && output_log != 0) begin
+      $fdisplay(output_log, "%0d %0d %0d %016h", cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata);
+    end
     if (!m_axis_tvalid) begin
       if (m_axis_tdata != 0 || m_axis_tuser != 0 || m_axis_tlast != 0) begin
         fail($sformatf("idle output not zero: tuser %b tlast %b tdata %h",
@@ -287,6 +308,7 @@ module dbf_tb;
   // Run
   initial begin : run
     int total_cycles;
+    string log_name;
 
     core_clk = 1'b0;
     scan_en = 1'b0;
@@ -311,12 +333,24 @@ module dbf_tb;
       finish_run();
     end
     if (!(test_name inside {"workload", "frames", "errors", "reset", "gaps", "noconfig", "classes",
-                            "start_config"})) begin
+                            "start_config", "frame_lines_a", "frame_lines_b", "frame_lines_c", "linebuf_lanes",
+                            "short_line_c10", "short_lines_write", "short_lines_random"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
     workload_run = test_name == "workload";
     load_case();
+
+    // Log every output beat with +outputs=FILE, and run to the end with +keep_going
+    // After the first failures only the count goes on, so that a long run's log stays short.
+    if ($value$plusargs("outputs=%s", log_name)) begin
+      output_log = $fopen(log_name, "w");
+      if (output_log == 0) begin
+        fail($sformatf("cannot write %s", log_name));
+        finish_run();
+      end
+    end
+    keep_going = $test$plusargs("keep_going");
     total_cycles = stimulus_cycles + IDLE_CYCLES;
     $display("dbf_tb: %s: %0d stimulus cycles, %0d expected beats, clock %0d ps, %0d luma lanes",
              test_name, stimulus_cycles, expected_beats, period_ps, dbf_pkg::LUMA_LANES);
