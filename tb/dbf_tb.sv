@@ -72,7 +72,7 @@ module dbf_tb;
   logic line_open = 1'b0;
 
   // Output log and failure limit
-  int output_log = 0;
+  logic log_outputs = 1'b0;
   logic keep_going = 1'b0;
 
   // Clock timing
@@ -107,9 +107,6 @@ module dbf_tb;
         $display("FIGURE line_cycles %0d", line_cycles);
       end
       $display("FIGURE luma_lanes %0d", dbf_pkg::LUMA_LANES);
-    end
-    if (output_log != 0) begin
-      $fclose(output_log);
     end
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -289,8 +286,8 @@ module dbf_tb;
                      m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata));
       return;
     end
-    if (m_axis_tvalid && output_log != 0) begin
-      $fdisplay(output_log, "%0d %0d %0d %016h", cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata);
+    if (m_axis_tvalid && log_outputs) begin
+      $display("OUTPUT %0d %0d %0d %016h", cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata);
     end
     if (!m_axis_tvalid) begin
       if (m_axis_tdata != 0 || m_axis_tuser != 0 || m_axis_tlast != 0) begin
@@ -308,7 +305,6 @@ module dbf_tb;
   // Run
   initial begin : run
     int total_cycles;
-    string log_name;
 
     core_clk = 1'b0;
     scan_en = 1'b0;
@@ -341,15 +337,10 @@ module dbf_tb;
     workload_run = test_name == "workload";
     load_case();
 
-    // Log every output beat with +outputs=FILE, and run to the end with +keep_going
-    // After the first failures only the count goes on, so that a long run's log stays short.
-    if ($value$plusargs("outputs=%s", log_name)) begin
-      output_log = $fopen(log_name, "w");
-      if (output_log == 0) begin
-        fail($sformatf("cannot write %s", log_name));
-        finish_run();
-      end
-    end
+    // Print every output beat with +log_outputs, and run to the end with +keep_going
+    // After the first failures only the count goes on, so that a long run's log stays short. The sign-off
+    // bench writes no file, so the beats go to the log as OUTPUT lines.
+    log_outputs = $test$plusargs("log_outputs");
     keep_going = $test$plusargs("keep_going");
     total_cycles = stimulus_cycles + IDLE_CYCLES;
     $display("dbf_tb: %s: %0d stimulus cycles, %0d expected beats, clock %0d ps, %0d luma lanes",

@@ -94,7 +94,7 @@ for part in dbf_top dbf8k_top; do
             cat "$work/models/models.f"
             echo "+test=$test"
             echo "+cases=$work/cases_$lanes"
-            echo "+outputs=$run.outputs"
+            echo "+log_outputs"
             echo "+keep_going"
         } > "$run.f"
         runs+=("$part $test $lanes")
@@ -141,7 +141,8 @@ for entry in "${runs[@]}"; do
         echo "FAIL  $assertions RTL assertions failed"
         verdict=FAIL
     fi
-    if [ ! -f "$run.outputs" ] || ! python3 tests/frame_lines/compare_outputs.py "$work/cases_$lanes" "$test" \
+    sed -n 's/^OUTPUT //p' "$run.log" > "$run.outputs"
+    if ! python3 tests/frame_lines/compare_outputs.py "$work/cases_$lanes" "$test" \
         "$run.outputs" --latency $latency > "$run.compare" 2>&1; then
         verdict=FAIL
     fi

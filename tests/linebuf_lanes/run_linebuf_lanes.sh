@@ -98,7 +98,7 @@ for entry in "${runs[@]}"; do
         cat "$work/models/models.f"
         echo "+test=$test"
         echo "+cases=$work/cases/$name"
-        echo "+outputs=$work/$name.outputs"
+        echo "+log_outputs"
         echo "+keep_going"
     } > "$work/$name.f"
     while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
@@ -144,7 +144,8 @@ for entry in "${runs[@]}"; do
         verdict=FAIL
     fi
     grep -m 2 -A 2 "^BENCH FAIL $test cycle" "$run.log" | sed 's/^/    /' || true
-    if [ ! -f "$run.outputs" ] || ! python3 tests/frame_lines/compare_outputs.py "$work/cases/$name" "$test" \
+    sed -n 's/^OUTPUT //p' "$run.log" > "$run.outputs"
+    if ! python3 tests/frame_lines/compare_outputs.py "$work/cases/$name" "$test" \
         "$run.outputs" --latency 14 > "$run.compare" 2>&1; then
         verdict=FAIL
     fi
