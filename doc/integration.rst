@@ -628,8 +628,10 @@ Memories
 ~~~~~~~~
 
 As in ``dbf_top``, the memories have typical views only. Every corner takes
-that view, with a derate of 10% on the memories instead of 5%, so the timing
-of paths through a memory at SS and FF is an estimate. No port arc of the models
+that view, with a derate of 10% on the memories' delays instead of 5%, and
+with their setup and hold checks 10% longer than the view gives them (55 ps
+instead of 50 ps at every input pin), so the timing of paths through a memory
+at SS and FF is an estimate. No port arc of the models
 passes through a memory. The power and the IR drop count 2.5 mW for each
 256x256 memory and 0.8 mW for the 256x64 memory and are estimates as well.
 The GDS holds the 13 memories as empty cells, whose layouts you must merge

@@ -236,8 +236,10 @@ Access schedule at four lanes
 
 The access schedule of the line buffer (Access schedule) holds for every
 pattern of beats, gaps and line lengths at a beat in every cycle. Two
-patterns break it in the 8K60 part's line buffer at this rate, so the part
-has its own copy, rtl/dbf8k/dbf_linebuf.sv, which differs in two points:
+patterns break the two-lane line buffer at this rate, so at four lanes the
+line buffer differs in two points, both in the part's own copy,
+rtl/dbf8k/dbf_linebuf.sv, and in the shared rtl/dbf_linebuf.sv built at four
+lanes (``WRITE_SPARE``):
 
 * the classifier's read for the last beat of a line is not issued when beat 0
   of the next line is at stage 2 in the same cycle (``above_issue``)
@@ -258,8 +260,8 @@ beat 6k, has phase 0 and carries TLAST. Beat 0 of line n+1 of the same frame
 is on the pins in the next cycle. The classifier's read of line n-1 for beat
 6k would be issued in the same cycle as the stream reads of beat 0 of line
 n+1, and when (n+1) mod 8 is 2 or more, both address the macro that holds
-lines n-1 and n-63. The 8K60 line buffer serves the stream and loses the
-classifier's read. The copy does not issue it, because its word could not be
+lines n-1 and n-63. The two-lane line buffer would serve the stream and lose
+the classifier's read. At four lanes the line buffer does not issue it, because its word could not be
 used: port 3 carries row +8's word in the next cycle, and beat 6k opens a
 segment that line n never completes, while a class is formed only on a
 segment's second beat. No class or count changes, and the assertion that no
@@ -289,8 +291,8 @@ without a break. When they follow a whole line of the same group, the last
 words of that line cannot be written. In an 80-line frame with line 40 whole
 and lines 41 to 46 of one beat, the last beat of word 30 of line 40 is at
 stage 2 in cycle c. The word waits from c+8 and finds the macro read in every
-cycle up to c+13, when word 31 completes. The 8K60 line buffer then
-loads word 31 over word 30, and word 30 is never written. Output line 32
+cycle up to c+13, when word 31 completes. The two-lane line buffer at this
+rate loads word 31 over word 30, and word 30 is never written. Output line 32
 differs from beat 178 on, and five lines of one beat or five of two beats
 fail the same way. At two lanes beats are two cycles apart, so this cannot
 happen.
@@ -330,7 +332,7 @@ stage 2 in cycles f3(k) and f5(k) = b(k) - 7.
 
 The full word's data and the early word still share the register at the
 macro data pins. Early writes wait while the buffer or the spare holds a
-word, as they waited for the buffer alone in the 8K60 part.
+word, as they wait for the buffer alone at two lanes.
 
 A word can now wait for many cycles, so the reads that could meet it are
 covered as follows. The classifier reads word w >= 2 of the line above at
@@ -344,9 +346,9 @@ the next line for the classifier, beats 15 and 17 of the line itself for
 word 0 on row +24, and beats 3 and 5 of the reading line for the other words.
 Only the word before it can still wait then (step 3), so the word is written
 before it is read. Words 0 and 1 reach the classifier through the early
-write, as in the 8K60 part.
+write, as at two lanes.
 
-Assertions in the copy check the schedule in every run: no stream read meets
+Assertions in both line buffers check the schedule in every run: no stream read meets
 a classifier read, no word completes while both the buffer and the spare
 wait, and the checks of Access schedule. The table gives the cases run on the
 copy and on the 8K60 line buffer.
