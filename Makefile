@@ -208,7 +208,7 @@ test-equivalence: $(FINAL_LAYOUT).v $(NETLIST)
 
 # Slack, router violations and overflow of the routed layout, against the open items
 check-route: $(FINAL_LAYOUT).odb
-	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/eco_route_summary.txt
+	@python3 scripts/check_route.py signoff/pending $(BUILD)/reports/global_route.txt $(BUILD)/reports/route_summary.txt
 
 # Project, design, testbench, coverage and mutation checks of the sign-off command
 FUNCTION = build/signoff/$(TOP).function
