@@ -350,11 +350,11 @@ write, as at two lanes.
 
 Assertions in both line buffers check the schedule in every run: no stream read meets
 a classifier read, no word completes while both the buffer and the spare
-wait, and the checks of Access schedule. The table gives the cases run on the
-copy and on the 8K60 line buffer.
+wait, and the checks of Access schedule. The table gives the cases run at a
+beat in every cycle on a line buffer without the spare word and on the copy.
 
 =============================================  ===================  ===================
-Case (80-line frame, 192 beats unless named)   8K60 line buffer     Copy
+Case (80-line frame, 192 beats unless named)   Without the spare    Copy
 =============================================  ===================  ===================
 line 40 whole, lines 41 to 44 of one beat      pass                 pass
 lines 41 to 45 of one beat                     write lost, fails    pass

@@ -21,8 +21,8 @@ test-power-windows:
 
 # Analysis runs beside the sign-off: the 8K120 mean with blanking, the chroma lane, and the 8K60 part
 # The top's mean run counts each lane copy at the lane's sign-off run, which is in the sustained window,
-# so the mean takes its copies from the lane's mean run instead. The 8K60 run reads the release layout
-# of the change; its sign-off configuration and goal stay as released.
+# so the mean takes its copies from the lane's mean run instead. The 8K60 run reads the sign-off layout;
+# its sign-off configuration and goal stay as released.
 sustained-analysis:
 	@mkdir -p $(SUSTAINED_OUT)
 	-signoff run signoff/dbf_lane_block_mean.toml --only power,ir --out $(SUSTAINED_OUT)/lane_mean
