@@ -8,57 +8,37 @@ memories and one 256x64 dither memory. It runs on a single clock,
 edge and sends the filtered stream to the blender from its east edge. You place
 it as a hard macro and connect it with the views that ``make views`` writes.
 
-This is release 1.3, commit 14122cb. It is release 1.2 (commit a188ddc)
-with one change made in metal alone, the status flag ``start_in_config``
-(see Release 1.3). The release run (runs/release_1_3.rst) rebuilt the block
-from a clean checkout of that commit, the base to release 1.2's final layout
-byte for byte and the change on it, and ran the sign-off command with its
-release bars on both, which gave ``SIGNOFF PASS``. Every project report and
-the check of the hand-off views passed on the patched layout. The figures
-below come from that run. Release 1.3 has the same ports, budgets, outline,
-pins, grid and base layers as release 1.2, and releases 1.1 (commit 024e271)
-and 1.0 (commit e1cac46) have the same ports, budgets, outline, pins and
-grid. Release 1.2 added a pool of spare cells for changes in metal alone and
-decoupling cells in the free sites (see Spare cells and Layers). The block
-uses 89.7 mW at TT on the workload, as at release 1.2, against 87.1 mW at
-release 1.1 and 163.1 mW at release 1.0, and its cells fill 59.9% of the die.
+This is release 2.2, commit 2c5cb15. The block was laid out anew for it, on
+the outline, pins and grid of release 1.3, from RTL that holds release 1.3's
+status flag ``start_in_config`` and counts the lines of a frame of any length,
+and with constraints that raise the memories' setup and hold checks by 10%
+(see Release 2.2). The release run (runs/release_2_2.rst) rebuilt the block
+from a clean checkout of that commit and ran the sign-off command with its
+release bars, which gave ``SIGNOFF PASS``. Every project report and the check
+of the hand-off views passed, and the figures below come from that run.
+Releases 1.0 to 2.2 have the same ports, budgets, outline, pins and grid. The
+block uses 89.0 mW at TT on the workload, against 89.7 mW at release 1.3,
+87.1 mW at release 1.1 and 163.1 mW at release 1.0, and its cells fill 60.0%
+of the die.
 
-Release 1.3
+Release 2.2
 -----------
 
-Status beat 0 now carries nine error flags in TDATA[24:16]. The new flag,
-bit 24, is ``start_in_config``: a configuration beat arrived with
-TUSER[0] = 1. The beat is still taken as a configuration beat, and the flag
-follows the rules of the others (interface specification, Error cases).
-Firmware that masked TDATA[23:16] sees nothing else change: video, latency,
-configuration and the other flags are as in release 1.2.
+Status beat 0 carries nine error flags in TDATA[24:16]. Bit 24,
+``start_in_config``, came with release 1.3, which made it in metal on release
+1.2's layout: a configuration beat arrived with TUSER[0] = 1. The beat is
+still taken as a configuration beat, and the flag follows the rules of the
+others (interface specification, Error cases).
 
-The change was made on the fixed base layers of release 1.2, so only these
-masks change. Each carries new or removed wiring of the 25 rerouted nets:
+An open-ended frame (N = 0) now gives every output line and counts every
+segment past line 8191. Up to release 2.1 the block took line 8192 of such a
+frame for line 0 of a new one, so that output lines 8160 to 8223 were lost,
+output line 8224 carried a second start of frame, and line 8192 was
+classified without the line above. Frames with N > 0 end before line 8191 and
+are as before.
 
-=======================  ==========================================
-Masks                    Change
-=======================  ==========================================
-M1 to M6, V1 to V5       wiring of 25 signal nets (V1 landing pads only on M1)
-V6, M7, V7 to M9         none
-base layers              none, checked by the sign-off's frozen check
-=======================  ==========================================
-
-Nine spares carry the change, and the pool keeps the rest:
-
-==========  ==============================================  ===========
-Cluster     Spares in use                                   Left of 17
-==========  ==============================================  ===========
-spare_89    OR2, AO21, NOR2, OAI22 and both flops            11
-            (``flags[8]``, ``status_flags[8]``)
-spare_94    AND2, NOR2, AO21 (the term of TDATA[24])         14
-others      none                                            17 each
-==========  ==============================================  ===========
-
-2,133 spares remain unused, 268.7 um2 or 1.75% of the cell area, among them
-250 flops. The two new registers are on scan chains, ``flags[8]`` on chain
-12 and ``status_flags[8]`` on chain 11, which now have 1,399 flops, so a
-pattern set for release 1.2 must be regenerated for release 1.3.
+Every mask changes against release 1.3, and the scan chains differ, so a
+pattern set for an earlier release must be regenerated.
 
 Ports and budgets
 -----------------
@@ -113,11 +93,11 @@ Ports                                 func, max     shift, max    min
 ``scan_out``                          355 ps        3,000 ps      0 ps
 ====================================  ============  ============  ===========
 
-In the release run the mean clock arrival at the registers, with the port
-driver on ``core_clk``, was 332.5 ps at SS, 263.0 ps at TT and 226.5 ps at FF,
-and no port register lay more than 15.6 ps from it. Every port budget was met
-in both modes at SS and FF. The worst slack over the whole block was 33.6 ps
-for setup at SS and 6.5 ps for hold at FF.
+In the release run the budgets' reference register, the register nearest the
+mean clock arrival, was clocked 252.2 ps after the ``core_clk`` pin at TT,
+320.5 ps at SS and 216.5 ps at FF, with the port driver on ``core_clk``. Every
+port budget was met in both modes at SS and FF. The worst slack over the whole
+block was 27.8 ps for setup at SS and 7.2 ps for hold at FF.
 
 Clock
 -----
@@ -191,9 +171,9 @@ line and 768 lane cycles, against a limit of 768.
 Scan
 ----
 
-Every flop of the design is a scan flop on one of 16 chains of 1,398 or
-1,399 flops, 22,382 in all, the two spare flops that release 1.3 uses among
-them. The 250 unused spare flops are on no chain (see Spare cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
+Every flop of the design is a scan flop on one of 16 chains of 1,401 or
+1,402 flops, 22,430 in all. The 278 unused spare flops are on no chain (see
+Spare cells). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. While
 ``scan_en`` is 1 the chains shift, the clock gates are open and the memories'
 chip enables are held low. Shift runs at 100 MHz in the ``shift`` mode, with
 the budgets above. The scan flops (``SDFHx1``) have only an inverted output,
@@ -207,14 +187,14 @@ it shifted every chain with no wrong bit.
 chains are stitched, with its top buffers chained from the pin and routed on
 M5 to M7 (runs/scan_enable.rst). In the release run no pin of the block was
 over the 320 ps slew limit in either mode at any corner, and the worst slew
-at SS was 241 ps.
+at SS was 237 ps.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times it.
 ``make scan-enable-arrival`` times it from a clock edge at the pin with no
 input delay, at SS with the sign-off parasitics. In the release run it reached
-the last scan flop's enable 671.8 ps after that edge and the last clock
-gate's 676.0 ps after it (``reports/scan_enable_arrival.rpt`` lists every
-pin). A change of ``scan_en`` must therefore reach the pin at least 676 ps
+the last scan flop's enable 677.9 ps after that edge and the last clock
+gate's 672.3 ps after it (``reports/scan_enable_arrival.rpt`` lists every
+pin). A change of ``scan_en`` must therefore reach the pin at least 678 ps
 plus the setup time of the scan flops and clock gates before the first clock
 edge that is to shift or capture in the new mode. At the 100 MHz shift clock that fits in one
 cycle. At the 709 ps functional period it leaves almost nothing, so put at
@@ -226,12 +206,12 @@ shift.
 Spare cells
 -----------
 
-The block holds 126 clusters of spare cells for a later change in metal
+The block holds 139 clusters of spare cells for a later change in metal
 alone. Every standard cell lies within 30 um of a cluster, and clusters stand
 closer together among the input, configuration, frame control, status,
 output, lane and window logic and near the west and east edges
-(doc/spare_cells.png). The pool takes 1.76% of the cell area, and its unused
-spares take 1.75% after release 1.3.
+(doc/spare_cells.png). No spare is in use, and the pool takes 1.94% of the
+cell area.
 
 ==================  ======  =================================================
 Spare               Count   Cells
@@ -267,8 +247,8 @@ The unused spare flops' ``SI`` and ``SE`` are tied low, and they are on no
 chain. A register made from a spare flop must be rewired into a chain in
 metal (from a neighbouring flop's ``QN`` to its ``SI``, and a scan enable
 leaf to its ``SE``), or it can be neither set nor read by scan. Release 1.3
-did so for both of its new registers, on the two shortest chains, so the
-chains stay within one flop of each other (runs/eco_start_in_config.rst).
+did so for both of its new registers, on the two shortest chains, so that the
+chains stayed within one flop of each other (runs/eco_start_in_config.rst).
 
 Supply and IR drop
 ------------------
@@ -299,8 +279,8 @@ bumps at (50, 25) um, which gave 256 feed points for ``VDD`` and 128 for
 =======  ================  ======  ======================================
 Rail     Drop              Limit   Worst point
 =======  ================  ======  ======================================
-VDD      1.13% (7.9 mV)    3%      clock buffer at (363.2, 143.4) um
-VSS      1.59% (11.1 mV)   3%      clock buffer at (363.2, 143.6) um
+VDD      0.94% (6.6 mV)    3%      buffer at (362.9, 148.8) um
+VSS      1.27% (8.9 mV)    3%      clock buffer at (190.6, 105.8) um
 =======  ================  ======  ======================================
 
 The drop in your grid and bumps adds to these figures, so the 3% limit is
@@ -308,9 +288,10 @@ shared between the chip and the block. If your bumps lie elsewhere, the drop
 inside the block changes and must be analysed again.
 
 These figures rest on the workload's mean. With the line buffer full and an
-output line behind every input line, the block draws 103.2 mW and drops
-1.13% on ``VDD`` and 1.62% on ``VSS`` (runs/dbf8k_sustained_power.rst, an
-analysis of the release 1.3 layout in a window of the workload).
+output line behind every input line, the block draws 102.1 mW and drops
+1.03% on ``VDD`` and 1.34% on ``VSS`` (analysis
+``dbf_top_sustained`` of the release layout in a window of the workload,
+runs/release_2_2.rst).
 
 Power
 -----
@@ -327,16 +308,16 @@ full of them.
 Group                func, mW    shift, mW
 ===================  ==========  ==========
 memories             38.1        5.2
-sequential cells     28.5        5.1
+sequential cells     28.2        5.0
 clock tree           10.1        1.2
-combinational cells  13.0        3.5
-total                89.7        15.0
-leakage, included    1.9         1.9
+combinational cells  12.6        3.4
+total                89.0        14.8
+leakage, included    1.9         1.8
 ===================  ==========  ==========
 
 Size the supply for the sustained rate: with the line buffer full and an
-output line behind every input line the block draws 103.2 mW at TT, against
-the workload's mean of 89.7 mW above, in which the first 64 of the frame's
+output line behind every input line the block draws 102.1 mW at TT, against
+the workload's mean of 89.0 mW above, in which the first 64 of the frame's
 lines only fill the buffer (runs/dbf8k_sustained_power.rst).
 
 In ``func`` the memories' figure holds the specification's estimates of
@@ -420,9 +401,9 @@ straps, and that the Liberty pins are the netlist's ports. It then times every
 port of the flat layout at SS and FF with the sign-off parasitics, and one
 instance of the model at the same corner, with the same port drivers, loads
 and derates. Setup, hold and clock to output must agree within 3 ps at every
-port. In the release run every port agreed within 1.02 ps; the largest
-differences were +0.52 ps for setup at the inputs, -0.65 ps for hold at the
-inputs and +1.02 ps for the latest clock to output, so the models may be
+port. In the release run every port agreed within 1.03 ps; the largest
+differences were +0.58 ps for setup at the inputs, -0.73 ps for hold at the
+inputs and +1.03 ps for the latest clock to output, so the models may be
 used without added margin beyond your own derate. The release candidate's
 models had been 3.55 ps optimistic for the setup of one stream input, whose
 first cell lay 83 um from the pin; the buffer at each input pin removed the
@@ -432,7 +413,7 @@ cause (runs/release_1_0.rst).
 ----------
 
 ``dbf8k_top`` is the 8K120 derivative: the same ports, budgets and function
-as release 1.3 (with ``start_in_config``), four luma lanes and two chroma
+as ``dbf_top``, four luma lanes and two chroma
 lanes, and a video beat in every cycle, so that you can send lines back to
 back and a stripe line takes 192 cycles. Its latency is 14 cycles, against
 15 for ``dbf_top``, so set the blender's bypass delay line for the part you
@@ -448,13 +429,14 @@ Its clock pin is driven by a clock gate at the top, beside the block, and the
 top's tree delivers each lane pin early by the block's own insertion
 (117 ps at SS), so that the lane's registers line up with the top's.
 
-The part is signed off at release 2.1 (runs/release_2_1.rst): the lane
+The part is signed off at release 2.2 (runs/release_2_2.rst): the lane
 block and the top each give ``SIGNOFF PASS`` with the release bars, on both
-levels rebuilt from a clean checkout with the RTL frozen at commit b35793d
-(runs/dbf8k_rtl_freeze.rst). Its flat timing, clock, stage, fanout, SLVT,
+levels rebuilt from a clean checkout of commit 2c5cb15. The lane block is the
+layout of releases 2.0 and 2.1, and the top was laid out again for the line
+count and the memories' check derate of release 2.2. Its flat timing, clock, stage, fanout, SLVT,
 utilization and summed IR drop checks across both levels pass (``make
 dbf8k-reports``). The static IR drop is shared out as 2.0% for the top and
-1.0% for the lane, and the sum at the worst lane copy is 2.39% at the
+1.0% for the lane, and the sum at the worst lane copy is 2.31% at the
 sustained rate.
 
 Power of the 8K120 part
@@ -470,20 +452,20 @@ estimates on top of their views, so the totals and IR drops are estimates.
 ====================================  ==============  ==============
 Figure                                Sustained       Mean, 78%
 ====================================  ==============  ==============
-part                                  135.3 mW        114.4 mW
+part                                  134.1 mW        113.4 mW
 each lane copy                        7.56 mW         5.94 mW
-top's own cells and memories          90.0 mW         78.7 mW
-IR drop, top, VDD / VSS               1.35% / 1.83%
+top's own cells and memories          88.8 mW         77.7 mW
+IR drop, top, VDD / VSS               1.35% / 1.76%
 IR drop, lane, VDD / VSS              0.58% / 0.55%
-IR drop summed at the worst copy      1.93% / 2.39%
+IR drop summed at the worst copy      1.93% / 2.31%
 ====================================  ==============  ==============
 
 The sign-off counts every lane copy at the power of luma lane 0; a chroma
 copy draws 7.84 mW, so the part draws about 0.6 mW more than the table. The
 mean is derived from a run in a longer window with idle cycles after the
-lines (runs/dbf8k_sustained_power.rst). Release 2.0 drew 151.3 mW at the
-sustained rate, and the power recovery of release 2.1 took 10.6% off it
-(runs/dbf8k_power_recovery.rst).
+lines (analysis ``dbf8k_top_mean``, runs/release_2_2.rst). Release 2.0 drew
+151.3 mW at the sustained rate, and the power recovery of release 2.1 took
+10.6% off it (runs/dbf8k_power_recovery.rst).
 
 Views of the 8K120 part
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,13 +504,9 @@ File                                               Content
 =================================================  ==================================================
 
 Unless another run is named, the figures below come from the views run of
-release 2.0, in which ``make dbf8k-views`` and ``make dbf8k-check-views`` ran
-on both levels rebuilt at commit 57ac481, after their sign-off
-(runs/dbf8k_rtl_freeze.rst) and ``make dbf8k-reports`` on those layouts.
-Release 2.1 rebuilt the top at commit b35793d with the same pins and
-outline; its views were written and checked the same way (worst difference
-1.15 ps against flat timing, runs/release_2_1.rst), and its power and IR drop
-are in Power of the 8K120 part.
+release 2.2, in which ``make dbf8k-views`` and ``make dbf8k-check-views`` ran
+on both levels rebuilt at commit 2c5cb15, after their sign-off and ``make
+dbf8k-reports`` on those layouts (runs/release_2_2.rst).
 
 Pins
 ~~~~
@@ -551,18 +529,18 @@ the top's own registers. The SDC views give them as numbers against the
 clock edge at the ``core_clk`` pin, in the same way as the views of
 ``dbf_top`` (see Views), so the same caveats hold. Use each ``-max`` figure at
 SS and each ``-min`` figure at FF, and expect the outputs to be pessimistic. In the
-views run the reference register's clock arrived 374.8 ps (late) and
-320.5 ps (early) after the pin's edge at SS, and 251.6 and 218.9 ps at FF,
+views run the reference register's clock arrived 364.5 ps (late) and
+317.3 ps (early) after the pin's edge at SS, and 249.7 and 216.2 ps at FF,
 which gives these numbers:
 
 ========================  ==============  ===============  ============
 Ports                     func, -max      shift, -max      -min
 ========================  ==============  ===============  ============
-``s_axis_*`` (input)      658.8 ps        658.8 ps         218.9 ps
-``core_rst_n`` (input)    729.8 ps        729.8 ps         218.9 ps
-``scan_in`` (input)       658.8 ps        3,374.8 ps       218.9 ps
-``m_axis_*`` (output)     34.5 ps         34.5 ps          -251.6 ps
-``scan_out`` (output)     34.5 ps         2,679.5 ps       -251.6 ps
+``s_axis_*`` (input)      648.5 ps        648.5 ps         216.2 ps
+``core_rst_n`` (input)    719.5 ps        719.5 ps         216.2 ps
+``scan_in`` (input)       648.5 ps        3,364.5 ps       216.2 ps
+``m_axis_*`` (output)     37.7 ps         37.7 ps          -249.7 ps
+``scan_out`` (output)     37.7 ps         2,682.7 ps       -249.7 ps
 ========================  ==============  ===============  ============
 
 Clock
@@ -581,15 +559,16 @@ insertion from its timing view.
 ======  ===============  =======  ==========================  ===========
 Corner  Latency, latest  Skew     Lane clock pins (blocks)    Port driver
 ======  ===============  =======  ==========================  ===========
-SS      353.9 ps         35.7 ps  203.6 to 217.7 (117.3) ps   20.9 ps
-TT      285.5 ps         32.4 ps  166.6 to 180.5 (88.6) ps    13.1 ps
-FF      249.7 ps         32.3 ps  147.5 to 161.4 (72.8) ps    9.0 ps
+SS      352.6 ps         48.8 ps  201.4 to 218.2 (117.3) ps   20.7 ps
+TT      287.0 ps         43.5 ps  164.6 to 181.7 (88.6) ps    13.0 ps
+FF      255.0 ps         45.4 ps  145.1 to 162.8 (72.8) ps    8.9 ps
 ======  ===============  =======  ==========================  ===========
 
 The driver's own delay lies ahead of the pin and is not counted. The limits
 are 380 ps of latency at SS and 60 ps of skew at every corner. The Liberty
-models carry the latency in their clock-tree arcs (at SS, 296.8 to 368.2 ps
-for the earliest and latest sink, over the whole range of pin transitions),
+models carry the latency in their clock-tree arcs (at SS, 280.6 to 367.0 ps
+for the earliest and latest sink on a rising edge, over the whole range of
+pin transitions),
 and your tree must balance the scaler and the blender against them.
 
 Supply
@@ -605,9 +584,9 @@ The 3% static IR drop is shared between the levels. The top takes 2.0%, from
 the feed points on the M9 straps under the chip's bumps to every top cell
 and to the lane blocks' supply pins, and each lane block takes 1.0%, from
 its pins to its cells. The bumps are those of ``dbf_top``. In the sign-off of
-release 2.1, at the sustained rate, the top dropped 1.35% on ``VDD`` and 1.83%
+release 2.2, at the sustained rate, the top dropped 1.35% on ``VDD`` and 1.76%
 on ``VSS``, the lane 0.58% and 0.55%, and the sum at the worst lane copy was
-1.93% and 2.39% (Power of the 8K120 part).
+1.93% and 2.31% (Power of the 8K120 part).
 The drop in your grid and bumps adds to these figures, and bumps elsewhere
 need a new analysis.
 
@@ -658,17 +637,16 @@ largest differences (model less flat) were:
 Corner  Setup, inputs     Hold, inputs     Clock to output,  Clock to output,
                                            latest            earliest
 ======  ================  ===============  ================  ================
-SS      +0.60 ps          -0.74 ps         +0.93 ps          +0.33 ps
-TT      +0.64 ps          -0.78 ps         +0.97 ps          +0.36 ps
-FF      +0.52 ps          -0.65 ps         +1.02 ps          +0.45 ps
+SS      +0.59 ps          -0.70 ps         +0.90 ps          +0.34 ps
+TT      +0.62 ps          -0.83 ps         +0.94 ps          +0.36 ps
+FF      +0.52 ps          -0.72 ps         +1.04 ps          +0.46 ps
 ======  ================  ===============  ================  ================
 
-The models are therefore optimistic by at most 0.78 ps for hold at the
-inputs and 0.45 ps for the earliest clock to output, and pessimistic
+The models are therefore optimistic by at most 0.83 ps for hold at the
+inputs and 0.46 ps for the earliest clock to output, and pessimistic
 otherwise. ``make test-dbf8k-check-views`` moves the clock pin by 1 um in the
 abstract and shortens the setup arc of ``core_rst_n`` by 30 ps in the SS
-model, and the check failed on each as it must. The views took 38 s to
-write and the check 21 s on this machine.
+model, and the check failed on each as it must.
 
 The Liberty models are of the ``func`` mode, like those of ``dbf_top``, and
 have no arc on ``scan_en``. Time shift with the ``shift`` SDC view on the
@@ -677,25 +655,28 @@ netlists and parasitics.
 Open items and limits
 ---------------------
 
-Nothing is open at release 1.3: no item is pending, and the sign-off passed
+Nothing is open at release 2.2: no item is pending, and the sign-off passed
 with its release bars. Keep in mind:
 
 * The Liberty models are of the ``func`` mode and have no arc on
   ``scan_en``. Time shift with the ``shift`` SDC view on the netlist and
   SPEF.
 * The SDC views are pessimistic at the outputs, as described under Views.
-* The block's own hold slack is 6.5 ps at FF, with the clock transition that
+* The block's own hold slack is 7.2 ps at FF, with the clock transition that
   a ``BUFx2_ASAP7_75t_R`` gives the ``core_clk`` pin (24.4 ps at FF,
   51.9 ps at SS). Drive the pin with no slower transition, or time the block
   flat with its netlist and SPEF in your clock's conditions.
 * The memories have typical views only, so paths through them at SS and FF,
   their power and the IR drop are estimates.
-* These items concern ``dbf_top``. The 8K120 part's state is in its own
-  section above.
+* These items concern ``dbf_top``, but for the next one. The 8K120 part's
+  state is in its own section above.
+* The 8K120 top's own setup slack at SS is 0.1 ps, on the ``func`` paths from
+  ``scan_in[2]``, ``[3]``, ``[13]``, ``[14]`` and ``[15]`` through hold
+  buffers to the first flops of their chains, which have 72 to 77 ps of hold
+  slack at FF (runs/release_2_2.rst). Meet the ``scan_in`` budgets exactly.
 * The target of at most 2,000 inverters right behind register outputs was
-  not met (4,913). It concerns area and power inside the block only.
+  not met (5,004). It concerns area and power inside the block only.
 * The unused spare flops are on no scan chain (see Spare cells), and the
   decoupling cells have no Liberty view, so their leakage is not in the power
   figures.
-* Scan chains 11 and 12 are one flop longer than in release 1.2. No test
-  pattern set was written for the changed chains.
+* No test pattern set was written for the chains of release 2.2.

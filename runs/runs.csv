@@ -26,3 +26,6 @@ dbf8k_top_power_recovery,dbf8k_power_recovery.rst,4,40925,419.04 x 209.52,sign-o
 release_2_1,release_2_1.rst,2,74099,408.78 x 204.39,sign-off,33.6,0,6.5,0,0,50088,59.9
 release_2_1_lane,release_2_1.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
 release_2_1_dbf8k_top,release_2_1.rst,4,40925,419.04 x 209.52,sign-off,29.1,0,14.2,0,0,60438,68.8
+release_2_2,release_2_2.rst,2,75318,408.78 x 204.39,sign-off,27.8,0,7.2,0,0,50108,60.0
+release_2_2_lane,release_2_2.rst,4,9985,54.00 x 45.90,sign-off,5.3,0,9.6,0,0,1761,71.6
+release_2_2_dbf8k_top,release_2_2.rst,4,41209,419.04 x 209.52,sign-off,0.1,0,6.9,0,0,60698,69.1
