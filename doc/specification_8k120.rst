@@ -51,10 +51,7 @@ Units
 -----
 
 The derivative's own files are in rtl/dbf8k/. Every other unit is the shared
-file in rtl/, unchanged, except ``dbf_frame_ctrl`` and ``dbf_output``, which
-are taken from the release 1.3 change. The build applies that change to a
-copy (``make eco-source``), so the 8K60 part still rebuilds from its own
-files.
+file in rtl/, unchanged.
 
 =========================  ==================================================================
 Module                     Source and difference from the 8K60 part
@@ -66,9 +63,8 @@ Module                     Source and difference from the 8K60 part
                            no lane-pass select and its own scan ports
 ``dbf_pkg``                rtl/dbf8k/dbf_pkg.sv, ``LUMA_LANES`` = 4, so
                            ``LANE_PASSES`` = 1 and ``LATENCY`` = 14, nine status flags
-``dbf_frame_ctrl``         release 1.3, with ``start_in_config`` (flag 8)
-``dbf_output``             release 1.3, with flag 8 in status beat 0, and one lane pass,
-                           so no holding register
+``dbf_frame_ctrl``         shared, unchanged
+``dbf_output``             shared, with one lane pass, so no holding register
 ``dbf_linebuf``            rtl/dbf8k/dbf_linebuf.sv, with a spare word behind the luma write
                            buffer and no classifier read for a line's last beat once the
                            next line has begun (see Access schedule at four lanes)
